@@ -1,0 +1,332 @@
+ailanthus-qarb specification
+============================
+
+ailanthus-qarb is the command arbiter in the front end of the desktop GPU. Command fetch sends it a 64-bit command stream and a 32-bit doorbell stream on the fabric clock. The block keeps the pending packets of every hardware queue in that queue's own state bank, picks one queue per cycle for each consumer, and sends packets and context state to the geometry front end on the graphics port and to the compute dispatcher on the compute port. It is built on ASAP7 at 1.1 GHz (SS, 0.63 V, 100 C) as one flat level named ``qarb`` with 24 SRAM macros at the planned 16 queues. The top module is ``qarb``.
+
+Ports, registers and the outcome of every case in which requests meet are given in the interface description (ailanthus-qarb interface, all sections). This document gives the structure, the packet formats, the clocking and resets, the floorplan and the sizes derived from them.
+
+Parameter
+---------
+
+``NUM_QUEUES`` sets the number of hardware queues. It may lie between 8 and 20 and is 16 in this design. Queues 0 and 1 are graphics queues and serve the graphics port. All other queues are compute queues and serve the compute port. The queue number is 5 bits wide at every setting. State banks, head buffers, clock gates and arbiter widths follow the parameter. Per-port throughput does not depend on it.
+
+Main figures
+------------
+
+=====================================  ==========================  ==========================================
+Figure                                 Target                      Where it is measured
+=====================================  ==========================  ==========================================
+Sustained ingress rate                 1 command per fabric cycle  ``workload`` run, commands_per_kilocycle >= 1000
+Context load on a port                 32 beats in 32 core cycles  every run, context_load_cycles <= 32
+Idle cycles at a boundary switch       at most 2                   every run, switch_idle_cycles <= 2
+Grant to first beat, no contention     at most 4 core cycles       the port pipeline, by construction
+Core clock                             0.909 ns at SS              sign-off timing, both modes
+Core insertion delay, skew             380 ps, 60 ps               the project's clock-tree script
+=====================================  ==========================  ==========================================
+
+Packets
+=======
+
+A packet is a header word followed by its payload words. Every word on ``cmd_data`` is 64 bits.
+
+Header word
+-----------
+
+=======  ============  ===============================================================
+Bits     Field         Meaning
+=======  ============  ===============================================================
+4:0      queue         Target queue. A value of ``NUM_QUEUES`` or more is an error (reserved type)
+7:5      type          0 command, 1 context write, 2 context load, 3 configuration,
+                       4 status request, 5 to 7 reserved
+9:8      length        Payload words of a command packet, 0 to 3. Ignored for other types
+10       boundary      Last packet of a draw (graphics) or a dispatch (compute)
+12:11    context       Context number of a context write or load
+13       flag          Last use (context load) or enable (configuration)
+15:14    priority      Configuration only. 3 is the highest
+23:16    slice         Configuration only. Time slice in core cycles
+63:24    opaque        Carried to the output port unchanged in a command packet
+=======  ============  ===============================================================
+
+The payload length of each type is fixed by the type and, for a command, by the length field:
+
+=================  ===============  =======================================================
+Type               Payload words    Goes to
+=================  ===============  =======================================================
+command            0 to 3           the queue's ring, then one beat on the queue's port
+context write      128              the context store (1 KB of state), never to a ring
+context load       0                the queue's ring, then 32 beats of state on the port
+configuration      0                the queue's enable, priority and slice registers
+status request     0                one status packet on the queue's port
+reserved (5 to 7)  0                dropped and reported
+=================  ===============  =======================================================
+
+Only command and context load packets, the ring packets, take part in draws and dispatches. The boundary flag of the other types is ignored, and they may arrive for any queue at any time.
+
+No-interleaving rule
+--------------------
+
+Command fetch sends each queue's draw or dispatch without interleaving. Once a ring packet without the boundary flag has been sent for a queue, no ring packet for another queue may be sent until that queue's boundary packet. A ring packet that breaks the rule is still written to its ring and is reported by an error packet (code 1). The rule is what keeps the full-ring hold free of deadlock: the queue that owns a port always has its boundary packet ahead of any header that waits for room.
+
+Doorbell word
+-------------
+
+========  =========  ====================================================
+Bits      Field      Meaning
+========  =========  ====================================================
+4:0       queue      Queue whose doorbell is rung
+11:5      row        Ring row just past the last word covered, 0 to 119
+12        wrap       Wrap bit of that position
+31:13     reserved   Ignored
+========  =========  ====================================================
+
+A ring position is the pair (wrap, row) and counts 0 to 239 as ``wrap * 120 + row``. Two positions with the same row and different wrap bits mark a full ring, equal positions an empty one. A doorbell with a row of 120 or more is dropped and reported (code 6). Command fetch numbers each queue's positions from 0 after any reset of the block (see Resets), and the block adds that queue's doorbell base to every doorbell. A packet becomes eligible for scheduling once all its words are written and the queue's doorbell position has passed its last word, so a doorbell that arrives ahead of its commands waits for them.
+
+Retire token
+------------
+
+=======  ==========  ============================================
+Bits     Field       Meaning
+=======  ==========  ============================================
+4:0      slot        Physical context slot, 0 to 31
+7:5      generation  Core-reset generation when the load was sent
+12:8     queue       Queue of the load
+14:13    context     Context number of the load
+15       reserved    0
+=======  ==========  ============================================
+
+The block sends a token with the last beat of every context load, and the shader engines return it unchanged on ``retire_token`` when the work that used the state has retired.
+
+Output beat
+-----------
+
+Each port carries one 256-bit beat per core cycle with its sideband.
+
+========================  ====================================================================
+Kind (``*_kind``)         Data
+========================  ====================================================================
+0 command                 Word 0 (bits 63:0) is the header as received, words 1 to 3 hold the
+                          payload words in order. Unused words are zero
+1 context state           32 beats, beat *i* holding payload words 4\ *i* to 4\ *i*\ +3 of the
+                          context write that filled the slot, word 4\ *i* in bits 63:0
+2 status                  One status packet (see below)
+3 error                   One error packet (see below)
+========================  ====================================================================
+
+``*_queue`` gives the queue concerned. ``*_boundary`` is set on a command beat whose header has the boundary flag, on the last beat of a context load whose header has it, on the error beat that replaces an unmapped load with the flag, and on an abort beat. ``*_last`` is set on the 32nd beat of a context load, which also carries the retire token on ``*_token``. ``*_token`` is zero on every other beat.
+
+Status packet
+-------------
+
+======  ======  ====================================================
+Word    Bits    Field
+======  ======  ====================================================
+0       4:0     queue
+0       7:5     4
+0       8       enable
+0       10:9    priority
+0       18:11   time slice
+1       7:0     write pointer (position)
+1       15:8    doorbell pointer (position, base added)
+1       23:16   read pointer (position)
+1       27:24   words in the head buffer
+1       35:28   doorbell base (position)
+2       15:0    words dropped while disabled, saturating
+2       31:16   errors reported for this queue, saturating
+3       5:0     free context slots
+3       8:6     generation
+======  ======  ====================================================
+
+All other bits are zero.
+
+Error packet
+------------
+
+Word 0 holds the queue in bits 4:0, the value 7 in bits 7:5 and the error code in bits 15:8. Word 1 holds the word that caused the error (a header, a doorbell word or a token, zero-extended). Words 2 and 3 are zero.
+
+=====  =============================  ======================================================
+Code   Name                           Raised when
+=====  =============================  ======================================================
+1      interleave                     a ring packet breaks the no-interleaving rule
+3      no slot                        a context write is dropped for want of a slot
+4      bad token                      a token names a slot with no load in flight
+5      stale token                    a token carries another generation
+6      bad doorbell                   a doorbell row is 120 or more
+7      reserved type                  a header has a reserved type or a queue out of range
+8      unmapped load                  a context load names a pair with no slot
+9      abort                          a fabric reset cut a draw or dispatch short
+=====  =============================  ======================================================
+
+Error packets for a queue go to that queue's port. Token errors go to the compute port with the token's queue field. Each port holds up to four error packets waiting. An error that finds the list full is still counted in the queue's status.
+
+Units and pipeline
+==================
+
+.. code-block:: text
+
+   west strip            band between the macro rows                 east column
+   +--------------+    +-----------------------------------------+  +-------------+
+   | ingress FIFOs| -> | queues: ring in state bank, head buffer | ->| final stage |-> gfx port
+   | decode       |    | group stages, arbiters, rename, status  |  | output ports|-> cmp port
+   +--------------+    +-----------------------------------------+  +-------------+
+                          context store (north): 8 banks, shift chains --^
+
+============================  =============================  ========  ===================================================
+Unit                          Module                         Clock     Job
+============================  =============================  ========  ===================================================
+Ingress FIFOs                 ``qarb_async_fifo`` (2)        both      Command FIFO of 8 x 64 bits and doorbell FIFO of
+                                                                       8 x 32 bits in flops, Gray pointers through
+                                                                       ``qarb_sync``. The fabric side follows packet lengths
+Reset control                 ``qarb_reset_control``         both      Core reset handshake with the fabric writer
+Decode                        ``qarb_decode``                core      One word a cycle from each FIFO, ring writes,
+                                                                       configuration, context writes, load resolution
+Queue                         ``qarb_queue`` (one a queue)   core      Ring pointers, state bank, head buffer, clock gate
+State bank                    ``qarb_state_bank``            core      ``fakeregfile_128x64``, one write and one read port
+Scheduler                     ``qarb_scheduler``             core      Two ``qarb_port_arbiter``, one a port
+Rename                        ``qarb_rename``                core      Pair table, slot state, free slots, retire port
+Context store                 ``qarb_context_store``         core      Eight ``qarb_context_bank`` (``fakeram_256x128``),
+                                                                       assembly register, one shift chain a port
+Crossbar                      ``qarb_crossbar``              core      Group stage for four queues, final stage
+Output port                   ``qarb_output_port`` (2)       core      Registered output, two-entry skid buffer
+Status                        ``qarb_status``                core      Status and error packets
+Library wrappers              ``qarb_clock_gate``,           both      The kit's ICG, two-stage synchronizers and reset
+                              ``qarb_sync``,                           synchronizers
+                              ``qarb_reset_sync``
+============================  =============================  ========  ===================================================
+
+Ingress and decode
+------------------
+
+Each FIFO's write side runs on ``fabric_clk`` and its read side on ``core_clk``. The command FIFO's write side also follows the packet lengths from the headers, so that it can drop the rest of a packet after a core reset. Decode takes at most one word a cycle from each FIFO. Command words go to the target queue's ring through a write bus with two register stages, doorbells go to the queue after the base is added, and configuration goes straight to the queue's registers.
+
+A command or context load header whose ring has fewer free rows than the packet has words holds the command stream until the ring has room. The doorbell stream is never held. Words for a disabled queue are dropped and counted in its status. A disable takes effect at the first ring packet with the boundary flag for that queue in the stream after the configuration packet, or at once if the queue has no open draw or dispatch. Words up to and including that packet are written and sent as usual, and the queue keeps being granted until its ring is empty.
+
+Queue
+-----
+
+Rows 0 to 119 of the state bank hold the ring. Rows 120 to 127 are kept for saved pointers and are neither written nor read in this version, because the pointers sit in registers beside the arbiter. Each queue keeps three positions: the write pointer W, the doorbell pointer D and the read pointer R. Words between R and W are in the bank, and the head buffer of eight 64-bit entries in flops holds the words already read. The ring is full when W and R differ only in the wrap bit.
+
+The head buffer is refilled from the queue's own read port, so refills never contend between queues. The read data is registered next to the macro, so a refill takes two cycles. When the ring is empty and the head buffer has room, a new word is written straight into the head buffer as well as its row, and R moves past it. No row is read in the cycle in which it is written, because only rows between R and W are read.
+
+A packet at the head of the head buffer is eligible when all its words are in the head buffer and the doorbell pointer has passed its last word. Each queue presents its eligibility, its head packet's boundary flag and type, and the eligibility of the packet after it, beside its arbiter. A queue's clock gate is open while its ring, head buffer or pointers can change.
+
+Scheduler
+---------
+
+Each port arbiter picks at most one packet a cycle for its port, in a one-cycle loop: eligibility, priority and age compare, grant, head-pointer update. The arbiter keeps its port for the owning queue until that queue sends a packet with the boundary flag. At a boundary, the arbiter gives the port to the eligible queue of the highest priority, and among equals to the oldest. The owning queue keeps the port past a boundary only while it has an eligible packet, its time slice has not run out and no eligible queue has a higher priority. The slice counter starts when a queue takes the port from another. A time slice of 0 never keeps the port past a boundary against an eligible queue of equal priority. Age is an age matrix in which a queue becomes the youngest when it is granted. Status and error packets waiting for a port are sent at a boundary ahead of any queue.
+
+Rename and context slots
+------------------------
+
+The rename unit maps each (queue, context) pair to one of 32 physical slots. Each slot has a mapped bit, a filling bit and a count of loads in flight. A slot is free when it is neither mapped nor filling and its count is zero. Free slots are taken lowest number first.
+
+A context write takes a free slot at its header and fills it through a 1,024-bit assembly register, one wide write for every 16 payload words. After its last word, the pair is mapped to the new slot and the old slot's mapped bit is cleared. A write finds no slot when no slot is free, or when the pair is unmapped and only one slot is free, so that a rewrite of a mapped pair always finds one unless releases still wait for tokens. Such a write is dropped with error code 3, its payload is discarded, and its pair's mapping is cleared, so that a later load of the pair gets an error beat rather than old state.
+
+Decode resolves the slot of every context load in stream order and stores it in the load's ring word (bits 20:16, with bit 21 set when the pair was mapped). It also adds one to that slot's count. A load with the last-use flag clears its pair's mapping and the slot's mapped bit once it is resolved, so that the slot returns when its last token does. A retire token takes one from its slot's count. A token whose slot count is zero is dropped with code 4, and a token of another generation with code 5. The generation is 3 bits, counts up at the end of every core reset, and is cleared only while both domains are in reset.
+
+Context store
+-------------
+
+Slot *s* holds rows 8\ *s* to 8\ *s*\ +7 of each of the eight banks, so one wide read of a row across the banks returns 1,024 bits, which are four beats. Bank *b* holds payload words 2\ *b* and 2\ *b*\ +1 of each group of 16. Each port has a 256-bit shift chain of four stages, one in the channel of each bank pair. A wide read loads every stage from its pair, and the chain moves one pair east each cycle, so the easternmost pair holds the first beat. A load of 32 beats makes eight wide reads, one every fourth cycle while the consumer is ready. A port's load has the banks before a context write. When both ports start a load in the same cycle, the compute port waits one cycle. A wide write waits for a cycle in which neither port reads.
+
+Crossbar and output ports
+-------------------------
+
+A group stage reads the head buffers of four neighbouring queues directly, with no read register in the queue, and registers the granted packet as one beat. The final stage in the east column chooses between the group stages, the context chain and the status unit for each port. Each output port has a registered output and a two-entry skid buffer. ``gfx_ready`` and ``cmp_ready`` drive the output register's load enable and the skid buffer's read side directly, because a beat is transferred on the ready of the same cycle. The registered copy of ready stalls the stages behind the skid buffer, and the skid buffer takes the beats that are in flight when it falls.
+
+From a grant to the first beat on the port there are four registers: the grant, the group stage, the final stage and the output register. A context load starts its first wide read in the cycle after the grant, using the slot that its queue presents beside the arbiter, so its first beat comes one cycle after a command packet's would. Switches between head-buffer packets cost no idle cycle. A switch to a context load costs that one cycle, and the one cycle that a load may wait for the banks keeps the switch within two idle cycles.
+
+Clocks, resets and modes
+========================
+
+============  ======================  ================================================
+Name          Kind                    Value
+============  ======================  ================================================
+core_clk      clock, func             0.909 ns, setup uncertainty 27 ps, hold 8 ps
+fabric_clk    clock, func             1.25 ns, setup uncertainty 38 ps, hold 8 ps,
+                                      asynchronous to core_clk
+core_clk,     clocks, shift           10 ns on both ports, same uncertainties
+fabric_clk
+func          mode                    functional, ``scan_en`` held at 0
+shift         mode                    scan shift, ``scan_en`` held at 1
+============  ======================  ================================================
+
+Only the ingress FIFOs' write sides, the packet-length tracker and the fabric half of the reset control run on ``fabric_clk``. Every register resets synchronously from its own domain's synchronized reset, because the kit's scan flop has no asynchronous reset. The raw reset pins feed only the reset synchronizers. A reset pulse must last at least one period of its own clock. Every crossing goes through a ``qarb_sync`` of two stages, or is FIFO data qualified by a synchronized Gray pointer.
+
+Power-up
+--------
+
+Both resets must be held together for at least four cycles of the slower clock, that is 5 ns. The FIFO pointers and the generation are cleared only while both domains are in reset. All other registers are cleared by their own domain's reset.
+
+Core reset alone
+----------------
+
+The core reset is a handshake with the fabric writer, so that no word enters the FIFOs while the core logic is in reset and no short reset is missed.
+
+1. ``core_rst_n`` is sampled by a two-stage synchronizer. In the next cycle the core holds its ports: ``retire_ready``, ``gfx_valid`` and ``cmp_valid`` fall, and a stop request is sent to the fabric side.
+2. The fabric side sees the request after its two-stage synchronizer and drops ``cmd_ready`` and ``doorbell_ready`` at the next fabric edge, so within three fabric cycles. It freezes its write pointers and, one fabric cycle later, returns an acknowledgement.
+3. The core sees the acknowledgement after two core cycles and resets its logic: all queues, the scheduler, the rename table, the context store's control, status and the output ports. A context load in progress ends without its last beat. The FIFO readers drain and discard every word in the FIFOs, one Gray step a cycle.
+4. The core logic stays in reset while ``core_rst_n`` is low, until the FIFOs are empty, and for at least four core cycles. It then leaves reset, counts the generation up, and one cycle later raises ``retire_ready`` and may send beats again.
+5. The stop request falls. After its synchronizer the fabric side raises ``cmd_ready`` and ``doorbell_ready``. If a packet was being received when the writer stopped, the fabric side accepts and drops the rest of it, following the header's length, so that decode restarts on a header.
+
+Every word in the FIFOs, every ring and every context slot is discarded. Command fetch is told of the reset by the GPU's reset controller and numbers every queue's ring positions from 0 again.
+
+Fabric reset alone
+------------------
+
+1. ``fabric_rst_n`` is sampled by a two-stage synchronizer in the fabric domain, whose output drops ``cmd_ready`` and ``doorbell_ready`` one fabric cycle before the fabric logic is reset. The write pointers are frozen, not cleared.
+2. The core sees the fabric reset after a three-stage synchronizer, decodes every complete packet and every doorbell already in the FIFOs, and then discards a packet that was only partly received. It rolls that queue's write pointer back to the packet's start, and also its read pointer and head buffer wherever they had passed the start, cancelling refills in flight. A partial context write returns its slot and leaves the old mapping in place.
+3. If a queue had an open draw or dispatch (its last complete ring packet had no boundary flag), decode writes a one-word abort packet with the boundary flag into that queue's ring. It is sent as an error beat with code 9 and releases the port.
+4. Every queue's doorbell base and doorbell pointer are set to its write pointer, so every complete packet becomes eligible and command fetch, which was reset with the fabric domain, numbers its positions from 0 again. The core then signals that the flush is done.
+5. The fabric side leaves reset when ``fabric_rst_n`` is high and it has seen the flush done, and raises its readies one cycle later.
+
+Every queue keeps its state. The words discarded are those of the partial packet alone.
+
+Scan
+----
+
+There are 16 scan chains of mux-D scan flops (``SDFHx1``, which has only QN, so a chain inverts at each flop). Chains 0 to 14 hold the core domain and chain 15 holds the fabric domain, so no chain crosses a clock domain, and no chain ends on a synchronizer's first stage. Every queue has its own clock gate, whose test enable is ``scan_en``. The scan ports are declared in the RTL with ``scan_out`` tied low, and the layout flow swaps the flops and stitches the chains.
+
+Floorplan
+=========
+
+The outline is a rectangle 1.6 times as wide as it is tall, sized for 62% starting utilization: the standard cells of the synthesized netlist with scan flops, and the macros, over the core area. It is fixed at RTL freeze.
+
+==========================  ====================================================================
+Region                      Contents
+==========================  ====================================================================
+North edge                  The eight context banks in four facing pairs (MY beside R0), pins in
+                            the 10 to 12 um channel of each pair. The row starts east of the
+                            west strip and stops about 15 um short of the east edge
+South edge                  The state banks in facing pairs, graphics queues 0 and 1 at the east
+                            end, a gap at the centre for ``core_clk`` and ``core_rst_n``
+Band between the rows       Each queue's head buffer above its bank, the group stages, the
+                            context shift chains under the bank row, and both arbiters with the
+                            queues' loop state at the centre of their queues
+East column                 The final crossbar stage and both output ports, next to their pins
+South-east corner           Rename, beside the retire pins
+West strip                  Ingress FIFOs and decode, the only fabric-clock logic
+==========================  ====================================================================
+
+Pins lie on the edges of the plan: command, doorbell, ``fabric_clk`` and ``fabric_rst_n`` on the west edge, the output ports on the east edge, retire on the east half of the south edge, ``core_clk`` and ``core_rst_n`` at the centre of the south edge, and scan on the west half of the south edge. Signals route on M1 to M7. M8 and M9 carry power.
+
+Sizes
+-----
+
+The macros take 16 x 8.36 x 33.6 um (4,494 um²) for the state banks and 8 x 16.72 x 84 um (11,236 um²) for the context banks, 15,730 um² in all. The plan's first estimate of 18,000 scan flops at 0.36 um² and 50,000 other cells at 0.08 um² adds about 10,600 um², so at 62% the core is about 42,500 um², about 261 x 163 um. The context bank row is 84 um tall and the state bank row 33.6 um, which leaves a band of about 45 um between them. The eight context banks in pairs with 11 um channels are about 178 um wide, and the 16 state banks in pairs with the centre gap about 150 um. The first synthesis gives the real figure, recorded with the run that gave it.
+
+Flops, by function, at 16 queues: head buffers 16 x 8 x 64 = 8,192, the context assembly register 1,024, the two shift chains 2,048, the group and final stages about 2,800, the output ports about 1,700, the FIFOs 768, the queues' pointers and configuration and the rename table about 1,500, in all about 18,000.
+
+Timing budget
+-------------
+
+At 0.909 ns the one-cycle arbitration loop leaves about 630 ps for logic and wire at SS, after 27 ps of uncertainty, 5% OCV on data and on the unshared clock, 60 ps of skew between queue subtrees, and the scan flop's clock-to-QN and setup. Every queue's loop state sits beside its arbiter, and the compute arbiter sits at the middle of the compute queues. The SRAMs have only a typical view, so their 218 ps clock-to-output is derated by 10%, and their read data is registered next to the macro. The retire inputs leave about 380 ps inside the block after their 500 ps budget. The output ports leave about 500 ps for the ready pin's enable tree over about 270 flops and for each data register's path to its pin.
+
+Power grid
+----------
+
+M1 and M2 carry the row rails. M5 carries vertical straps that tie the rails together. M8 (horizontal) and M9 (vertical) carry the mesh, with the block's power pins on M9. M3, M4, M6 and M7 carry only via stacks, and every stack from M5 to M8 stands between the reserved tracks of rule 7c. The macros' M4 supply pins are joined to M8 by via stacks at the same spacing. Static IR drop is held within 3% of the supply on each rail at the typical corner, with 3 mW for each state bank and 6 mW for each context bank.
+
+Clock tree and manufacturability rules
+--------------------------------------
+
+The ``core_clk`` pin is at the centre of the south edge. Its trunk, from the root to the last buffer above the leaf level, routes on M6 and M7 at double spacing, and leaf nets route on M2 to M5. Insertion delay must stay within 380 ps and skew within 60 ps in both modes at the slow and fast corners. The SRAMs' clock pins hang on the register tree. Every fourth track on M6 and M7 is kept free of the block's wires over the whole outline by blockages made before any routing, and the block's LEF abstract shows those tracks as free. Every clock gate and every cell with five or more signal pins, scan flops included, gets one site of placement padding on each side. The layout scripts apply these rules at build time, and a script reports compliance with each rule on the final database.
