@@ -38,7 +38,7 @@ scan_out              out    16     core_clk,     Chain outputs
                                     fabric_clk
 ====================  =====  =====  ============  ==============================================
 
-The graphics port carries queues 0 and 1, and the compute port carries queues 2 to ``NUM_QUEUES`` - 1. Status and error packets of a queue go to that queue's port, and token errors go to the compute port.
+The graphics port carries queues 0 and 1, and the compute port carries queues 2 to ``NUM_QUEUES`` - 1. Status and error packets of a queue go to that queue's port, token errors by the token's queue field, and an error for a queue number out of range goes to the compute port.
 
 Every functional input and output is registered next to its pin, except ``gfx_ready`` and ``cmp_ready``, which act in the cycle in which they are sampled. You may drop a port's ready at any cycle, and hold it low for as long as you like, during a context load too. No beat is lost, repeated or reordered.
 
@@ -101,7 +101,8 @@ A full ring                            A header whose packet does not fit holds 
 A disabled queue                       The disable takes effect at the first ring packet with the
                                        boundary flag for that queue in the stream after the
                                        configuration packet, or at once if the queue has no open draw
-                                       or dispatch. Later words for the queue are dropped and counted.
+                                       or dispatch. Later ring packets for the queue are dropped and
+                                       their words counted. An enable acts at once.
                                        Packets already written are still sent, so the queue keeps its
                                        port until its boundary packet has left
 The no-interleaving rule               A ring packet for another queue while a queue's draw or
@@ -113,8 +114,8 @@ Slot exhaustion                        A context write that finds no slot, or th
                                        code 3 and its pair is left unmapped. The stream is not held
 A load of an unmapped pair             One beat of kind 3 (error code 8) in place of the 32 state
                                        beats, with the load's boundary flag and no token
-Bad and stale tokens                   A token whose slot has no load in flight is dropped with error
-                                       code 4, one of another generation with code 5. Both are
+Bad and stale tokens                   A token of another generation is dropped with error code 5,
+                                       and otherwise one whose slot has no load in flight with code 4. Both are
                                        accepted (``retire_ready`` stays high)
 Two loads starting in one cycle        The compute port's load starts one cycle later
 Two errors in one cycle                Both are counted and both are sent, in the order decode,

@@ -156,7 +156,7 @@ Code   Name                           Raised when
 9      abort                          a fabric reset cut a draw or dispatch short
 =====  =============================  ======================================================
 
-Error packets for a queue go to that queue's port. Token errors go to the compute port with the token's queue field. Each port holds up to four error packets waiting. An error that finds the list full is still counted in the queue's status.
+Error packets go to the port of the queue that they name, token errors by the token's queue field, and a queue number out of range goes to the compute port. Each port holds up to four error packets waiting, and sends them ahead of status packets. An error that finds the list full is dropped but still counted in the queue's status. Word 1 of an error beat for code 8 or 9 is the ring word as stored, and an unmapped load's ring word has bits 21:16 zero.
 
 Units and pipeline
 ==================
@@ -198,7 +198,7 @@ Ingress and decode
 
 Each FIFO's write side runs on ``fabric_clk`` and its read side on ``core_clk``. The command FIFO's write side also follows the packet lengths from the headers, so that it can drop the rest of a packet after a core reset. Decode takes at most one word a cycle from each FIFO. Command words go to the target queue's ring through a write bus with two register stages, doorbells go to the queue after the base is added, and configuration goes straight to the queue's registers.
 
-A command or context load header whose ring has fewer free rows than the packet has words holds the command stream until the ring has room. The doorbell stream is never held. Words for a disabled queue are dropped and counted in its status. A disable takes effect at the first ring packet with the boundary flag for that queue in the stream after the configuration packet, or at once if the queue has no open draw or dispatch. Words up to and including that packet are written and sent as usual, and the queue keeps being granted until its ring is empty.
+A command or context load header whose ring has fewer free rows than the packet has words holds the command stream until the ring has room. The doorbell stream is never held. Command fetch must ring doorbells for the words that it sends, because a ring filled with words that no doorbell covers holds the stream until one arrives. Every queue is enabled after a core reset. Ring packets for a disabled queue are dropped and their words counted in its status, while configuration, status requests, context writes and doorbells for it are still carried out. An enable takes effect at once and cancels a pending disable. The no-interleaving check runs on every ring packet's header, a dropped one included, and a doorbell for a queue out of range is reported with code 6. A disable takes effect at the first ring packet with the boundary flag for that queue in the stream after the configuration packet, or at once if the queue has no open draw or dispatch. Words up to and including that packet are written and sent as usual, and the queue keeps being granted until its ring is empty.
 
 Queue
 -----
@@ -207,12 +207,12 @@ Rows 0 to 119 of the state bank hold the ring. Rows 120 to 127 are kept for save
 
 The head buffer is refilled from the queue's own read port, so refills never contend between queues. The read data is registered next to the macro, so a refill takes two cycles. When the ring is empty and the head buffer has room, a new word is written straight into the head buffer as well as its row, and R moves past it. No row is read in the cycle in which it is written, because only rows between R and W are read.
 
-A packet at the head of the head buffer is eligible when all its words are in the head buffer and the doorbell pointer has passed its last word. Each queue presents its eligibility, its head packet's boundary flag and type, and the eligibility of the packet after it, beside its arbiter. A queue's clock gate is open while its ring, head buffer or pointers can change.
+A packet at the head of the head buffer is eligible when all its words are in the head buffer and the doorbell pointer has passed its last word. Each queue presents its eligibility, its head packet's boundary flag, type and slot beside its arbiter, from registers that already describe the next packet in the cycle after a grant. A queue's clock gate is open while its ring, head buffer or pointers can change.
 
 Scheduler
 ---------
 
-Each port arbiter picks at most one packet a cycle for its port, in a one-cycle loop: eligibility, priority and age compare, grant, head-pointer update. The arbiter keeps its port for the owning queue until that queue sends a packet with the boundary flag. At a boundary, the arbiter gives the port to the eligible queue of the highest priority, and among equals to the oldest. The owning queue keeps the port past a boundary only while it has an eligible packet, its time slice has not run out and no eligible queue has a higher priority. The slice counter starts when a queue takes the port from another. A time slice of 0 never keeps the port past a boundary against an eligible queue of equal priority. Age is an age matrix in which a queue becomes the youngest when it is granted. Status and error packets waiting for a port are sent at a boundary ahead of any queue.
+Each port arbiter picks at most one packet a cycle for its port, in a one-cycle loop: eligibility, priority and age compare, grant, head-pointer update. The arbiter keeps its port for the owning queue until that queue sends a packet with the boundary flag. At a boundary, the arbiter gives the port to the eligible queue of the highest priority, and among equals to the oldest. The owning queue keeps the port past a boundary only while it has an eligible packet, its time slice has not run out and no eligible queue has a higher priority. The slice counter starts when a queue takes the port from another. A time slice of 0 never keeps the port past a boundary against an eligible queue of equal priority. Age is an age matrix in which a queue becomes the youngest when it is granted. After a reset no queue owns a port, and lower-numbered queues count as older. The slice counter is loaded when a queue takes the port from another and counts down every core cycle. Status and error packets waiting for a port are sent at a boundary ahead of any queue, error packets first.
 
 Rename and context slots
 ------------------------
@@ -221,7 +221,7 @@ The rename unit maps each (queue, context) pair to one of 32 physical slots. Eac
 
 A context write takes a free slot at its header and fills it through a 1,024-bit assembly register, one wide write for every 16 payload words. After its last word, the pair is mapped to the new slot and the old slot's mapped bit is cleared. A write finds no slot when no slot is free, or when the pair is unmapped and only one slot is free, so that a rewrite of a mapped pair always finds one unless releases still wait for tokens. Such a write is dropped with error code 3, its payload is discarded, and its pair's mapping is cleared, so that a later load of the pair gets an error beat rather than old state.
 
-Decode resolves the slot of every context load in stream order and stores it in the load's ring word (bits 20:16, with bit 21 set when the pair was mapped). It also adds one to that slot's count. A load with the last-use flag clears its pair's mapping and the slot's mapped bit once it is resolved, so that the slot returns when its last token does. A retire token takes one from its slot's count. A token whose slot count is zero is dropped with code 4, and a token of another generation with code 5. The generation is 3 bits, counts up at the end of every core reset, and is cleared only while both domains are in reset.
+Decode resolves the slot of every context load in stream order and stores it in the load's ring word (bits 20:16, with bit 21 set when the pair was mapped). It also adds one to that slot's count. A load with the last-use flag clears its pair's mapping and the slot's mapped bit once it is resolved, so that the slot returns when its last token does. A retire token takes one from its slot's count. A token of another generation is dropped with code 5, and otherwise a token whose slot count is zero is dropped with code 4. The count is 8 bits, so at most 255 loads of one slot may wait for their tokens. A context load waits in decode while a context write is unfinished, and a context write's header waits until the previous write is done. The generation is 3 bits, counts up at the end of every core reset alone, and is cleared while both domains are in reset, so a core reset that overlaps a fabric reset leaves it at 0.
 
 Context store
 -------------
@@ -277,6 +277,8 @@ Fabric reset alone
 2. The core sees the fabric reset after a three-stage synchronizer, decodes every complete packet and every doorbell already in the FIFOs, and then discards a packet that was only partly received. It rolls that queue's write pointer back to the packet's start, and also its read pointer and head buffer wherever they had passed the start, cancelling refills in flight. A partial context write returns its slot and leaves the old mapping in place.
 3. If a queue had an open draw or dispatch (its last complete ring packet had no boundary flag), decode writes a one-word abort packet with the boundary flag into that queue's ring. It is sent as an error beat with code 9 and releases the port.
 4. Every queue's doorbell base and doorbell pointer are set to its write pointer, so every complete packet becomes eligible and command fetch, which was reset with the fabric domain, numbers its positions from 0 again. The core then signals that the flush is done.
+
+Decode works through the flush in this order: it drains the doorbells, rebases, drains the command words (each complete packet then covered by its own doorbell), rolls back or cancels the partial packet, writes the abort words (lowest queue first, each waiting for room), rebases again and signals the flush done. While a core reset is in progress, the fabric side stays in reset, and the FIFO pointers are cleared only by a handshake that the core starts when both domains are down.
 5. The fabric side leaves reset when ``fabric_rst_n`` is high and it has seen the flush done, and raises its readies one cycle later.
 
 Every queue keeps its state. The words discarded are those of the partial packet alone.

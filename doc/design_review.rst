@@ -1,0 +1,124 @@
+Design review
+=============
+
+The plan of ailanthus-qarb was reviewed against the requirements before design work began, by reading and arithmetic, with concrete cases worked step by step. A second reading of the plan later found six more cases (DR-15 to DR-20). Each fault below was shown by its failing case, the plan was changed, and the change is covered by the bench check or layout run named in the last column. Bench checks are printed in the bench log under the name given (for example ``CHECK DR-2``), and the runs are described in the verification plan (ailanthus-qarb verification).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Slots were released through an ordered list of rewrites. A token that returned while its slot was still mapped found the list empty and was dropped, and the slot never came back. After about 30 rewrites every context write waited for a slot and the stream stopped.
+     - high
+     - Each slot has a mapped bit and a count of loads in flight, and is free when unmapped with a count of zero. A token for a zero count or of an older generation is an error.
+     - Bench run ``slots``: rewrites and loads for longer than 32 slots would last, tokens early, late, twice and out of order, and a check that no slot is lost or reused while a load of it is in flight.
+   * - DR-2
+     - A context write that followed a waiting load of the same pair remapped the pair before the load was granted, so the load streamed the new state, depending on port timing.
+     - high
+     - Decode resolves every load's slot in stream order and stores it in the load's ring word, where its count is also taken.
+     - Bench check ``DR-2``: a load waits behind a busy port while a rewrite of its pair completes and must return the old state.
+   * - DR-3
+     - Holding the command stream for a full ring, or for a slot, could wait on a boundary packet or a token behind the held word.
+     - high
+     - Command fetch never interleaves queues within a draw or dispatch, and a header that breaks the rule is reported. The stream is never held for a slot. A write that finds no slot is dropped with an error, and a write to a new pair may not take the last free slot.
+     - Bench checks ``DR-3``: one ring fills while another queue owns the port, and the slots are exhausted, and traffic must resume with the error status seen.
+   * - DR-4
+     - An owner with no packet left kept its port until its 64-cycle slice ran out, so the workload's rate fell to about a fifth.
+     - high
+     - The owner keeps the port past a boundary only while it has an eligible packet, its slice lasts and no higher priority waits.
+     - Bench run ``workload`` (commands_per_kilocycle, switch_idle_cycles) and check ``DR-4`` with long slices and mixed priorities.
+   * - DR-5
+     - A switch to a dispatch that opens with a context load took more than two idle cycles, because the slot lookup and a bank read by the other port each added a cycle.
+     - medium
+     - The first wide read starts in the cycle after the grant with the slot held beside the arbiter, and switches between head-buffer packets cost no idle cycle.
+     - Bench check ``DR-5``: dispatches that open with context loads on both ports at once, measured by switch_idle_cycles and context_load_cycles.
+   * - DR-6
+     - A queue disabled mid-draw dropped its remaining packets, its boundary packet among them, and kept its port for ever.
+     - high
+     - A disable takes effect at the queue's next boundary for its words and its grants.
+     - Bench check ``DR-6``: each kind of queue is disabled mid-draw and mid-dispatch, and the other queue of its port must then be served.
+   * - DR-7
+     - After a core reset alone, ready stayed high for up to three fabric cycles into the reset, a token could be accepted in the edge at which rename reset, and the next word after the reset was payload taken as a header.
+     - high
+     - The readies fall before the logic behind them is reset, and the fabric side drops the rest of a packet in progress, so decode restarts on a header. DR-18 tightens this further.
+     - Bench run ``core_reset``: a core reset alone mid-packet, mid context write and mid context load, each followed by an access in the first cycle after it ends.
+   * - DR-8
+     - A fabric reset alone returned the write pointer from 13 to 0 in one edge, so three Gray bits changed together and the live reader read stale entries.
+     - medium
+     - The FIFO pointers are cleared only while both domains are in reset. A reset of one side freezes the writer and lets the reader drain, so a pointer never moves by more than one Gray step.
+     - Bench run ``fabric_reset``: a fabric reset alone at every FIFO fill level, each followed by an access in the first cycle after it ends.
+   * - DR-9
+     - Power via stacks at every rail position covered a reserved M6 track for about one rail in four.
+     - high
+     - M5 straps tie the rails, and every stack from M5 to M8 stands between the reserved tracks.
+     - The rule 7c report on the final database, and the grid and IR checks of the sign-off run.
+   * - DR-10
+     - Per-pair capture registers for both ports sent 2,048 beat wires east, which with the crossbar's 1,280 took 94 to 117% of the east-running M4 and M6 tracks.
+     - high
+     - Each port's beats run east through one 256-bit shift chain along the bank row, so 512 beat wires reach the east column.
+     - Global-route overflow and the congestion map of the first routed run.
+   * - DR-11
+     - A registered ready made the block load the next beat over one that was not taken, or halve the port's rate.
+     - high
+     - The ready pin drives the output register's load enable and the skid buffer's read side directly. Only the stall of the stages behind uses the registered copy.
+     - Bench run ``ready_random``: random ready on both consumers, with every beat checked in order, during context loads too.
+   * - DR-12
+     - Head buffers, per-queue read registers and group stages filled 69% of the band between the macro rows before clock, hold and repair buffers, which brought it to 74 to 85%.
+     - medium
+     - The group stage reads the head buffers directly, with no read register in the queue.
+     - The band's density after placement, reported by the placement step.
+   * - DR-13
+     - The plan allowed 770 ps for the arbitration loop. OCV, 60 ps of skew between queue subtrees and the scan flop leave about 630 ps, of which wire to queues 170 um away takes 150 to 200 ps.
+     - medium
+     - The budget is 630 ps, and every queue's loop state sits beside its arbiter, which is placed at the middle of its queues.
+     - Placed timing at the slow corner, with the loop's worst path in the run record.
+   * - DR-14
+     - The size ceiling of 156,000 cells lets synthesis reach 234,000 cells, far above the roughly 110,000 that one sign-off level fits on this machine.
+     - medium
+     - None. The ceiling is a size check set at twice the level's estimate, because synthesis settings alone move the count by half. The planned size is set through ``NUM_QUEUES`` and a synthesis too large for one level fails there.
+     - The cell count of the first synthesis, recorded in the run table.
+   * - DR-15
+     - A mapped bit was cleared only when its pair was rewritten, which takes another slot. After 31 pairs were mapped, a new pair was refused for good, even with every load retired.
+     - high
+     - A context load may carry a last-use flag, which clears its pair's mapping once decode resolves it, so the slot returns with its last token.
+     - Bench check ``case-a``: 31 pairs mapped and retired, then a new pair of queue 8 must get a slot after last-use loads.
+   * - DR-16
+     - After a dropped context write, the next load of the pair sent the state of the previous write, and a load of a pair whose first write was refused had no slot at all.
+     - high
+     - A dropped write clears its pair's mapping. A load of an unmapped pair leaves as one error beat (code 8) that keeps the boundary flag and counts no slot.
+     - Bench check ``case-b``.
+   * - DR-17
+     - A fabric reset inside a dispatch discarded its boundary packet, so the arbiter kept the port for that queue until a core reset, and the full-ring hold then stopped every queue.
+     - high
+     - After the discard, decode writes a one-word abort packet with the boundary flag into the ring of the queue whose draw or dispatch was open, and every queue's doorbell base moves to its write pointer.
+     - Bench check ``case-c``.
+   * - DR-18
+     - A core reset of one or two core cycles could end before the fabric writer stopped, so payload words entered the FIFO after the reset and were decoded as headers, and a long reset let up to three words in while the core was in reset.
+     - high
+     - The core reset is a handshake. The core holds its ports, asks the writer to stop and waits for its synchronized acknowledgement before resetting its logic, and releases the writer only after the FIFOs are drained.
+     - Bench check ``case-d`` and run ``core_reset``.
+   * - DR-19
+     - Rolling back a partial packet after a fabric reset left its words in the head buffer when the ring had been empty, so the next packet's words were taken as its missing payload.
+     - high
+     - The rollback also moves the read pointer and the head buffer's tail back to the packet's start wherever they had passed it, and cancels refills in flight.
+     - Bench check ``case-e``.
+   * - DR-20
+     - Grants of a disabled queue stopped at its next boundary on the port, while words were still written up to the next boundary in the stream, so the ring could fill and hold the stream with the enable packet behind the held word.
+     - high
+     - One boundary serves both sides: the first boundary packet in the stream after the disable. The queue is granted until every packet written before it has left.
+     - Bench check ``case-f``.
+
+Suspected, not shown
+--------------------
+
+These were raised without a failing case and are settled in the specification:
+
+- A status packet takes the port at a boundary ahead of every queue, through the final crossbar stage (ailanthus-qarb specification, section Scheduler).
+- The skid buffer's depth against the stages that must stall is set in the output port's design and checked by the ``ready_random`` run.
+- The saved-pointer rows 120 to 127 are never written or read, so none is read before it is written.
+- The south bank row at 20 queues, the 380 ps insertion cap from a south-centre root and the via counts for the context banks' supply pins are checked by the layout runs when they are made.
