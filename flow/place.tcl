@@ -1,0 +1,71 @@
+# Placement
+
+source flow/timing_views.tcl
+read_db $::env(OUT_DIR)/pdn.odb
+source flow/checks.tcl
+read_constraints $::env(SDC_FILE)
+source $platform/setRC.tcl
+
+# Give the mesh layers a resistance
+# The platform leaves M8 and M9 without one, which stops drop analysis. The values are the extraction rules'.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
+# Set routing layers
+# Signals and clocks stay on M2 to M7. M8 and M9 carry only the power mesh.
+set_routing_layers -signal M2-M7 -clock M2-M7
+
+# Bar cells
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFF* DHL* DLL* SDFL*}
+
+# Pad large cells
+# Every clock gate and every cell with five or more signal pins gets one site on each side. The list holds every
+# such master of the libraries, so that cells that repair brings in are padded too.
+set padded {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        if {[$master getType] ne "CORE"} continue
+        set signals 0
+        foreach mterm [$master getMTerms] {
+            if {[$mterm getSigType] ni {POWER GROUND}} { incr signals }
+        }
+        if {$signals >= 5 || [string match ICG* [$master getName]]} { lappend padded [$master getName] }
+    }
+}
+set_placement_padding -masters $padded -left 1 -right 1
+puts "place: [llength $padded] masters padded"
+
+# Place globally
+global_placement -timing_driven -routability_driven -density 0.72
+
+# Repair design rules
+estimate_parasitics -placement
+repair_design -case_ports
+
+# Repair setup
+# Pins are not swapped and no cone is rebuilt, so the logic stays as synthesized and the equivalence proof of the
+# final netlist stays quick.
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0 -skip_pin_swap
+
+# Place in rows
+detailed_placement
+check_placement -verbose
+
+# Connect supplies of new cells
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+check_macros
+check_supplies
+
+# Report timing
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay max -fields {slew cap fanout} -digits 1
+
+write_db $::env(OUT_DIR)/placed.odb
+write_def $::env(OUT_DIR)/placed.def
