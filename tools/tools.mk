@@ -2,6 +2,7 @@
 
 SYNTH_TOOL := gatesyn
 PNR_TOOL := laypnr
+export LAYOUT_HOOKS := tools/layout_hooks.tcl
 
 # Synthesis
 define run_synthesis

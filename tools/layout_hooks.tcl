@@ -1,0 +1,42 @@
+# Layout hooks of the router
+
+# Keep nets to a layer range
+proc restrict_net_layers {layers nets} {
+    set_net_routing -layers $layers $nets
+}
+
+# Bound the clock tree
+# The tree builder spends skew on data paths unless a skew limit is given, and inverters would flip the SRAMs'
+# clock relative to the leaf buffers that they hang beside.
+proc clock_tree_options {} {
+    return {-no_inverters -max_skew 40}
+}
+
+# Count router violations
+# Mends the markers that the route left and returns the count that remains.
+proc count_route_violations {} {
+    finish_route
+}
+
+# Count wiring faults
+proc count_wiring_faults {} {
+    check_wiring
+}
+
+# Check a route without routing
+# The checker writes its markers to the report and returns nothing, so they are counted there.
+proc check_route {report} {
+    detailed_route -check_only -output_drc $report
+    if {![file exists $report]} { error "check_route: no report $report" }
+    set file [open $report]
+    set count [regexp -all -line {^violation type:} [read $file]]
+    close $file
+    return $count
+}
+
+# Repair a routed design
+# Each round reroutes and extracts only what it changed.
+proc repair_routed {rules} {
+    repair_routed_timing -rounds 3 -extract_args [list -ext_model_file $rules] \
+        -repair_args {-skip_pin_swap} -hold_args {-skip_pin_swap}
+}
