@@ -15,10 +15,15 @@ include tools/tools.mk
 export PLATFORM_DIR
 export OUT_DIR := $(BUILD)
 export SDC_FILE := constraints/func.sdc
+export LAYOUT_SDC := constraints/layout.sdc
 export NETLIST := $(BUILD)/synth/qarb.v
+LATE_COMMON := flow/corner_views.tcl flow/clock_rules.tcl flow/padding.tcl tools/layout_hooks.tcl $(FLOW_COMMON) $(SDC_FILES)
+FINAL := $(BUILD)/final
 
-.PHONY: all synth floorplan macros pins scan pdn place reports picture check-floorplan check-floorplan-bad early clean FORCE
-all: place reports check-floorplan picture
+.PHONY: all synth floorplan macros pins scan pdn global-place stitch place cts repair global-route route eco final views \
+	reports picture routed-picture check-floorplan check-floorplan-bad clock-tree-report clock-tree-report-bad \
+	rule7-report rule7-report-bad early ci-flow clean FORCE
+all: final views reports check-floorplan clock-tree-report rule7-report routed-picture
 
 # Input hashes
 # A stage runs again when the content of its inputs changes. Each stamp holds a hash of the inputs and is
@@ -41,8 +46,28 @@ $(BUILD)/stamps/scan: $(BUILD)/pins.odb FORCE
 	$(call stamp,$(BUILD)/pins.odb flow/scan.tcl $(FLOW_COMMON))
 $(BUILD)/stamps/pdn: $(BUILD)/scan.odb FORCE
 	$(call stamp,$(BUILD)/scan.odb flow/pdn.tcl $(FLOW_COMMON))
-$(BUILD)/stamps/place: $(BUILD)/pdn.odb FORCE
-	$(call stamp,$(BUILD)/pdn.odb flow/place.tcl $(FLOW_COMMON) $(SDC_FILES))
+$(BUILD)/stamps/global_place: $(BUILD)/pdn.odb FORCE
+	$(call stamp,$(BUILD)/pdn.odb flow/global_place.tcl flow/padding.tcl $(FLOW_COMMON) $(SDC_FILES))
+$(BUILD)/stamps/stitch: $(BUILD)/global_place.odb FORCE
+	$(call stamp,$(BUILD)/global_place.odb flow/stitch.tcl $(FLOW_COMMON))
+$(BUILD)/stamps/place: $(BUILD)/stitched.odb FORCE
+	$(call stamp,$(BUILD)/stitched.odb flow/place.tcl flow/padding.tcl $(FLOW_COMMON) $(SDC_FILES))
+$(BUILD)/stamps/cts: $(BUILD)/placed.odb FORCE
+	$(call stamp,$(BUILD)/placed.odb flow/cts.tcl $(LATE_COMMON))
+$(BUILD)/stamps/repair: $(BUILD)/cts.odb FORCE
+	$(call stamp,$(BUILD)/cts.odb flow/repair.tcl $(LATE_COMMON))
+$(BUILD)/stamps/global_route: $(BUILD)/repaired.odb FORCE
+	$(call stamp,$(BUILD)/repaired.odb flow/global_route.tcl $(LATE_COMMON))
+$(BUILD)/stamps/route: $(BUILD)/global_route.odb FORCE
+	$(call stamp,$(BUILD)/global_route.odb flow/detailed_route.tcl $(LATE_COMMON))
+$(BUILD)/stamps/eco: $(BUILD)/routed.odb FORCE
+	$(call stamp,$(BUILD)/routed.odb flow/eco.tcl $(LATE_COMMON))
+$(BUILD)/stamps/final: $(BUILD)/eco.odb FORCE
+	$(call stamp,$(BUILD)/eco.odb flow/final.tcl $(LATE_COMMON))
+$(BUILD)/stamps/gds: $(FINAL)/qarb.def FORCE
+	$(call stamp,$(FINAL)/qarb.def flow/gds_merge.py)
+$(BUILD)/stamps/views: $(FINAL)/qarb.odb FORCE
+	$(call stamp,$(FINAL)/qarb.odb flow/views.tcl flow/mode_views.tcl flow/timing_model.tcl $(LATE_COMMON))
 
 # Synthesis
 synth: $(NETLIST)
@@ -60,7 +85,16 @@ macros: $(BUILD)/macros.odb
 pins: $(BUILD)/pins.odb
 scan: $(BUILD)/scan.odb
 pdn: $(BUILD)/pdn.odb
+global-place: $(BUILD)/global_place.odb
+stitch: $(BUILD)/stitched.odb
 place: $(BUILD)/placed.def
+cts: $(BUILD)/cts.odb
+repair: $(BUILD)/repaired.odb
+global-route: $(BUILD)/global_route.odb
+route: $(BUILD)/routed.odb
+eco: $(BUILD)/eco.odb
+final: $(FINAL)/qarb.gds $(FINAL)/qarb.def
+views: $(BUILD)/views/done
 
 $(BUILD)/floorplan.odb: $(BUILD)/stamps/floorplan
 	$(call run_layout,flow/floorplan.tcl,$(BUILD)/floorplan.log)
@@ -72,8 +106,59 @@ $(BUILD)/scan.odb: $(BUILD)/stamps/scan
 	$(call run_layout,flow/scan.tcl,$(BUILD)/scan.log)
 $(BUILD)/pdn.odb: $(BUILD)/stamps/pdn
 	$(call run_layout,flow/pdn.tcl,$(BUILD)/pdn.log)
-$(BUILD)/placed.def: $(BUILD)/stamps/place
+$(BUILD)/global_place.odb: $(BUILD)/stamps/global_place
+	$(call run_layout,flow/global_place.tcl,$(BUILD)/global_place.log)
+$(BUILD)/stitched.odb: $(BUILD)/stamps/stitch
+	$(call run_layout,flow/stitch.tcl,$(BUILD)/stitch.log)
+	@grep "^stitch: scan_en" $(BUILD)/stitch.log
+$(BUILD)/placed.odb $(BUILD)/placed.def &: $(BUILD)/stamps/place
 	$(call run_layout,flow/place.tcl,$(BUILD)/place.log)
+$(BUILD)/cts.odb: $(BUILD)/stamps/cts
+	$(call run_layout,flow/cts.tcl,$(BUILD)/cts.log)
+$(BUILD)/repaired.odb: $(BUILD)/stamps/repair
+	$(call run_layout,flow/repair.tcl,$(BUILD)/repair.log)
+$(BUILD)/global_route.odb: $(BUILD)/stamps/global_route
+	$(call run_layout,flow/global_route.tcl,$(BUILD)/global_route.log)
+	@grep -h "^global_route:" $(BUILD)/global_route.log
+
+# Detailed routing
+# The stage fails on any violation that the router leaves.
+$(BUILD)/routed.odb: $(BUILD)/stamps/route
+	$(call run_layout,flow/detailed_route.tcl,$(BUILD)/route.log)
+	@grep -h "^detailed_route:" $(BUILD)/route.log
+$(BUILD)/eco.odb: $(BUILD)/stamps/eco
+	$(call run_layout,flow/eco.tcl,$(BUILD)/eco.log)
+	@grep -h "^eco:" $(BUILD)/eco.log
+
+# Fill and final views for sign-off
+$(FINAL)/qarb.odb $(FINAL)/qarb.def $(FINAL)/qarb.v &: $(BUILD)/stamps/final
+	@mkdir -p $(FINAL)
+	FINAL_DIR=$(FINAL) $(call run_layout,flow/final.tcl,$(BUILD)/final.log)
+	@grep -h "^timing:" $(BUILD)/final.log
+
+# Merge the GDS
+# The SRAMs of the kit have no layout, so their cells may stay empty.
+$(FINAL)/qarb.gds: $(BUILD)/stamps/gds
+	klayout -zz -rd def_file=$(FINAL)/qarb.def -rd platform=$(PLATFORM_DIR) -rd allow_empty='fake.*' \
+		-rd gds_file=$@ -r flow/gds_merge.py > $(BUILD)/gds.log 2>&1 || { tail -20 $(BUILD)/gds.log; exit 1; }
+	@grep -h "^gds_merge:" $(BUILD)/gds.log
+
+# Hand-off views
+# Each corner's Liberty model is written in a session that has only that corner loaded.
+$(BUILD)/views/done: $(BUILD)/stamps/views $(FINAL)/qarb.gds
+	@mkdir -p $(BUILD)/views
+	VIEWS_DIR=$(BUILD)/views FINAL_DIR=$(FINAL) $(call run_layout,flow/views.tcl,$(BUILD)/views/views.log)
+	for mode in func shift; do \
+		MODE=$$mode VIEWS_DIR=$(BUILD)/views FINAL_DIR=$(FINAL) \
+			$(call run_layout,flow/mode_views.tcl,$(BUILD)/views/mode_views_$$mode.log) || exit 1; \
+	done
+	for corner in slow fast; do \
+		CORNER=$$corner VIEWS_DIR=$(BUILD)/views FINAL_DIR=$(FINAL) \
+			$(call run_layout,flow/timing_model.tcl,$(BUILD)/views/timing_model_$$corner.log) || exit 1; \
+	done
+	cp $(FINAL)/qarb.gds $(FINAL)/qarb.v $(FINAL)/qarb.spef $(BUILD)/views/
+	@ls $(BUILD)/views
+	@touch $@
 
 # Reports
 reports: $(BUILD)/placed.def
@@ -108,6 +193,61 @@ check-floorplan-bad: $(BUILD)/placed.def
 # Early sign-off on the placed layout
 early: $(BUILD)/placed.def
 	signoff run signoff/qarb.toml -j $(THREADS) --early $(BUILD)/placed.def --out build/signoff-early
+
+# Clock tree report
+# Insertion delay and skew of core_clk in each mode, at the slow and fast corners, on the extracted final layout.
+clock-tree-report: $(FINAL)/qarb.odb
+	@mkdir -p $(BUILD)/reports
+	for mode in func shift; do \
+		MODE=$$mode ODB_FILE=$(FINAL)/qarb.odb SPEF_FILE=$(FINAL)/qarb.spef \
+			$(call layout_command,scripts/clock_tree_report.tcl,$(BUILD)/reports/clock_tree_$$mode.log); \
+		status=$$?; grep -h "^clock_tree_report: \(PASS\|FAIL\)" $(BUILD)/reports/clock_tree_$$mode.log; \
+		if [ $$status -ne 0 ]; then tail -3 $(BUILD)/reports/clock_tree_$$mode.log; exit 1; fi; \
+	done
+
+# Show that the clock tree report fails on a bad tree
+clock-tree-report-bad: $(FINAL)/qarb.odb
+	@mkdir -p $(BUILD)/bad
+	ODB_FILE=$(FINAL)/qarb.odb BAD_ODB=$(BUILD)/bad/clock_tree.odb \
+		$(call run_layout,tests/cases/bad_clock_tree.tcl,$(BUILD)/bad/clock_tree_case.log)
+	@if MODE=func ODB_FILE=$(BUILD)/bad/clock_tree.odb SPEF_FILE=$(FINAL)/qarb.spef \
+		$(call layout_command,scripts/clock_tree_report.tcl,$(BUILD)/bad/clock_tree_report.log); then \
+		echo "clock-tree-report-bad: the report passed a bad tree"; exit 1; \
+	else \
+		grep "^clock_tree_report: FAIL" $(BUILD)/bad/clock_tree_report.log || { echo "clock-tree-report-bad: the report stopped without a verdict"; exit 1; }; \
+		echo "clock-tree-report-bad: the report failed as it must"; \
+	fi
+
+# Rule 7 report on the final database
+rule7-report: $(FINAL)/qarb.odb
+	@mkdir -p $(BUILD)/reports
+	ODB_FILE=$(FINAL)/qarb.odb $(call run_layout,scripts/rule7_report.tcl,$(BUILD)/reports/rule7.log)
+	@grep -h "^rule7_report: \(PASS\|FAIL\)" $(BUILD)/reports/rule7.log
+
+# Show that the rule 7 report fails on a bad database
+rule7-report-bad: $(FINAL)/qarb.odb
+	@mkdir -p $(BUILD)/bad
+	ODB_FILE=$(FINAL)/qarb.odb BAD_ODB=$(BUILD)/bad/rule7.odb \
+		$(call run_layout,tests/cases/bad_rule7.tcl,$(BUILD)/bad/rule7_case.log)
+	@if ODB_FILE=$(BUILD)/bad/rule7.odb $(call layout_command,scripts/rule7_report.tcl,$(BUILD)/bad/rule7_report.log); then \
+		echo "rule7-report-bad: the report passed a bad database"; exit 1; \
+	else \
+		grep "^rule7_report: FAIL" $(BUILD)/bad/rule7_report.log || { echo "rule7-report-bad: the report stopped without a verdict"; exit 1; }; \
+		echo "rule7-report-bad: the report failed as it must"; \
+	fi
+
+# Routed picture
+routed-picture: $(BUILD)/routed.png
+$(BUILD)/routed.png: $(FINAL)/qarb.def scripts/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=$@ openroad -no_splash -exit scripts/picture.tcl > $(BUILD)/routed_picture.log 2>&1
+
+# Flow in CI
+# The flow runs at full size through detailed routing, which fails on any router violation, and then its slack
+# is held against signoff/pending.
+ci-flow: $(BUILD)/routed.odb
+	@mkdir -p $(BUILD)/reports
+	ODB_FILE=$(BUILD)/routed.odb $(call run_layout,scripts/routed_slack.tcl,$(BUILD)/reports/routed_slack.log)
+	@grep -h "^routed_slack:" $(BUILD)/reports/routed_slack.log
 
 clean:
 	rm -rf $(BUILD)

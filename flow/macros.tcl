@@ -67,9 +67,26 @@ for {set pair 0} {$pair < 4} {incr pair} {
 
 # Place state banks
 # Facing pairs along the south edge. Compute queues run from the west, with a gap at the centre for the core clock
-# pins, and the graphics queues 0 and 1 take the east end, next to the graphics port.
+# pins, and the graphics queues 0 and 1 take the east end, next to the graphics port. Each bank has over 200 pins
+# on its channel edge, so a channel carries over 400 wires north. At 8 um the router left over a thousand
+# violations at the pins, and 14 um keeps the vertical tracks there about half used.
 set state_width [expr {double([[[dict get $state_banks 0] getMaster] getWidth]) / $dbu}]
-set state_channel 8.0
+
+# Keep the pin column between M5 tracks
+# The state bank's pins are 24 nm wide at its edge. Where an M5 track ran through them, the router climbed
+# straight off every pin to M5, and the stubs of neighbouring pins and the supply bars left hundreds of
+# violations. A bank is moved by at most half a track so that its pins lie midway between two M5 tracks.
+set m5_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
+set m5_tracks [$m5_grid getGridX]
+set m5_first [expr {double([lindex $m5_tracks 0]) / $dbu}]
+set m5_pitch [expr {double([lindex $m5_tracks 1] - [lindex $m5_tracks 0]) / $dbu}]
+proc off_track {x orientation} {
+    set pin [expr {$orientation eq "MY" ? $x + $::state_width - 0.012 : $x + 0.012}]
+    set steps [expr {round(($pin - $::m5_first - $::m5_pitch / 2) / $::m5_pitch)}]
+    set middle [expr {$::m5_first + $::m5_pitch / 2 + $steps * $::m5_pitch}]
+    return [expr {$x + $middle - $pin}]
+}
+set state_channel 14.0
 set centre_gap 10.0
 set pair_count [expr {$queue_count / 2}]
 set order {}
@@ -87,8 +104,9 @@ set centre_pair [expr {$pair_count / 2}]
 for {set pair 0} {$pair < $pair_count} {incr pair} {
     set x [expr {$row_left + $pair * $slot + ($slot - $state_pair_width) / 2}]
     if {$pair >= $centre_pair} { set x [expr {$x + $centre_gap}] }
-    place_bank [dict get $state_banks [lindex $order [expr {2 * $pair}]]] $x $core_bottom MY
-    place_bank [dict get $state_banks [lindex $order [expr {2 * $pair + 1}]]] [expr {$x + $state_width + $state_channel}] $core_bottom R0
+    place_bank [dict get $state_banks [lindex $order [expr {2 * $pair}]]] [off_track $x MY] $core_bottom MY
+    place_bank [dict get $state_banks [lindex $order [expr {2 * $pair + 1}]]] \
+        [off_track [expr {$x + $state_width + $state_channel}] R0] $core_bottom R0
 }
 set centre [expr {$row_left + $centre_pair * $slot + $centre_gap / 2}]
 puts [format "macros: centre gap at x = %.3f" $centre]

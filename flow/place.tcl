@@ -1,7 +1,7 @@
 # Placement
 
 source flow/timing_views.tcl
-read_db $::env(OUT_DIR)/pdn.odb
+read_db $::env(OUT_DIR)/stitched.odb
 source flow/checks.tcl
 read_constraints $::env(SDC_FILE)
 source $platform/setRC.tcl
@@ -18,25 +18,7 @@ set_routing_layers -signal M2-M7 -clock M2-M7
 # Bar cells
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFF* DHL* DLL* SDFL*}
 
-# Pad large cells
-# Every clock gate and every cell with five or more signal pins gets one site on each side. The list holds every
-# such master of the libraries, so that cells that repair brings in are padded too.
-set padded {}
-foreach lib [[ord::get_db] getLibs] {
-    foreach master [$lib getMasters] {
-        if {[$master getType] ne "CORE"} continue
-        set signals 0
-        foreach mterm [$master getMTerms] {
-            if {[$mterm getSigType] ni {POWER GROUND}} { incr signals }
-        }
-        if {$signals >= 5 || [string match ICG* [$master getName]]} { lappend padded [$master getName] }
-    }
-}
-set_placement_padding -masters $padded -left 1 -right 1
-puts "place: [llength $padded] masters padded"
-
-# Place globally
-global_placement -timing_driven -routability_driven -density 0.72
+source flow/padding.tcl
 
 # Repair design rules
 estimate_parasitics -placement

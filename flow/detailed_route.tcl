@@ -1,0 +1,33 @@
+# Detailed routing
+
+source flow/corner_views.tcl
+read_db $::env(OUT_DIR)/global_route.odb
+source $platform/setRC.tcl
+source flow/clock_rules.tcl
+set_routing_layers -signal M2-M7 -clock M6-M7
+apply_clock_rules
+
+# Route in detail
+detailed_route -output_drc $::env(OUT_DIR)/route_drc.rpt -droute_end_iter 64 -verbose 1
+
+# Check antennas
+# The kit's LEF has no antenna rules, so this finds nothing unless the kit gains some.
+set antennas [check_antennas]
+if {$antennas} {
+    repair_antennas -jumper_only
+    detailed_route -output_drc $::env(OUT_DIR)/route_drc.rpt -droute_end_iter 64 -verbose 1
+    set antennas [check_antennas]
+}
+
+# Count what is left
+set violations [count_route_violations]
+set faults [count_wiring_faults]
+puts "detailed_route: $violations violations, $faults wiring faults, $antennas antenna violations"
+
+# Keep a dirty route apart
+# Only a clean route becomes the checkpoint, so a later make never takes a dirty one for done.
+if {$violations || $faults || $antennas} {
+    write_db $::env(OUT_DIR)/routed_dirty.odb
+    error "detailed_route: the route is not clean, see routed_dirty.odb and route_drc.rpt"
+}
+write_db $::env(OUT_DIR)/routed.odb
