@@ -56,7 +56,8 @@ command            0 to 3           the queue's ring, then one beat on the queue
 context write      128              the context store (1 KB of state), never to a ring
 context load       0                the queue's ring, then 32 beats of state on the port
 configuration      0                the queue's enable, priority and slice registers
-status request     0                one status packet on the queue's port
+status request     0                one status packet on the queue's port, merged with one
+                                    for the same queue that is still waiting
 reserved (5 to 7)  0                dropped and reported
 =================  ===============  =======================================================
 
@@ -136,7 +137,7 @@ Word    Bits    Field
 3       8:6     generation
 ======  ======  ====================================================
 
-All other bits are zero.
+Each pointer field holds a position as the doorbell word does, the row in its low seven bits and the wrap bit above them. The fields are sampled when the packet is formed, not when it was requested, and a request for a queue whose status packet is still waiting is merged into that packet. All other bits are zero.
 
 Error packet
 ------------

@@ -1,0 +1,160 @@
+ailanthus-qarb verification
+===========================
+
+The block is verified at its ports by one self-checking testbench, ``qarb_tb``, written from the specification and the interface description without reference to the RTL. Every word that the testbench sends on the command, doorbell and retire ports is also given to a transaction-level reference model, which predicts every beat of both output ports. A scoreboard compares each beat that is taken with the prediction, and a set of rule checks judges what depends on arbitration timing. A run ends with ``BENCH PASS`` only when no check has failed and every predicted beat has left.
+
+Testbench
+---------
+
+=====================================  =========================================================
+File                                   Contents
+=====================================  =========================================================
+``model/qarb_model_pkg.sv``            Reference model: packet framing, rings and positions, doorbell
+                                       base and coverage, enable and the disable rule, the
+                                       no-interleaving check, configuration, the rename table and slot
+                                       states, tokens and generation, status and error packets, and
+                                       what each reset clears
+``tb/qarb_check_pkg.sv``               Scoreboard and rule checks of one output port
+``tb/qarb_stimulus_pkg.sv``            Packet and doorbell builders, with a seeded random generator
+``tb/qarb_tb.sv``                      Clocks, resets, drivers, consumers, the retire agent, the
+                                       reset-time checks and the run selection
+``tb/qarb_tests.svh``                  The runs
+``tb/macros/ICGx1_ASAP7_75t_L.sv``     Latch-based model of the clock gate cell, for simulation
+``tb/qarb_tb.f``                       All source files in compile order, for a local simulation
+``tb/bench.json``                      Bench files and run arguments, in the form of the design file
+=====================================  =========================================================
+
+The fabric clock runs at 1.25 ns and the core clock at the period given by ``+period_ns`` (0.909 ns when it is absent). The two clocks are started with an offset, so their edges drift against each other. Both resets are held low together for 15 ns at the start of every run. No output is judged before that reset has been released and every ready output has risen, because gate-level runs start from random and all-ones states.
+
+What is predicted exactly
+-------------------------
+
+The model processes the command stream in stream order, at the edge at which each word is accepted. For every queue it keeps the ordered list of beats that the queue must send: one command beat per command packet, 32 state beats per context load of a mapped pair (the last with the token and the load's boundary flag), one error beat of code 8 for a load of an unmapped pair, and one abort beat of code 9 after a fabric reset that cut an open draw or dispatch. The slot that a context write takes, the data that a load returns and the token that it carries are predicted from the rename rules of the specification, so the lowest-free-slot rule, the last-free-slot rule, the last-use flag and the mapping cleared by a dropped write are all checked through the token and data of later loads.
+
+Status and error packets are predicted in three ordered lists for each port: those raised by the command stream, by the doorbell stream and by retire tokens. A status packet is compared in full only at a quiet point, after the testbench has drained every beat and returned every token. Elsewhere its pointers, head-buffer count, error count and free-slot count are left out, because the specification does not say at which cycle a status packet samples them.
+
+Tokens are returned by the retire agent with random delays and in random order. Whether a token frees a slot before or after a context write takes one depends on timing, so the agent returns no token from just before a context write header until 64 core cycles after its last payload word. Tokens that are wrong on purpose (returned twice, of another generation, or for an idle slot) are sent only when the command stream is idle.
+
+What is judged by rule
+----------------------
+
+Where the order of beats on a port depends on arbitration timing, the scoreboard checks these rules instead:
+
+- No beat of another queue, and no status or error beat, appears between a beat without the boundary flag and its queue's boundary beat.
+- A beat offered and not taken is offered again unchanged in the next cycle.
+- Once a context load has started, a state beat is taken in every cycle in which ready is high, as long as ready has not fallen since the load's first beat.
+- At a boundary, no queue wins against a queue of higher priority that was eligible, and no queue wins against an older eligible queue of equal priority. The owner does not keep the port past its slice against an eligible queue of equal priority, and does not give it up while it has an eligible packet and slice left.
+- A switch to a queue that was eligible takes at most two idle cycles.
+- A status or error packet that has waited is sent ahead of the next queue at a boundary.
+- No packet leaves before a doorbell has covered it.
+
+A queue counts as eligible for these rules only when its head packet and the doorbell that covers it were accepted at least 30 core cycles earlier, and only decisions made after at least eight cycles of ready are judged, so that pipeline latency is never taken for a fault. The owner's claim to keep the port is judged only when it took the port with a full head buffer and has sent single words since, because the head buffer refills one word a cycle. The summary line of each run gives the number of boundary decisions that were judged.
+
+Ready outputs are checked in every cycle. Outside resets, ``retire_ready`` and ``doorbell_ready`` must be high, and ``cmd_ready`` must be high while no queue holds more than 96 words. After ``core_rst_n`` falls, ``retire_ready``, ``gfx_valid`` and ``cmp_valid`` must be low within four core cycles, and ``cmd_ready`` and ``doorbell_ready`` within three further fabric cycles. They stay low until the core comes back, and ``cmd_ready`` may rise only after ``retire_ready``. After ``fabric_rst_n`` falls, ``cmd_ready`` and ``doorbell_ready`` must be low within three fabric cycles.
+
+Runs
+----
+
+Each run is selected with ``+test=NAME`` and, for the random run, ``+seed=N``. Every run first checks the complete status of queues 2 and 0 after power-up, and prints one ``CHECK name: ok`` or ``CHECK name: FAIL`` line for each named check.
+
+================  ======================  ==================================================================
+Run               Plusargs                Named checks
+================  ======================  ==================================================================
+workload          ``+test=workload``      8,000 single-word commands in dispatches of eight over all
+                                          queues, both ports always ready. Every command must have left
+                                          64 core cycles after the last acceptance. DR-4
+random            ``+test=random          DR-5 (loads opening dispatches on both ports at once), DR-11
+                  +seed=1`` to ``4``      (random traffic with loads, rewrites and configuration under
+                                          random, bursty and stalled ready on both ports), DR-1 (a token
+                                          returned twice)
+rename            ``+test=rename``        DR-1 (40 rewrites of eight pairs with tokens early, late, twice
+                                          and out of order), slot exhaustion with the last-free-slot
+                                          rule, case (a), case (b), DR-3 (stream goes on after
+                                          exhaustion), DR-2
+errors            ``+test=errors``        Reserved type and queue out of range (code 7), bad doorbell
+                                          (code 6), interleaving (code 1), bad and stale tokens (codes 4
+                                          and 5), disabled queue, four waiting status requests,
+                                          positions past the wrap in status, DR-3 (full ring), the
+                                          error list of four
+disable           ``+test=disable``       DR-6 for a graphics and a compute queue, a disable with no open
+                                          dispatch, case (f), dropped words counted past 64
+core_reset        ``+test=core_reset``    DR-7 in mid-packet with a command, a doorbell and a stale token
+                                          in the first cycle after the reset, DR-7 state and generation,
+                                          DR-7 in mid context write, DR-7 in mid context load, DR-7 under
+                                          load (every register back at its reset value), case (d) with a
+                                          reset of one core cycle
+fabric_reset      ``+test=fabric_reset``  DR-8 in mid-packet with a header in the first cycle after the
+                                          reset, case (e), a partial context write, case (c), DR-8 with
+                                          the stream held and 2, 5 and 9 words in flight
+priority          ``+test=priority``      DR-4 (owner with nothing eligible), priority order on both ports,
+                                          long slice, slice of 0, a higher priority arriving during a
+                                          slice, a slice of 100 cycles on each port, a backlog of 40
+                                          words on every queue, configuration during a draw
+================  ======================  ==================================================================
+
+The checks of the fabric-reset run are separated by a reset of both domains, so a fault in one case is not carried into the next.
+
+Figures
+-------
+
+Runs print ``FIGURE context_load_cycles N`` (core cycles from the first to the last beat of a context load taken with ready high throughout, so 32 is the target) and ``FIGURE switch_idle_cycles N`` (idle cycles between a boundary beat and the next queue's first beat) with the worst value they measured. The workload run prints ``FIGURE commands_per_kilocycle N``, which is 1000 x 8000 divided by the fabric cycles from the first acceptance to the last, plus one. Its activity is the one used for power.
+
+==========================  =======  ===================================
+Figure                      Target   Measured (RTL)
+==========================  =======  ===================================
+commands_per_kilocycle      >= 1000  1000
+context_load_cycles         <= 32    32
+switch_idle_cycles          <= 2     2 (random runs), 1 (rename run)
+==========================  =======  ===================================
+
+Running one run
+---------------
+
+``tb/qarb_tb.f`` lists every file in compile order, with the include folder. With Verilator, from the project's root:
+
+.. code-block:: sh
+
+   verilator --binary --timing -Wno-fatal -j 4 -f tb/qarb_tb.f --top qarb_tb \
+       -Mdir build/tb/obj -o qarb_sim
+   build/tb/obj/qarb_sim +test=rename +period_ns=0.909
+
+The four-state simulator takes the same file list and plusargs (see tools/). Add ``+trace`` to print every beat taken and every packet the model completes. The watchdog ends a run with ``BENCH FAIL`` after 400 us of simulated time, or after ``+watchdog_ns=N``.
+
+All eleven runs together take about 5 s of Verilator time, most of it in the fabric-reset run while its failing cases wait out their drain limits. A build takes about 40 s.
+
+Checks that fail today
+----------------------
+
+These checks fail on the current RTL. Each is kept in its run until the RTL is corrected.
+
+============================================  =============  ======================================================
+Check                                         Run            Observed, and the rule it breaks
+============================================  =============  ======================================================
+DR-8 fabric reset in mid-packet               fabric_reset   The partly received packet is not discarded. The next
+                                                             header after the reset is taken as its payload (about
+                                                             251 ns). Specification, Fabric reset alone, step 2
+(e) fabric reset after a header and one       fabric_reset   As above: queue 6's first beat after the reset holds
+payload word                                                 the old header, the old word and the new header
+Fabric reset in mid context write             fabric_reset   The words after the reset fill the interrupted
+                                                             context write, and the following load never leaves.
+                                                             Specification, Fabric reset alone, step 2
+(c) fabric reset inside a two-packet          fabric_reset   The abort beat leaves, but the next packet of queue
+dispatch                                                     11 is reported as interleaved (code 1), and queues 11
+                                                             and 0 never send. Status of queue 11 shows one word
+                                                             written and no doorbell. Specification, Fabric reset
+                                                             alone, steps 3 and 4
+DR-8 with the stream held (2, 5, 9 words)     fabric_reset   Packets sent after the reset never leave.
+                                                             Specification, Fabric reset alone
+Status pointers past the wrap                 errors         A status packet gives the raw wrap bit and row
+                                                             (0x8c for position 132). Specification, Doorbell word
+                                                             and Status packet
+Four error packets wait for a busy port       errors         Five of six bad doorbells are reported while the port
+                                                             is owned mid-dispatch. Specification, Error packet
+Four status requests waiting for a busy port  errors         Requests for queues 13, 11, 11 and 10 give three
+                                                             packets. Specification, Packets (status request)
+============================================  =============  ======================================================
+
+What is not checked
+-------------------
+
+The scan outputs are not checked, because they are tied low in the RTL and carry the chains in the routed netlist. The order of status packets of different queues is free, and two statuses of one queue are expected in request order. Positions that the sender counts include words dropped for a disabled queue, as the interface description states, so the doorbell pointer of such a queue runs ahead of its write pointer.
