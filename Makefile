@@ -253,3 +253,4 @@ clean:
 	rm -rf $(BUILD)
 
 FORCE:
+include tools/checks.mk
