@@ -1,0 +1,19 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. The records beside this file give the paths, causes and fixes. Timing is setup and hold slack at the slow and fast corners in ``func``, with 5% derates, 10% on the SRAMs and the locked uncertainties. Rows before the clock tree use ideal clocks.
+
+===  ======  ==============  ==========  ===  =========  ========  ==========  ==========  ===================
+Run  Queues  Stage reached   WNS (ps)    TNS  Hold (ps)  Overflow  Router DRC  Core (um2)  Record
+===  ======  ==============  ==========  ===  =========  ========  ==========  ==========  ===================
+R1   16      placement       +61.1       0    not run    not run   not run     51,013      sizing
+R2   16      placement       +68.5       0    not run    not run   not run     51,015      sizing
+Q12  12      placement       +48.7       0    not run    not run   not run     44,732      sizing
+Q8   8       placement       +63.1       0    not run    not run   not run     38,657      sizing
+B2   8       detailed route  +30.1 (GR)  0    +8.2       0         1,169       38,656      state-bank-channels
+B3   8       detailed route  +7.9 (GR)   0    +5.0       0         807         38,656      state-bank-channels
+B4   8       detailed route  +40.8 (GR)  0    +7.0       0         804         38,656      state-bank-channels
+B6   8       GDS and views   +32.2       0    +3.0       0         0           38,656      first-full-pass
+===  ======  ==============  ==========  ===  =========  ========  ==========  ==========  ===================
+
+GR marks slack read at global routing, before detailed routing stopped.

@@ -1,0 +1,21 @@
+Sizing: NUM_QUEUES from the first synthesis and placement
+==========================================================
+
+The first synthesis of the full RTL was run at the planned 16 queues, and the same flow was then run through placement at 12 and 8 queues. Each run used the flow of the commit that added the layout flow through placement, eight threads, the slow corner, 5% derates (10% on the SRAMs), 27 ps of uncertainty and ideal clocks.
+
+=============  ===================  ===================  ====================  ==================  ========
+NUM_QUEUES     Synthesized cells    Placed instances     of which taps and     Core (um)           WNS (ps)
+                                                         endcaps
+=============  ===================  ===================  ====================  ==================  ========
+16             101,520              122,978              11,928                285.8 x 178.5       +68.5
+12             82,410               100,492              10,493                267.7 x 167.1       +48.7
+8              65,024               80,132               9,225                 248.6 x 155.5       +63.1
+=============  ===================  ===================  ====================  ==================  ========
+
+The count grows by about 4,300 synthesized cells and 5,300 placed instances per queue. The plan's estimate of 68,000 cells at 16 queues left out one cost of the kit: its only scan flop, ``SDFHx1``, and the plain flop that synthesis maps to before the swap have only an inverted output, so with every register kept at its own polarity each of the 21,451 registers at 16 queues is followed by an inverter. The head buffers and their read multiplexers are the rest of the difference.
+
+NUM_QUEUES is set to 8, whose placed instance count of 80,132 lies nearest the planned 78,000. The next setting above, 9, would add about 5,300 instances and lie further off. At 8 queues the block has two graphics and six compute queues, 16 SRAM macros (eight state banks and eight context banks) and a core about a quarter smaller than at 16 queues. Per-port throughput does not depend on the setting.
+
+At 16 queues synthesis also comes within 10% of the roughly 110,000 cells that one sign-off level fits on this machine, which left no room for scan and repair growth.
+
+The worst placed paths at 16 queues were logic, not wire: ``u_decode.write_shadow[41]`` to ``u_decode.room[27]`` (785 ps, 16 levels through a carry chain) and ``u_rename.slot_count[0]`` to ``u_rename.free_slots[4]`` (792 ps). Both met the period with ideal clocks.
