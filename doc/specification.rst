@@ -248,7 +248,8 @@ fabric_clk    clock, func             1.25 ns, setup uncertainty 38 ps, hold 8 p
 core_clk,     clocks, shift           10 ns on both ports, same uncertainties
 fabric_clk
 func          mode                    functional, ``scan_en`` held at 0
-shift         mode                    scan shift, ``scan_en`` held at 1
+shift         mode                    scan shift, ``scan_en`` held at 1, both resets held
+                                      inactive
 ============  ======================  ================================================
 
 Only the ingress FIFOs' write sides, the packet-length tracker and the fabric half of the reset control run on ``fabric_clk``. Every register resets synchronously from its own domain's synchronized reset, because the kit's scan flop has no asynchronous reset. The raw reset pins feed only the reset synchronizers. A reset pulse must last at least one period of its own clock. Every crossing goes through a ``qarb_sync`` of two stages, or is FIFO data qualified by a synchronized Gray pointer.
@@ -315,7 +316,9 @@ Pins lie on the edges of the plan: command, doorbell, ``fabric_clk`` and ``fabri
 Sizes
 -----
 
-The macros take 16 x 8.36 x 33.6 um (4,494 um²) for the state banks and 8 x 16.72 x 84 um (11,236 um²) for the context banks, 15,730 um² in all. The plan's first estimate of 18,000 scan flops at 0.36 um² and 50,000 other cells at 0.08 um² adds about 10,600 um², so at 62% the core is about 42,500 um², about 261 x 163 um. The context bank row is 84 um tall and the state bank row 33.6 um, which leaves a band of about 45 um between them. The eight context banks in pairs with 11 um channels are about 178 um wide, and the 16 state banks in pairs with the centre gap about 150 um. The first synthesis gives the real figure, recorded with the run that gave it.
+At 8 queues the macros take 8 x 8.36 x 33.6 um (2,247 um²) for the state banks and 8 x 16.72 x 84 um (11,236 um²) for the context banks, 13,483 um² in all. At the plan's 16 queues the state banks took 4,494 um² and the macros 15,730 um². The plan's first estimate of 18,000 scan flops at 0.36 um² and 50,000 other cells at 0.08 um² adds about 10,600 um², so at 62% the core is about 42,500 um², about 261 x 163 um. The context bank row is 84 um tall and the state bank row 33.6 um, which leaves a band of about 45 um between them. The eight context banks in pairs with 11 um channels are about 178 um wide, and the 16 state banks in pairs with the centre gap about 150 um. The first synthesis gave 101,520 cells at 16 queues and 65,024 at 8, because the kit's plain and scan flops have only an inverted output and each register is followed by an inverter. ``NUM_QUEUES`` is set to 8, whose 80,132 placed instances come nearest the planned 78,000 (run record Sizing). The core is then 248.56 x 155.52 um.
+
+Each state bank has about 210 signal pins at a 0.144 um pitch on one edge, so a facing pair sends over 400 wires into its channel. The channels between facing state banks are therefore 14 um wide, which leaves about half of the channel's vertical tracks free, and each bank is moved by at most 24 nm so that its pin column lies between two M5 tracks (run record Detailed routing at the state bank pins).
 
 Flops, by function, at 16 queues: head buffers 16 x 8 x 64 = 8,192, the context assembly register 1,024, the two shift chains 2,048, the group and final stages about 2,800, the output ports about 1,700, the FIFOs 768, the queues' pointers and configuration and the rename table about 1,500, in all about 18,000.
 
