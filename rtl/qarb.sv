@@ -1,6 +1,6 @@
 // Multi-queue command arbiter
 module qarb #(
-    parameter int NUM_QUEUES = 16
+    parameter int NUM_QUEUES = 8
 ) (
     input  logic         fabric_clk,
     input  logic         fabric_rst_n,

@@ -2,7 +2,7 @@
 module qarb_async_fifo #(
     parameter int WIDTH = 64,
     parameter bit TRACK_PACKETS = 1'b0,
-    parameter int NUM_QUEUES = 16
+    parameter int NUM_QUEUES = 8
 ) (
     input  logic             write_clk,
     input  logic             write_reset,

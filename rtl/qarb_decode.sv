@@ -1,6 +1,6 @@
 // Command and doorbell decode
 module qarb_decode #(
-    parameter int NUM_QUEUES = 16
+    parameter int NUM_QUEUES = 8
 ) (
     input  logic                        clk,
     input  logic                        reset,
@@ -408,7 +408,6 @@ module qarb_decode #(
     // Per-queue state
     for (genvar q = 0; q < NUM_QUEUES; q++) begin : g_queue
         logic [7:0] used;
-        logic [7:0] free;
         logic       hit_write;
         logic       hit_header;
         logic       hit_complete;
@@ -431,9 +430,9 @@ module qarb_decode #(
         end
 
         // Room flags
-        // A read pointer still ahead of a rolled-back write pointer shows as no room until it follows.
+        // Flag k is set while more than k of the 120 rows are free. A read pointer still ahead of a rolled-back write
+        // pointer counts more than 120 rows used, so it shows as no room until it follows.
         assign used = position_distance(write_shadow[q], read_position[q]);
-        assign free = (used > 8'd120) ? 8'd0 : 8'd120 - used;
 
         always_ff @(posedge clk) begin
             if (reset) begin
@@ -441,7 +440,7 @@ module qarb_decode #(
             end
             else begin
                 for (int k = 0; k < 5; k++) begin
-                    room[q][k] <= free > 8'(k);
+                    room[q][k] <= used < 8'(120 - k);
                 end
             end
         end

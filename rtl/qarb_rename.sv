@@ -1,6 +1,6 @@
 // Context rename and retire tokens
 module qarb_rename #(
-    parameter int NUM_QUEUES = 16
+    parameter int NUM_QUEUES = 8
 ) (
     input  logic        clk,
     input  logic        reset,

@@ -114,11 +114,13 @@ module qarb_reset_control (
     end
 
     // Reset the core logic once the writer has stopped
+    // While both domains are down the writer's readies are already low, so the reset starts without the
+    // handshake. That also gives the register a value through power-up, before any acknowledgement exists.
     always_ff @(posedge clk) begin
         if (release_core) begin
             core_reset <= 1'b0;
         end
-        else if (stop && acknowledge_synced) begin
+        else if ((stop && acknowledge_synced) || (core_reset_request && fabric_down)) begin
             core_reset <= 1'b1;
         end
     end

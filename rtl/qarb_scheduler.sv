@@ -1,7 +1,7 @@
 // Scheduler
 
 module qarb_scheduler #(
-    parameter int NUM_QUEUES = 16
+    parameter int NUM_QUEUES = 8
 ) (
     input  logic                       clk,
     input  logic                       reset,

@@ -1,7 +1,7 @@
 // Status and error packets
 
 module qarb_status #(
-    parameter int NUM_QUEUES = 16
+    parameter int NUM_QUEUES = 8
 ) (
     input  logic                        clk,
     input  logic                        reset,
@@ -90,6 +90,7 @@ module qarb_status #(
         logic [ERROR_BITS-1:0] waiting [4];
         logic [1:0]            head;
         logic [2:0]            fill;
+        logic [2:0]            queued;
         logic                  first_push;
         logic                  second_push;
         logic [ERROR_BITS-1:0] first_error;
@@ -100,6 +101,7 @@ module qarb_status #(
         logic                  pop;
 
         logic                  packet_valid;
+        logic                  packet_error;
         logic                  in_flight;
         logic                  packet_free;
         logic [COUNT-1:0]      candidates;
@@ -109,7 +111,8 @@ module qarb_status #(
         logic [ERROR_BITS-1:0] oldest;
 
         // Queue up to four errors
-        // A second error in one cycle can only come from a token, so it goes behind the decode error.
+        // The error already formed for the port counts as one of the four. A second error in one cycle can only come
+        // from a token, so it goes behind the decode error.
         if (p == 0) begin : g_graphics_errors
             assign first_push = decode_error_valid & ~decode_to_compute;
             assign second_push = 1'b0;
@@ -120,8 +123,9 @@ module qarb_status #(
 
         assign first_error = {decode_error_code, decode_error_queue, decode_error_word};
         assign second_error = {token_error_code, token_error_queue, token_error_word};
-        assign first_fits = first_push & fill != 3'd4;
-        assign second_fits = second_push & (fill + {2'd0, first_fits}) != 3'd4;
+        assign queued = fill + {2'd0, packet_valid & packet_error};
+        assign first_fits = first_push & queued != 3'd4;
+        assign second_fits = second_push & (queued + {2'd0, first_fits}) != 3'd4;
         assign tail = head + fill[1:0];
         assign pop = packet_free & fill != 3'd0;
 
@@ -175,10 +179,12 @@ module qarb_status #(
         always_ff @(posedge clk) begin
             if (reset) begin
                 packet_valid <= 1'b0;
+                packet_error <= 1'b0;
                 in_flight <= 1'b0;
             end else begin
                 if (packet_free) begin
                     packet_valid <= pop | (|chosen);
+                    packet_error <= pop;
                 end
                 in_flight <= status_grant[p] | (in_flight & ~status_taken[p]);
             end
