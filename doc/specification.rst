@@ -257,7 +257,7 @@ Only the ingress FIFOs' write sides, the packet-length tracker and the fabric ha
 Power-up
 --------
 
-Both resets must be held together for at least four cycles of the slower clock, that is 5 ns. The FIFO pointers and the generation are cleared only while both domains are in reset. All other registers are cleared by their own domain's reset.
+Both resets must be held together for at least four cycles of the slower clock, that is 5 ns. While both domains are in reset, the core logic reset starts without the stop handshake, because the writer's readies are already low. The FIFO pointers and the generation are cleared only while both domains are in reset. All other registers are cleared by their own domain's reset.
 
 Core reset alone
 ----------------
@@ -275,7 +275,7 @@ Every word in the FIFOs, every ring and every context slot is discarded. Command
 Fabric reset alone
 ------------------
 
-1. ``fabric_rst_n`` is sampled by a two-stage synchronizer in the fabric domain, whose output drops ``cmd_ready`` and ``doorbell_ready`` one fabric cycle before the fabric logic is reset. The write pointers are frozen, not cleared.
+1. ``fabric_rst_n`` is sampled by a two-stage synchronizer in the fabric domain, whose output drops ``cmd_ready`` and ``doorbell_ready`` one fabric cycle before the fabric logic is reset. The write pointers are frozen, not cleared. Command fetch, which is reset with the fabric domain, offers nothing while ``fabric_rst_n`` is low, and a word accepted before the readies fall belongs to the old stream.
 2. The core sees the fabric reset after a three-stage synchronizer, decodes every complete packet and every doorbell already in the FIFOs, and then discards a packet that was only partly received. It rolls that queue's write pointer back to the packet's start, and also its read pointer and head buffer wherever they had passed the start, cancelling refills in flight. A partial context write returns its slot and leaves the old mapping in place.
 3. If a queue had an open draw or dispatch (its last complete ring packet had no boundary flag), decode writes a one-word abort packet with the boundary flag into that queue's ring. It is sent as an error beat with code 9 and releases the port.
 4. Every queue's doorbell base and doorbell pointer are set to its write pointer, so every complete packet becomes eligible and command fetch, which was reset with the fabric domain, numbers its positions from 0 again. The core then signals that the flush is done.
