@@ -5,6 +5,12 @@ proc restrict_net_layers {layers nets} {
     set_net_routing -layers $layers $nets
 }
 
+# Repair design rules at the ports too
+# Ports held constant by case analysis are repaired as well, so scan_en and the held resets get their repeaters.
+proc repair_design_rules {} {
+    repair_design -case_ports
+}
+
 # Bound the clock tree
 # The tree builder spends skew on data paths unless a skew limit is given, and inverters would flip the SRAMs'
 # clock relative to the leaf buffers that they hang beside.
@@ -21,6 +27,24 @@ proc count_route_violations {} {
 # Count wiring faults
 proc count_wiring_faults {} {
     check_wiring
+}
+
+# List nets with wiring faults
+# The checker prints each fault as its kind, net, layer and place, and returns only the count, so the nets are
+# read back from a log of its output.
+proc wiring_fault_nets {log} {
+    log_begin $log
+    set count [check_wiring -verbose]
+    log_end
+    set file [open $log]
+    set nets {}
+    foreach line [split [read $file] \n] {
+        if {[regexp {^[A-Z][a-z ]* (\S+) M\d+ \(} $line -> net]} { lappend nets $net }
+    }
+    close $file
+    set nets [lsort -unique $nets]
+    if {$count && ![llength $nets]} { error "wiring_fault_nets: $count faults but no net named in $log" }
+    return $nets
 }
 
 # Check a route without routing
