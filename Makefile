@@ -1,7 +1,7 @@
 # qarb build
 
 THREADS ?= 8
-NUM_QUEUES ?= 16
+NUM_QUEUES ?= 8
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 BUILD := build/flow
 
@@ -21,8 +21,8 @@ LATE_COMMON := flow/corner_views.tcl flow/clock_rules.tcl flow/padding.tcl tools
 FINAL := $(BUILD)/final
 
 .PHONY: all synth floorplan macros pins scan pdn global-place stitch place cts repair global-route route eco final views \
-	reports picture routed-picture check-floorplan check-floorplan-bad clock-tree-report clock-tree-report-bad \
-	rule7-report rule7-report-bad early ci-flow clean FORCE
+	reports picture routed-picture utilization slvt-share check-floorplan check-floorplan-bad clock-tree-report \
+	clock-tree-report-bad rule7-report rule7-report-bad early ci-flow signoff signoff-run clean FORCE
 all: final views reports check-floorplan clock-tree-report rule7-report routed-picture
 
 # Input hashes
@@ -51,7 +51,7 @@ $(BUILD)/stamps/global_place: $(BUILD)/pdn.odb FORCE
 $(BUILD)/stamps/stitch: $(BUILD)/global_place.odb FORCE
 	$(call stamp,$(BUILD)/global_place.odb flow/stitch.tcl $(FLOW_COMMON))
 $(BUILD)/stamps/place: $(BUILD)/stitched.odb FORCE
-	$(call stamp,$(BUILD)/stitched.odb flow/place.tcl flow/padding.tcl $(FLOW_COMMON) $(SDC_FILES))
+	$(call stamp,$(BUILD)/stitched.odb flow/place.tcl flow/padding.tcl tools/layout_hooks.tcl $(FLOW_COMMON) $(SDC_FILES))
 $(BUILD)/stamps/cts: $(BUILD)/placed.odb FORCE
 	$(call stamp,$(BUILD)/placed.odb flow/cts.tcl $(LATE_COMMON))
 $(BUILD)/stamps/repair: $(BUILD)/cts.odb FORCE
@@ -170,6 +170,18 @@ reports: $(BUILD)/placed.def
 	@grep -h "^utilization:\|^band_density:\|^instance_count:\|^slvt_share:" $(BUILD)/reports/*.log
 	@grep -h "^worst slack\|^tns" $(BUILD)/place.log
 
+# Starting utilization
+utilization: $(BUILD)/pdn.odb
+	@mkdir -p $(BUILD)/reports
+	DEF_FILE=$(BUILD)/pdn.def $(call run_layout,scripts/utilization.tcl,$(BUILD)/reports/utilization.log)
+	@grep -h "^utilization:" $(BUILD)/reports/utilization.log
+
+# SLVT share of the final cells
+slvt-share: $(FINAL)/qarb.def
+	@mkdir -p $(BUILD)/reports
+	DEF_FILE=$(FINAL)/qarb.def $(call run_layout,scripts/slvt_share.tcl,$(BUILD)/reports/slvt_share_final.log)
+	@grep -h "^slvt_share:" $(BUILD)/reports/slvt_share_final.log
+
 picture: $(BUILD)/placed.png
 $(BUILD)/placed.png: $(BUILD)/placed.def scripts/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=$@ openroad -no_splash -exit scripts/picture.tcl > $(BUILD)/picture.log 2>&1
@@ -248,6 +260,23 @@ ci-flow: $(BUILD)/routed.odb
 	@mkdir -p $(BUILD)/reports
 	ODB_FILE=$(BUILD)/routed.odb $(call run_layout,scripts/routed_slack.tcl,$(BUILD)/reports/routed_slack.log)
 	@grep -h "^routed_slack:" $(BUILD)/reports/routed_slack.log
+
+# Sign-off
+# Builds the layout and its views, then runs the project's own checks and the whole sign-off. Every check runs
+# even when an earlier one fails, so that one run shows every failure, and the target fails if any did.
+SIGNOFF_CHECKS := utilization slvt-share check-floorplan clock-tree-report rule7-report scan-shift four-state signoff-run
+
+signoff: final views
+	@failed=""; \
+	for check in $(SIGNOFF_CHECKS); do \
+		echo "signoff: running $$check"; \
+		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \
+	echo "signoff: PASS, every check passed"
+
+signoff-run: final views
+	signoff run signoff/qarb.toml -j $(THREADS) --out build/signoff/qarb
 
 clean:
 	rm -rf $(BUILD)

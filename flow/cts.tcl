@@ -52,9 +52,69 @@ puts "cts: [llength $hung] SRAMs taken off the clock nets"
 clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
     -root_buf BUFx16f_ASAP7_75t_L -apply_ndr none {*}[clock_tree_options]
 
+# Split leaf nets at macros
+# Leaf nets stay on M2 to M5 and every macro blocks M1 to M4, so a leaf with registers on both sides of a macro
+# is routed around the macro's end. Around a context bank that came to over 100 um of wire and clock edges of
+# 76 ps at the typical corner, which the tree's own estimate never sees. The registers beyond the macro get a
+# copy of their leaf buffer, fed from the same net. Every macro stands on the north or south edge, so only a
+# leaf that crosses one from west to east needs this.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend macro_boxes [list [$inst getName] [$inst getBBox]] }
+}
+lassign [clock_nets] trunk queue
+set splits 0
+while {[llength $queue]} {
+    set queue [lassign $queue net]
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq "" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} continue
+    lassign [$driver getAvgXY] found driver_x driver_y
+    foreach entry $macro_boxes {
+        lassign $entry macro box
+        set west {}
+        set east {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            lassign [$iterm getAvgXY] found x y
+            if {$y <= [$box yMin] || $y >= [$box yMax]} continue
+            if {$x < [$box xMin]} { lappend west $iterm } elseif {$x > [$box xMax]} { lappend east $iterm }
+        }
+        if {![llength $west] || ![llength $east]} continue
+        set far [expr {$driver_x < ([$box xMin] + [$box xMax]) / 2 ? $east : $west}]
+        set leaf_buffer [$driver getInst]
+        set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] "clock_split_buffer_$splits"]
+        set split_net [odb::dbNet_create $block "clock_split_$splits"]
+        $split_net setSigType CLOCK
+        [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+        [$buffer findITerm Y] connect $split_net
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $far {
+            lassign [$iterm getAvgXY] found x y
+            incr sum_x $x
+            incr sum_y $y
+            $iterm disconnect
+            $iterm connect $split_net
+        }
+        $buffer setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+        $buffer setPlacementStatus PLACED
+        puts "cts: [$net getName] crossed $macro, [llength $far] registers moved to [$buffer getName]"
+        incr splits
+        lappend queue $net $split_net
+        break
+    }
+}
+puts "cts: $splits leaf nets split at macros"
+
 # Hang the SRAMs on the register tree
 # Each SRAM gets a buffer of its own beside its clock pins, fed from the net that feeds the nearest leaf buffer
-# of its own clock, so it arrives with the registers of that leaf.
+# of its own clock, so it arrives with the registers of that leaf. An SRAM clock pin loads 25 fF, as much as a
+# leaf of some 50 registers, so the buffer is the tree's largest whatever the size of that leaf buffer. A copy of
+# a BUFx4 leaf came 25 ps late and took the skew over 60 ps.
+set sram_buffer_master [$db findMaster BUFx12f_ASAP7_75t_L]
 proc leaf_drivers {net_name} {
     set queue [list [[ord::get_db_block] findNet $net_name]]
     set drivers {}
@@ -97,7 +157,7 @@ foreach entry $hung {
         }
     }
     if {$best eq ""} { error "cts: no leaf buffer of $net_name for [$inst getName]" }
-    set buffer [odb::dbInst_create $block [$best getMaster] "sram_clock_buffer_$index"]
+    set buffer [odb::dbInst_create $block $sram_buffer_master "sram_clock_buffer_$index"]
     set net [odb::dbNet_create $block "sram_clock_$index"]
     $net setSigType CLOCK
     [$buffer findITerm A] connect [[$best findITerm A] getNet]

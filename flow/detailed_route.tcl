@@ -21,6 +21,20 @@ if {$antennas} {
 
 # Count what is left
 set violations [count_route_violations]
+
+# Reroute nets with wiring faults
+# The router can leave a ring of wire that its own cleanup does not open (once on a scan enable net). Such a net
+# loses its wire and is routed again.
+set faulted [wiring_fault_nets $::env(OUT_DIR)/wiring_faults.log]
+if {[llength $faulted]} {
+    puts "detailed_route: rerouting [llength $faulted] nets with wiring faults: $faulted"
+    global_route -start_incremental
+    foreach name $faulted { odb::dbWire_destroy [[[ord::get_db_block] findNet $name] getWire] }
+    apply_clock_rules
+    global_route -end_incremental
+    detailed_route -output_drc $::env(OUT_DIR)/route_drc.rpt -droute_end_iter 64 -verbose 1
+    set violations [count_route_violations]
+}
 set faults [count_wiring_faults]
 puts "detailed_route: $violations violations, $faults wiring faults, $antennas antenna violations"
 

@@ -3,6 +3,7 @@
 source flow/timing_views.tcl
 read_db $::env(OUT_DIR)/stitched.odb
 source flow/checks.tcl
+source $::env(LAYOUT_HOOKS)
 read_constraints $::env(SDC_FILE)
 source $platform/setRC.tcl
 
@@ -20,9 +21,16 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFF* DHL* DLL* SDFL*}
 
 source flow/padding.tcl
 
+# Buffer ports
+# Every switching port gets a buffer of its own. Synthesis buffers only some outputs, and inputs such as cmd_valid
+# and the ready inputs met logic directly. Later repairs may resize a port buffer or put an inverter pair in its
+# place, but a repeater stays at the port. The clocks have their root buffers, and scan_en, constant in this mode,
+# has the stitch stage's tree.
+buffer_ports -inputs -outputs
+
 # Repair design rules
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design_rules
 
 # Repair setup
 # Pins are not swapped and no cone is rebuilt, so the logic stays as synthesized and the equivalence proof of the

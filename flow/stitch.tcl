@@ -5,7 +5,6 @@ read_db $::env(OUT_DIR)/global_place.odb
 
 set db [ord::get_db]
 set block [ord::get_db_block]
-set core [$block getCoreArea]
 set core_chains 15
 
 # Trace a clock pin to its port
@@ -91,7 +90,6 @@ proc port_driver {name} {
     error "stitch: nothing drives $name"
 }
 
-set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
 set ties {}
 
 # Stitch chains
@@ -99,19 +97,11 @@ set ties {}
 for {set chain 0} {$chain < [llength $chains]} {incr chain} {
     set flops [lindex $chains $chain]
 
-    # Buffer the scan input
+    # Start at the scan input
+    # The placement stage buffers every port, this one too.
     set input [$block findBTerm "scan_in\[$chain\]"]
-    if {$input eq "NULL"} { error "stitch: no port scan_in\[$chain\]" }
-    set input_net [$input getNet]
-    set buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$chain"]
-    set buffered_net [odb::dbNet_create $block "scan_in_buffered_$chain"]
-    [$buffer findITerm A] connect $input_net
-    [$buffer findITerm Y] connect $buffered_net
-    set pin_box [$input getBBox]
-    $buffer setLocation [expr {max([$pin_box xMin], [$core xMin])}] [$core yMin]
-    $buffer setPlacementStatus PLACED
-
-    set previous $buffered_net
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} { error "stitch: no net on port scan_in\[$chain\]" }
+    set previous [$input getNet]
     foreach flop $flops {
         set scan_input [$flop findITerm SI]
         $scan_input disconnect

@@ -10,12 +10,12 @@ if {[info exists ::env(DEF_FILE)]} {
 }
 
 # Count threshold flavours
-# Cells are named by flavour (_L, _SL and _R). Macros, taps and endcaps are left out of the share.
+# Cells are named by flavour (_L, _SL and _R). Macros, taps, endcaps and fillers are left out of the share.
 set limit 32.0
 set counts [dict create L 0 SL 0 R 0]
 foreach inst [[ord::get_db_block] getInsts] {
     set name [[$inst getMaster] getName]
-    if {[[$inst getMaster] isBlock] || [string match TAPCELL* $name]} continue
+    if {[[$inst getMaster] isBlock] || [string match TAPCELL* $name] || [string match FILLER* $name]} continue
     if {![regexp {_ASAP7_75t_(L|SL|R)$} $name -> flavour]} { error "slvt_share: no flavour in master $name" }
     dict incr counts $flavour
 }

@@ -26,4 +26,10 @@ set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 if {$cell_area == 0.0 || $macro_area == 0.0} { error "utilization: no cells or no macros in $::env(DEF_FILE)" }
 set utilization [expr {100 * ($cell_area + $macro_area) / $core_area}]
 puts [format "utilization: cells %.1f um2, macros %.1f um2, core %.1f um2 (%d taps left out)" $cell_area $macro_area $core_area $taps]
-puts [format "utilization: starting utilization %.2f%%" $utilization]
+
+# Hold to the target
+# Snapping the core to whole rows and sites moves the figure by a few hundredths of a percent.
+set target 62.0
+set passed [expr {abs($utilization - $target) <= 0.5}]
+puts [format "utilization: %s starting utilization %.2f%%, target %.0f%%" [expr {$passed ? "PASS" : "FAIL"}] $utilization $target]
+if {!$passed} { error "utilization: starting utilization off the target" }
