@@ -71,6 +71,7 @@
       "+test=disable",
       "+test=core_reset",
       "+test=fabric_reset",
+      "+test=fabric_abort",
       "+test=priority"
     ],
     "timescale": "1ns/1ps"

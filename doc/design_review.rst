@@ -86,32 +86,32 @@ The plan of ailanthus-qarb was reviewed against the requirements before design w
      - A mapped bit was cleared only when its pair was rewritten, which takes another slot. After 31 pairs were mapped, a new pair was refused for good, even with every load retired.
      - high
      - A context load may carry a last-use flag, which clears its pair's mapping once decode resolves it, so the slot returns with its last token.
-     - Bench check ``case-a``: 31 pairs mapped and retired, then a new pair of queue 8 must get a slot after last-use loads.
+     - Bench check ``(a)``: 31 pairs mapped and retired, then queue 7's fourth pair must get a slot once last-use loads have released earlier pairs.
    * - DR-16
      - After a dropped context write, the next load of the pair sent the state of the previous write, and a load of a pair whose first write was refused had no slot at all.
      - high
      - A dropped write clears its pair's mapping. A load of an unmapped pair leaves as one error beat (code 8) that keeps the boundary flag and counts no slot.
-     - Bench check ``case-b``.
+     - Bench check ``(b)``.
    * - DR-17
      - A fabric reset inside a dispatch discarded its boundary packet, so the arbiter kept the port for that queue until a core reset, and the full-ring hold then stopped every queue.
      - high
      - After the discard, decode writes a one-word abort packet with the boundary flag into the ring of the queue whose draw or dispatch was open, and every queue's doorbell base moves to its write pointer.
-     - Bench check ``case-c``.
+     - Bench check ``(c)``.
    * - DR-18
      - A core reset of one or two core cycles could end before the fabric writer stopped, so payload words entered the FIFO after the reset and were decoded as headers, and a long reset let up to three words in while the core was in reset.
      - high
      - The core reset is a handshake. The core holds its ports, asks the writer to stop and waits for its synchronized acknowledgement before resetting its logic, and releases the writer only after the FIFOs are drained.
-     - Bench check ``case-d`` and run ``core_reset``.
+     - Bench check ``(d)`` and run ``core_reset``.
    * - DR-19
      - Rolling back a partial packet after a fabric reset left its words in the head buffer when the ring had been empty, so the next packet's words were taken as its missing payload.
      - high
      - The rollback also moves the read pointer and the head buffer's tail back to the packet's start wherever they had passed it, and cancels refills in flight.
-     - Bench check ``case-e``.
+     - Bench check ``(e)``.
    * - DR-20
      - Grants of a disabled queue stopped at its next boundary on the port, while words were still written up to the next boundary in the stream, so the ring could fill and hold the stream with the enable packet behind the held word.
      - high
      - One boundary serves both sides: the first boundary packet in the stream after the disable. The queue is granted until every packet written before it has left.
-     - Bench check ``case-f``.
+     - Bench check ``(f)``.
 
 Suspected, not shown
 --------------------

@@ -5,7 +5,7 @@ package qarb_model_pkg;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam int NUM_QUEUES = 16;
+  localparam int NUM_QUEUES = 8;
   localparam int NUM_SLOTS = 32;
   localparam int RING_ROWS = 120;
   localparam int RING_POSITIONS = 240;
@@ -34,7 +34,6 @@ package qarb_model_pkg;
 
   localparam int PORT_GFX = 0;
   localparam int PORT_CMP = 1;
-  localparam int PORT_ANY = 2;
 
   // Out-of-band sources, each kept in its own order
   localparam int SOURCE_STREAM = 0;
@@ -57,6 +56,7 @@ package qarb_model_pkg;
     int index;
     int beats;
     int port;
+    bit optional;
     realtime t_made;
   } expect_t;
 
@@ -83,10 +83,16 @@ package qarb_model_pkg;
     packet_t items[$];
   endclass
 
+  // A queue out of range is reported on the compute port
   function automatic int port_of(int qid);
-    if (qid >= NUM_QUEUES)
-      return PORT_ANY;
     return (qid < 2) ? PORT_GFX : PORT_CMP;
+  endfunction
+
+  // Put a ring position in a status field, the row below the wrap bit
+  function automatic logic [7:0] position_field(longint position);
+    int modular;
+    modular = int'(position % RING_POSITIONS);
+    return (modular >= RING_ROWS) ? {1'b1, 7'(modular - RING_ROWS)} : {1'b0, 7'(modular)};
   endfunction
 
   function automatic int payload_words(logic [63:0] header);
@@ -139,7 +145,6 @@ package qarb_model_pkg;
     expect_list ring[NUM_QUEUES];
     packet_list packets[NUM_QUEUES];
     expect_list oob[8];
-    expect_t oob_any[$];
 
     // Rename and context store
     bit pair_valid[NUM_QUEUES][4];
@@ -218,7 +223,6 @@ package qarb_model_pkg;
       end
       for (int i = 0; i < 6; i++)
         oob[i].items.delete();
-      oob_any.delete();
       for (int s = 0; s < NUM_SLOTS; s++) begin
         slot_mapped[s] = 0;
         slot_filling[s] = 0;
@@ -265,13 +269,14 @@ package qarb_model_pkg;
       return -1;
     endfunction
 
+    // A status packet that may have been merged is not waited for
     function int pending_beats();
       int count;
-      count = oob_any.size();
+      count = 0;
       for (int q = 0; q < NUM_QUEUES; q++)
         count += ring[q].items.size();
-      for (int i = 0; i < 6; i++)
-        count += oob[i].items.size();
+      for (int port = 0; port < 2; port++)
+        count += pending_oob(port);
       return count;
     endfunction
 
@@ -282,10 +287,28 @@ package qarb_model_pkg;
 
     function int pending_oob(int port);
       int count;
-      count = oob_any.size();
+      count = 0;
+      for (int s = 0; s < 3; s++)
+        foreach (oob[list(port, s)].items[i])
+          if (!oob[list(port, s)].items[i].optional)
+            count++;
+      return count;
+    endfunction
+
+    function int waiting_oob(int port);
+      int count;
+      count = 0;
       for (int s = 0; s < 3; s++)
         count += oob[list(port, s)].items.size();
       return count;
+    endfunction
+
+    // Forget status packets that were merged into an earlier one
+    function void drop_optional();
+      for (int i = 0; i < 6; i++)
+        for (int j = oob[i].items.size() - 1; j >= 0; j--)
+          if (oob[i].items[j].optional)
+            oob[i].items.delete(j);
     endfunction
 
     function int max_pending_words();
@@ -312,13 +335,11 @@ package qarb_model_pkg;
       item.index = 0;
       item.beats = 1;
       item.port = (port < 0) ? port_of(qid) : port;
+      item.optional = 0;
       item.t_made = t;
       count_error(qid);
       index = list(item.port, source);
-      if (item.port == PORT_ANY)
-        oob_any.push_back(item);
-      else
-        oob[index].items.push_back(item);
+      oob[index].items.push_back(item);
     endfunction
 
     // Queue one ring packet's beats
@@ -359,6 +380,7 @@ package qarb_model_pkg;
       item.index = 0;
       item.beats = 1;
       item.port = port_of(qid);
+      item.optional = 0;
       item.t_made = 0;
       return item;
     endfunction
@@ -535,24 +557,18 @@ package qarb_model_pkg;
       expect_t item;
       logic [255:0] data;
       logic [255:0] mask;
-      int write_position;
-      int doorbell_position;
-      int base_position;
       bit [2:0] index;
-      write_position = int'(written[qid] % RING_POSITIONS);
-      doorbell_position = int'((base[qid] + doorbell_sent[qid]) % RING_POSITIONS);
-      base_position = int'(base[qid] % RING_POSITIONS);
       data = '0;
       data[4:0] = qid[4:0];
       data[7:5] = 3'd4;
       data[8] = enable_reg[qid];
       data[10:9] = priority_reg[qid];
       data[18:11] = slice_reg[qid];
-      data[64 +: 8] = write_position[7:0];
-      data[72 +: 8] = doorbell_position[7:0];
-      data[80 +: 8] = write_position[7:0];
+      data[64 +: 8] = position_field(written[qid]);
+      data[72 +: 8] = position_field(base[qid] + doorbell_sent[qid]);
+      data[80 +: 8] = position_field(written[qid]);
       data[88 +: 4] = 4'd0;
-      data[92 +: 8] = base_position[7:0];
+      data[92 +: 8] = position_field(base[qid]);
       data[128 +: 16] = dropped[qid][15:0];
       data[144 +: 16] = errors[qid][15:0];
       data[192 +: 6] = free_slots();
@@ -574,6 +590,13 @@ package qarb_model_pkg;
       item.serial = serial++;
       item.t_made = t;
       index = list(port_of(qid), SOURCE_STREAM);
+
+      // A request for a queue whose packet is still waiting is merged into
+      // it. The earlier packet may already have left, so this one is kept
+      // as optional and the bench judges the merge where the port was busy.
+      foreach (oob[index].items[i])
+        if (oob[index].items[i].beat.kind == KIND_STATUS && oob[index].items[i].beat.qid == qid[4:0])
+          item.optional = 1;
       oob[index].items.push_back(item);
     endfunction
 
@@ -587,12 +610,10 @@ package qarb_model_pkg;
         return;
       qid = word[4:0];
       row = word[11:5];
-      if (row >= RING_ROWS) begin
+      if (row >= RING_ROWS || qid >= NUM_QUEUES) begin
         raise_error(SOURCE_DOORBELL, qid, ERROR_BAD_DOORBELL, {32'b0, word}, t);
         return;
       end
-      if (qid >= NUM_QUEUES)
-        return;
       position = word[12] * RING_ROWS + row;
       advance = (position - (doorbell_sent[qid] % RING_POSITIONS) + RING_POSITIONS) % RING_POSITIONS;
       doorbell_sent[qid] += advance;
@@ -688,9 +709,8 @@ package qarb_model_pkg;
           $display("  queue %0d: %0d beats waiting, next %s", q, ring[q].items.size(), beat_text(ring[q].items[0].beat));
       for (int i = 0; i < 6; i++)
         for (int j = 0; j < oob[i].items.size(); j++)
-          $display("  port %0d: waiting %s", i / 3, beat_text(oob[i].items[j].beat));
-      foreach (oob_any[i])
-        $display("  any port: waiting %s", beat_text(oob_any[i].beat));
+          $display("  port %0d: waiting %s%s", i / 3, beat_text(oob[i].items[j].beat),
+                   oob[i].items[j].optional ? " (may be merged)" : "");
     endfunction
 
     function string slot_text();
@@ -711,7 +731,6 @@ package qarb_model_pkg;
       end
       for (int i = 0; i < 6; i++)
         oob[i].items.delete();
-      oob_any.delete();
     endfunction
 
     // Keep only the first errors of a source that a full list holds

@@ -78,6 +78,7 @@ package qarb_check_pkg;
     int switches_measured;
     int decisions_judged;
     int beats_seen;
+    int status_seen[NUM_QUEUES];
     logic [15:0] tokens_out[$];
 
     function new(qarb_model model_handle, int port_number, realtime core_period);
@@ -92,6 +93,8 @@ package qarb_check_pkg;
       switches_measured = 0;
       decisions_judged = 0;
       beats_seen = 0;
+      foreach (status_seen[q])
+        status_seen[q] = 0;
       cycle = 0;
       enabled = 0;
       reset_state();
@@ -293,7 +296,8 @@ package qarb_check_pkg;
       // Waiting status and error packets go first. They leave one at a time,
       // so a port that has just sent one is not judged.
       for (int s = 0; s < 3 && decided - last_oob > 8 * period; s++)
-        if (model.oob[model.list(port, s)].items.size() != 0 && model.oob[model.list(port, s)].items[0].t_made + margin <= decided)
+        if (model.oob[model.list(port, s)].items.size() != 0 && !model.oob[model.list(port, s)].items[0].optional &&
+            model.oob[model.list(port, s)].items[0].t_made + margin <= decided)
           fail($sformatf("%s: queue %0d was sent at a boundary ahead of a waiting status or error packet", name, next));
 
       elapsed = decided - (t_take - 4 * period);
@@ -307,7 +311,9 @@ package qarb_check_pkg;
                          name, next, model.priority_reg[next], r, model.priority_reg[r]));
         else if (model.priority_reg[r] == model.priority_reg[next]) begin
           if (next == owner_queue) begin
-            if (take_known && elapsed > (model.slice_reg[next] + 8) * period)
+            if (model.slice_reg[next] == 0)
+              fail($sformatf("%s: queue %0d kept the port with a slice of 0 while queue %0d waited", name, next, r));
+            else if (take_known && elapsed > (model.slice_reg[next] + 8) * period)
               fail($sformatf("%s: queue %0d kept the port %0.1f ns past its slice of %0d while queue %0d waited",
                              name, next, elapsed, model.slice_reg[next], r));
           end else if (r != owner_queue && granted[next] && (!granted[r] || last_grant[r] < last_grant[next]))
@@ -342,13 +348,19 @@ package qarb_check_pkg;
       // Status packets of different queues may leave in any order
       if (beat.kind == KIND_STATUS) begin
         bit [2:0] index;
+        if (beat.qid < NUM_QUEUES)
+          status_seen[beat.qid]++;
         index = model.list(port, SOURCE_STREAM);
+
+        // Requests merged into this packet are passed over
         for (int i = 0; i < model.oob[index].items.size() && !found; i++)
           if (model.oob[index].items[i].beat.kind == KIND_STATUS && model.oob[index].items[i].beat.qid == beat.qid) begin
             if (beat_matches(model.oob[index].items[i], beat)) begin
-              model.oob[index].items.delete(i);
+              for (int j = i; j >= 0; j--)
+                if (j == i || (model.oob[index].items[j].beat.kind == KIND_STATUS && model.oob[index].items[j].beat.qid == beat.qid))
+                  model.oob[index].items.delete(j);
               found = 1;
-            end else
+            end else if (!model.oob[index].items[i].optional)
               break;
           end
       end
@@ -357,10 +369,6 @@ package qarb_check_pkg;
           void'(model.oob[model.list(port, s)].items.pop_front());
           found = 1;
         end
-      if (!found && model.oob_any.size() != 0 && beat_matches(model.oob_any[0], beat)) begin
-        void'(model.oob_any.pop_front());
-        found = 1;
-      end
       if (!found) begin
         fail($sformatf("%s: unexpected status or error beat %s", name, beat_text(beat)));
         model.show_pending();

@@ -279,7 +279,9 @@ module qarb_tb;
     // Present the next command word. A context write header waits until the
     // retire agent has stopped, and tokens stay back until the write has
     // ended, because a token that frees a slot must not race the allocation.
-    if (!command_presented && stim.command_items.size() != 0) begin
+    // Command fetch is reset with the fabric domain, so nothing is offered
+    // while fabric_rst_n is low, even in the cycles before the readies fall.
+    if (!command_presented && stim.command_items.size() != 0 && fabric_reset_phase != 1) begin
       if (stim.command_items[0].gap > 0)
         stim.command_items[0].gap--;
       else if (stim.command_items[0].write_header && !token_quiet)
@@ -296,7 +298,7 @@ module qarb_tb;
     cmd_data <= command_presented ? stim.command_items[0].word : 64'h0;
 
     // Present the next doorbell
-    if (!doorbell_presented && stim.doorbell_items.size() != 0) begin
+    if (!doorbell_presented && stim.doorbell_items.size() != 0 && fabric_reset_phase != 1) begin
       if (stim.doorbell_items[0].gap > 0)
         stim.doorbell_items[0].gap--;
       else
@@ -543,6 +545,7 @@ module qarb_tb;
       end
     end
     wait_core(24);
+    model.drop_optional();
   endtask
 
   // Wait until every token has gone back
@@ -727,7 +730,12 @@ module qarb_tb;
       "errors": run_errors();
       "disable": run_disable();
       "core_reset": run_core_reset();
-      "fabric_reset": run_fabric_reset();
+      "fabric_reset": begin
+        run_fabric_reset();
+        clean_slate();
+        run_fabric_reset(40);
+      end
+      "fabric_abort": run_fabric_abort();
       "priority": run_priority();
       default: fail($sformatf("unknown run %s", test_name));
     endcase

@@ -206,7 +206,7 @@
   // A status packet samples its fields late, so its port is not configured
   // while a status request of that port is still on its way
   function automatic bit status_in_flight(int port);
-    if (model.pending_oob(port) != 0)
+    if (model.waiting_oob(port) != 0)
       return 1;
     foreach (stim.command_items[i])
       if (stim.command_items[i].first && stim.command_items[i].word[7:5] == TYPE_STATUS &&
@@ -325,34 +325,29 @@
     quiet_status(2);
     end_check();
 
-    // Fill the table to 31 pairs
+    // Fill the table to 31 pairs: four contexts on queues 0 to 6, three on queue 7
     begin_check("slot exhaustion: a new pair may not take the last free slot");
-    for (int q = 6; q <= 15; q++)
-      for (int c = 0; c < 2; c++)
-        send_write(q, c);
-    send_write(2, 2);
-    send_write(2, 3);
-    send_write(3, 2);
+    for (int q = 0; q < NUM_QUEUES; q++)
+      for (int c = 0; c < 4; c++)
+        if (!model.pair_valid[q][c] && !(q == 7 && c == 3))
+          send_write(q, c);
     wait_sent(60000.0);
-    for (int q = 2; q <= 15; q++) begin
-      send_load(q, 0, 0);
-      send_load(q, 1, 1);
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      int contexts;
+      contexts = (q == 7) ? 3 : 4;
+      for (int c = 0; c < contexts; c++)
+        send_load(q, c, c == contexts - 1);
       ring(q);
     end
-    send_load(2, 2, 0);
-    send_load(2, 3, 1);
-    send_load(3, 2, 1);
-    ring(2);
-    ring(3);
     drain("loads of 31 pairs");
     settle_tokens();
-    quiet_status(8);
-    send_write(8, 3);
-    send_load(8, 3, 1);
-    send_command(8, 2, 1);
-    ring(8);
+    quiet_status(7);
+    send_write(7, 3);
+    send_load(7, 3, 1);
+    send_command(7, 2, 1);
+    ring(7);
     drain("refused write");
-    quiet_status(8);
+    quiet_status(7);
     end_check(model.free_slots() == 1, $sformatf("model has %0d free slots, not 1", model.free_slots()));
 
     begin_check("(a) with 31 pairs mapped a new pair gets a slot once last-use loads release others");
@@ -361,14 +356,14 @@
     ring(2);
     drain("last-use loads");
     settle_tokens();
-    send_write(8, 3);
-    send_load(8, 3, 1);
-    ring(8);
+    send_write(7, 3);
+    send_load(7, 3, 1);
+    ring(7);
     drain("new pair");
     settle_tokens();
-    quiet_status(8);
-    end_check(model.pair_valid[8][3] && model.pair_slot[8][3] == model.last_write_slot,
-              "queue 8 context 3 has no slot");
+    quiet_status(7);
+    end_check(model.pair_valid[7][3] && model.pair_slot[7][3] == model.last_write_slot,
+              "queue 7 context 3 has no slot");
 
     // Dropped write clears the mapping
     begin_check("(b) a dropped context write leaves its pair unmapped and a load gives one error beat");
@@ -426,21 +421,24 @@
     longint start_words;
     longint held_words;
     int generation;
+    int merged_before;
 
     begin_check("reserved type and queue out of range give error code 7");
     push_word(header(3, 5, 3, 1), 0, 1);
     push_word(header(0, 6, 2, 0), 0, 1);
     push_word(header(1, 7, 1, 1), 0, 1);
+    push_word(header(NUM_QUEUES, TYPE_COMMAND, 0, 1), 0, 1);
     push_word(header(20, TYPE_COMMAND, 0, 1), 0, 1);
     send_dispatch(3, 2);
     send_dispatch(0, 2);
     drain("reserved types");
     end_check();
 
-    begin_check("a doorbell row of 120 or more gives error code 6");
+    begin_check("a doorbell row of 120 or more, or for a queue out of range, gives error code 6");
     send_dispatch(5, 2, 0);
     ring_at(5, 0, 0, 120);
     ring_at(0, 0, 0, 127);
+    ring_at(NUM_QUEUES, 4);
     wait_sent();
     wait_core(60);
     ring(5);
@@ -455,10 +453,10 @@
     ring(6);
     ring(0);
     send_command(7, 0, 0);
-    send_command(8, 1, 1);
+    send_command(5, 1, 1);
     send_command(7, 0, 1);
     ring(7);
-    ring(8);
+    ring(5);
     drain("interleaving");
     end_check(model.interleave_errors == 2, "interleaving not seen by the model");
 
@@ -470,9 +468,9 @@
     token_extra.push_back({1'b0, 2'd0, 5'd1, generation[2:0], 5'd2});
     settle_tokens();
     drain("bad tokens");
-    send_write(9, 0);
-    send_load(9, 0, 1);
-    ring(9);
+    send_write(7, 0);
+    send_load(7, 0, 1);
+    ring(7);
     drain("load for a real token");
     settle_tokens();
     token_extra.push_back(token_history[token_history.size() - 1]);
@@ -482,55 +480,57 @@
     end_check();
 
     begin_check("a disabled queue drops and counts its words");
-    send_config(9, 0, 0, 64);
-    send_dispatch(9, 3);
-    send_config(9, 1, 0, 64);
-    send_dispatch(9, 2);
+    send_config(6, 0, 0, 64);
+    send_dispatch(6, 3);
+    send_config(6, 1, 0, 64);
+    send_dispatch(6, 2);
     drain("disabled queue");
-    quiet_status(9);
-    end_check(model.dropped[9] > 0, "no words dropped");
+    quiet_status(6);
+    end_check(model.dropped[6] > 0, "no words dropped");
 
-    begin_check("each of four status requests waiting for a busy port gives its packet");
-    send_command(12, 0, 0);
-    ring(12);
+    begin_check("four status requests waiting for a busy port give one packet for each queue");
+    merged_before = cmp_check.status_seen[5];
+    send_command(7, 0, 0);
+    ring(7);
     wait_sent();
-    wait_queue_out(12);
-    send_status(13);
-    send_status(11);
-    send_status(11);
-    send_status(10);
+    wait_queue_out(7);
+    send_status(6);
+    send_status(5);
+    send_status(5);
+    send_status(4);
     wait_sent();
     wait_core(40);
-    send_command(12, 1, 1);
-    ring(12);
-    drain("two status requests");
-    end_check();
+    send_command(7, 1, 1);
+    ring(7);
+    drain("status requests");
+    end_check(cmp_check.status_seen[5] == merged_before + 1,
+              $sformatf("%0d status packets for queue 5, one expected", cmp_check.status_seen[5] - merged_before));
 
-    begin_check("status pointers are positions from 0 to 239 past the wrap");
+    begin_check("status pointers hold the row and the wrap bit past the wrap");
     for (int i = 0; i < 33; i++) begin
-      send_command(10, 3, 1);
-      ring(10);
+      send_command(4, 3, 1);
+      ring(4);
     end
     drain("words past the wrap");
-    quiet_status(10);
-    end_check(model.written[10] % RING_POSITIONS >= RING_ROWS,
-              $sformatf("queue 10 only reached position %0d", model.written[10] % RING_POSITIONS));
+    quiet_status(4);
+    end_check(model.written[4] % RING_POSITIONS >= RING_ROWS,
+              $sformatf("queue 4 only reached position %0d", model.written[4] % RING_POSITIONS));
 
     begin_check("DR-3 a full ring holds the stream until the owner's boundary packet leaves");
-    send_command(11, 0, 0);
-    ring(11);
-    send_command(11, 1, 1);
+    send_command(3, 0, 0);
+    ring(3);
+    send_command(3, 1, 1);
     wait_sent();
-    wait_queue_out(11);
+    wait_queue_out(3);
     wait_core(20);
     start_words = words_accepted;
     for (int i = 0; i < 40; i++)
-      send_command(12, 3, i % 4 == 3);
-    ring(12);
+      send_command(7, 3, i % 4 == 3);
+    ring(7);
     wait_hold(40);
     held_words = words_accepted - start_words;
-    $display("qarb_tb: %0t ns: stream held after %0d words for queue 12", $realtime, held_words);
-    ring(11);
+    $display("qarb_tb: %0t ns: stream held after %0d words for queue 7", $realtime, held_words);
+    ring(3);
     wait_fabric(4);
     if (stim.doorbell_items.size() != 0)
       fail("doorbell held while the command stream was held");
@@ -539,20 +539,20 @@
               $sformatf("stream hold not seen as expected (%0d words, longest stall %0d)", held_words, longest_command_stall));
 
     begin_check("four error packets wait for a busy port and later ones are only counted");
-    send_command(13, 0, 0);
-    ring(13);
+    send_command(5, 0, 0);
+    ring(5);
     wait_sent();
-    wait_queue_out(13);
+    wait_queue_out(5);
     for (int i = 0; i < 6; i++) begin
-      ring_at(14, 0, 0, 121 + i);
+      ring_at(6, 0, 0, 121 + i);
     end
     wait_sent();
     wait_core(40);
     model.keep_oob(PORT_CMP, SOURCE_DOORBELL, 4);
-    send_command(13, 0, 1);
-    ring(13);
+    send_command(5, 0, 1);
+    ring(5);
     drain("error list");
-    quiet_status(14);
+    quiet_status(6);
     end_check();
   endtask
 
@@ -580,20 +580,20 @@
     end_check(model.dropped[0] == 4, $sformatf("%0d words dropped, 4 expected", model.dropped[0]));
 
     begin_check("DR-6 a compute queue disabled mid-dispatch finishes its dispatch and frees the port");
-    send_command(12, 2, 0);
-    ring(12);
+    send_command(4, 2, 0);
+    ring(4);
     wait_sent();
     wait_core(30);
-    send_config(12, 0, 2, 8);
-    send_command(12, 0, 0);
-    send_command(12, 3, 1);
-    send_dispatch(13, 3);
-    send_dispatch(12, 2);
+    send_config(4, 0, 2, 8);
+    send_command(4, 0, 0);
+    send_command(4, 3, 1);
+    send_dispatch(5, 3);
+    send_dispatch(4, 2);
     drain("compute disable");
-    send_config(12, 1, 0, 64);
-    send_dispatch(12, 1);
+    send_config(4, 1, 0, 64);
+    send_dispatch(4, 1);
     drain("compute enable");
-    quiet_status(12);
+    quiet_status(4);
     end_check();
 
     begin_check("DR-6 a disable with no open dispatch takes effect at once");
@@ -615,41 +615,53 @@
     begin_check("(f) disable with a backlog, more words and an enable");
     set_ready(0, 2);
     for (int i = 0; i < 4; i++)
-      send_dispatch(14, 3);
-    send_command(14, 1, 0);
-    ring(14);
-    send_config(14, 0, 1, 32);
-    send_command(14, 0, 0);
-    send_command(14, 2, 1);
-    ring(14);
-    send_dispatch(14, 3);
-    send_dispatch(14, 3);
-    send_config(14, 1, 1, 32);
-    send_dispatch(14, 2);
+      send_dispatch(7, 3);
+    send_command(7, 1, 0);
+    ring(7);
+    send_config(7, 0, 1, 32);
+    send_command(7, 0, 0);
+    send_command(7, 2, 1);
+    ring(7);
+    send_dispatch(7, 3);
+    send_dispatch(7, 3);
+    send_config(7, 1, 1, 32);
+    send_dispatch(7, 2);
     send_dispatch(5, 2);
     wait_sent();
     wait_core(20);
     set_ready(0, 1, 60);
     drain("backlog disable");
     set_ready(0, 0);
-    quiet_status(14);
-    end_check(model.dropped[14] > 0, "no words dropped");
+    quiet_status(7);
+    end_check(model.dropped[7] > 0, "no words dropped");
 
     begin_check("dropped words are counted past 64 on both ports");
     send_config(1, 0, 0, 64);
-    send_config(7, 0, 0, 64);
+    send_config(6, 0, 0, 64);
     for (int i = 0; i < 32; i++) begin
       send_command(1, i % 4, 1);
-      send_command(7, (i + 1) % 4, 1);
+      send_command(6, (i + 1) % 4, 1);
     end
     send_config(1, 1, 0, 64);
-    send_config(7, 1, 0, 64);
+    send_config(6, 1, 0, 64);
     send_dispatch(1, 2);
-    send_dispatch(7, 2);
+    send_dispatch(6, 2);
     drain("dropped words");
     quiet_status(1);
-    quiet_status(7);
-    end_check(model.dropped[1] == 80 && model.dropped[7] == 80, "dropped counts in the model are not 80");
+    quiet_status(6);
+    end_check(model.dropped[1] == 80 && model.dropped[6] == 80, "dropped counts in the model are not 80");
+
+    begin_check("every queue counts the words dropped while it is disabled");
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      send_config(q, 0, 0, 64);
+      send_dispatch(q, 2);
+      send_config(q, 1, 0, 64);
+      send_dispatch(q, 1);
+    end
+    drain("dropped words on every queue");
+    for (int q = 0; q < NUM_QUEUES; q++)
+      quiet_status(q);
+    end_check();
   endtask
 
   // Core reset alone
@@ -724,14 +736,14 @@
     begin_check("DR-7 core reset under load returns every register to its reset value");
     for (int q = 0; q < NUM_QUEUES; q++)
       send_config(q, 1, pick(1, 3), pick(0, 255));
-    send_config(9, 0, 2, 7);
-    send_dispatch(9, 2);
+    send_config(4, 0, 2, 7);
+    send_dispatch(4, 2);
     ring_at(5, 0, 0, 125);
     send_write(7, 2);
     drain("load set-up");
     set_ready(2, 2);
     for (int q = 0; q < NUM_QUEUES; q++)
-      if (q != 9)
+      if (q != 4)
         send_dispatch(q, pick(2, 5));
     send_load(7, 2, 1);
     ring(7);
@@ -743,7 +755,7 @@
     drain("after a reset under load");
     for (int q = 0; q < NUM_QUEUES; q += 3)
       quiet_status(q);
-    quiet_status(9);
+    quiet_status(4);
     quiet_status(5);
     end_check();
 
@@ -772,11 +784,14 @@
   endtask
 
   // Fabric reset alone
-  task automatic run_fabric_reset();
+  task automatic run_fabric_reset(int hold = 0);
     longint start_words;
     logic [63:0] word;
+    string held;
+    int aborts_before;
+    held = (hold > 0) ? $sformatf(", reset low for %0d fabric cycles", hold) : "";
 
-    begin_check("DR-8 fabric reset in mid-packet, then a header in the first cycle after it");
+    begin_check({"DR-8 fabric reset in mid-packet, then a header in the first cycle after it", held});
     send_dispatch(2, 2);
     send_dispatch(0, 2);
     start_words = words_accepted;
@@ -790,32 +805,35 @@
     send_dispatch(4, 2);
     send_dispatch(1, 1);
     expect_first_command = 1;
-    finish_fabric_reset(3);
+    finish_fabric_reset(hold > 0 ? hold : 3);
     drain("after the fabric reset");
     quiet_status(4);
     end_check(first_cycle_command_ok, "header not accepted in the first cycle");
 
     clean_slate();
-    begin_check("(e) fabric reset after a header and one payload word on an empty ring");
-    start_words = words_accepted;
-    ring_at(6, stim.planned[6] + 4);
-    push_word(header(6, TYPE_COMMAND, 3, 1), 0, 1);
-    push_word(random_word());
-    push_word(random_word(), 60);
-    push_word(random_word());
-    wait_words(start_words + 2);
-    wait_fabric(6);
-    start_fabric_reset();
-    send_command(6, 3, 0);
-    send_command(6, 1, 1);
-    send_dispatch(6, 2);
-    finish_fabric_reset(2);
-    drain("after the reset on an empty ring");
-    quiet_status(6);
+    begin_check({"(e) fabric reset after a header and one payload word on an empty ring, on every queue", held});
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      start_words = words_accepted;
+      ring_at(q, stim.planned[q] + 4);
+      push_word(header(q, TYPE_COMMAND, 3, 1), 0, 1);
+      push_word(random_word());
+      push_word(random_word(), 60);
+      push_word(random_word());
+      wait_words(start_words + 2);
+      wait_fabric(6);
+      start_fabric_reset();
+      send_command(q, 3, 0);
+      send_command(q, 1, 1);
+      send_dispatch(q, 2);
+      finish_fabric_reset(hold > 0 ? hold : 2);
+      drain("after the reset on an empty ring");
+      quiet_status(q);
+    end
     end_check();
 
+
     clean_slate();
-    begin_check("fabric reset in mid context write keeps the old mapping and the slot");
+    begin_check({"fabric reset in mid context write keeps the old mapping and the slot", held});
     send_write(7, 1);
     drain("first write");
     start_words = words_accepted;
@@ -825,35 +843,36 @@
     send_load(7, 1, 1);
     send_command(7, 0, 1);
     ring(7);
-    finish_fabric_reset(4);
+    finish_fabric_reset(hold > 0 ? hold : 4);
     drain("load after the reset");
     settle_tokens();
     quiet_status(7);
     end_check();
 
     clean_slate();
-    begin_check("(c) fabric reset inside a two-packet dispatch after its first packet was granted");
-    send_command(10, 1, 0);
-    ring(10);
+    begin_check({"(c) fabric reset inside a two-packet dispatch after its first packet was granted", held});
+    aborts_before = model.aborts;
+    send_command(5, 1, 0);
+    ring(5);
     wait_sent();
-    wait_queue_out(10);
+    wait_queue_out(5);
     start_fabric_reset();
-    send_dispatch(11, 2);
+    send_dispatch(6, 2);
     send_dispatch(0, 2);
-    send_dispatch(10, 1);
-    finish_fabric_reset(2);
+    send_dispatch(5, 1);
+    finish_fabric_reset(hold > 0 ? hold : 2);
     wait_sent();
     wait_core(100);
     send_status(0);
-    send_status(11);
+    send_status(6);
     drain("after the abort");
-    end_check(model.aborts == 1, $sformatf("%0d aborts in the model", model.aborts));
+    end_check(model.aborts == aborts_before + 1, $sformatf("%0d aborts in the model", model.aborts - aborts_before));
 
     foreach (fill_levels[i]) begin
       int extra;
       extra = fill_levels[i];
       clean_slate();
-      begin_check($sformatf("DR-8 fabric reset with the stream held and %0d words behind the held ring", extra));
+      begin_check({$sformatf("DR-8 fabric reset with the stream held and %0d words behind the held ring", extra), held});
       set_ready(2, 0);
       start_words = words_accepted;
       for (int p = 0; p < 32; p++)
@@ -871,15 +890,63 @@
       send_dispatch(1, 2);
       send_dispatch(2, 1);
       expect_first_command = 1;
-      finish_fabric_reset(2);
+      finish_fabric_reset(hold > 0 ? hold : 2);
       drain("after a reset with a held stream");
       end_check(first_cycle_command_ok, "header not accepted in the first cycle");
+    end
+  endtask
+
+  // Abort that waits for room in a full ring
+  task automatic run_fabric_abort();
+    int holds[3] = '{2, 20, 40};
+    realtime deadline;
+    foreach (holds[h]) begin
+      if (h > 0)
+        clean_slate();
+      begin_check($sformatf("fabric reset low for %0d fabric cycles in an open draw with a full ring keeps the readies low until the abort is written",
+                            holds[h]));
+
+      // Fill the ring of queue 1 in an open draw, with its port stalled
+      set_ready(2, 0);
+      for (int p = 0; p < 32; p++)
+        send_command(1, 3, 0);
+      ring(1);
+      wait_sent_or_held(20);
+      wait_fabric(20);
+      $display("qarb_tb: %0t ns: queue 1 holds %0d words", $realtime, model.pending_words[1]);
+
+      // Release the reset pin and offer a dispatch while the abort waits
+      start_fabric_reset();
+      repeat (holds[h]) @(posedge fabric_clk);
+      fabric_rst_n <= 1;
+      fabric_reset_phase = 2;
+      send_dispatch(2, 2);
+      for (int cycle = 0; cycle < 100; cycle++) begin
+        @(posedge fabric_clk);
+        if (cmd_ready === 1'b1 || doorbell_ready === 1'b1) begin
+          fail("a ready rose while the abort of a full ring was still waiting for room");
+          break;
+        end
+      end
+
+      // Let the port drain, which makes room for the abort
+      set_ready(0, 0);
+      deadline = $realtime + 5000.0;
+      while (fabric_reset_phase != 0 && $realtime < deadline)
+        @(posedge fabric_clk);
+      if (fabric_reset_phase != 0)
+        fail("fabric side never came back from reset");
+      drain("after the abort of a full ring");
+      quiet_status(1);
+      end_check();
     end
   endtask
 
   // Priority, age and time slice
   task automatic run_priority();
     int switches_before;
+    int repeats;
+    int previous;
 
     begin_check("DR-4 an owner with nothing eligible hands the port on within two idle cycles");
     send_config(2, 1, 0, 255);
@@ -921,14 +988,14 @@
     end_check();
 
     begin_check("a long slice keeps the port at equal priority");
-    send_config(8, 1, 2, 255);
-    send_config(9, 1, 2, 255);
+    send_config(6, 1, 2, 255);
+    send_config(7, 1, 2, 255);
     wait_sent();
     wait_core(80);
     set_ready(0, 2);
     for (int i = 0; i < 4; i++)
-      send_dispatch(8, 3);
-    send_dispatch(9, 3);
+      send_dispatch(6, 3);
+    send_dispatch(7, 3);
     wait_sent();
     wait_core(60);
     set_ready(0, 0);
@@ -936,35 +1003,58 @@
     end_check();
 
     begin_check("a slice of 0 hands the port to an equal priority at every boundary");
-    send_config(10, 1, 1, 0);
-    send_config(11, 1, 1, 0);
+    send_config(4, 1, 1, 0);
+    send_config(5, 1, 1, 0);
     wait_sent();
     wait_core(80);
     set_ready(0, 2);
     for (int i = 0; i < 3; i++) begin
-      send_dispatch(10, 2);
-      send_dispatch(11, 2);
+      send_dispatch(4, 2);
+      send_dispatch(5, 2);
     end
     wait_sent();
     wait_core(60);
     set_ready(0, 0);
     drain("zero slice");
-    end_check();
+
+    // Repeat with one-word dispatches, whose boundary is the first grant.
+    // Both head buffers hold eight of them, so both queues stay eligible
+    // and the port must alternate at every beat.
+    set_ready(0, 2);
+    for (int i = 0; i < 8; i++) begin
+      send_dispatch(4, 1, 1, 0);
+      send_dispatch(5, 1, 1, 0);
+    end
+    wait_sent();
+    wait_core(60);
+    repeats = 0;
+    previous = -1;
+    set_ready(0, 0);
+    while (model.ring[4].items.size() + model.ring[5].items.size() != 0 && repeats < 100) begin
+      @(posedge core_clk);
+      if (cmp_valid === 1'b1 && cmp_ready === 1'b1 && cmp_kind == KIND_COMMAND) begin
+        if (cmp_queue == previous && model.ring[(cmp_queue == 4) ? 5 : 4].items.size() >= 2)
+          repeats++;
+        previous = cmp_queue;
+      end
+    end
+    drain("zero slice, one-word dispatches");
+    end_check(repeats == 0, $sformatf("a queue with a slice of 0 kept the port %0d times", repeats));
 
     begin_check("a higher priority arriving during a slice wins at the next boundary");
-    send_config(12, 1, 1, 255);
-    send_config(13, 1, 2, 64);
+    send_config(2, 1, 1, 255);
+    send_config(3, 1, 2, 64);
     wait_sent();
     wait_core(80);
     set_ready(0, 2);
     for (int i = 0; i < 20; i++)
-      send_dispatch(12, 5, 1, 0);
+      send_dispatch(2, 5, 1, 0);
     wait_sent();
     wait_core(40);
     set_ready(0, 0);
     wait_core(20);
-    send_dispatch(13, 2);
-    send_status(3);
+    send_dispatch(3, 2);
+    send_status(4);
     drain("late higher priority");
     end_check();
 
@@ -972,8 +1062,8 @@
       int owner;
       int other;
       string port_name;
-      owner = (port == PORT_GFX) ? 0 : 9;
-      other = (port == PORT_GFX) ? 1 : 10;
+      owner = (port == PORT_GFX) ? 0 : 6;
+      other = (port == PORT_GFX) ? 1 : 7;
       port_name = (port == PORT_GFX) ? "graphics" : "compute";
       begin_check({"a slice of 100 cycles ends at the next boundary on the ", port_name, " port"});
       send_config(owner, 1, 1, 100);
@@ -992,33 +1082,46 @@
     end
 
     begin_check("every queue with a backlog of 40 words is served by priority and age");
-    for (int q = 0; q < NUM_QUEUES; q++)
-      send_config(q, 1, q % 2, 16);
-    wait_sent();
-    wait_core(80);
-    set_ready(2, 2);
-    for (int q = 0; q < NUM_QUEUES; q++)
-      for (int i = 0; i < 10; i++)
-        send_dispatch(q, 1, 1, 3);
-    wait_sent();
-    wait_core(60);
-    set_ready(0, 0);
-    drain("backlog on every queue");
+    // Give every ordered pair of queues priorities 1 and 0, then 3 and 2, in some round
+    for (int round = 0; round < 7; round++) begin
+      for (int q = 0; q < NUM_QUEUES; q++) begin
+        int bit_value;
+        int upper;
+        bit_value = (q >> (round % 3)) & 1;
+        upper = (round >= 3) ? 1 : 0;
+        send_config(q, 1, (round == 6) ? pick(0, 3) : 2 * upper + (bit_value ^ upper), 16);
+      end
+      wait_sent();
+      wait_core(80);
+
+      // Read back every queue's configuration once
+      if (round == 1)
+        for (int q = 0; q < NUM_QUEUES; q++)
+          quiet_status(q);
+      set_ready(2, 2);
+      for (int q = 0; q < NUM_QUEUES; q++)
+        for (int i = 0; i < 10; i++)
+          send_dispatch(q, 1, 1, 3);
+      wait_sent();
+      wait_core(60);
+      set_ready(0, 0);
+      drain("backlog on every queue");
+    end
     end_check();
 
     begin_check("configuration during a draw never takes the port away");
-    send_config(14, 1, 0, 4);
-    send_config(15, 1, 0, 4);
+    send_config(4, 1, 0, 4);
+    send_config(5, 1, 0, 4);
     wait_sent();
     wait_core(80);
-    send_command(14, 1, 0);
-    ring(14);
-    send_config(15, 1, 3, 4);
-    send_config(14, 1, 0, 0);
-    send_command(14, 2, 0);
-    send_command(14, 0, 1);
-    ring(14);
-    send_dispatch(15, 2);
+    send_command(4, 1, 0);
+    ring(4);
+    send_config(5, 1, 3, 4);
+    send_config(4, 1, 0, 0);
+    send_command(4, 2, 0);
+    send_command(4, 0, 1);
+    ring(4);
+    send_dispatch(5, 2);
     drain("configuration mid-draw");
     end_check();
   endtask
