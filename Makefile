@@ -21,7 +21,7 @@ LATE_COMMON := flow/corner_views.tcl flow/clock_rules.tcl flow/padding.tcl tools
 FINAL := $(BUILD)/final
 
 .PHONY: all synth floorplan macros pins scan pdn global-place stitch place cts repair global-route route eco final views \
-	reports picture routed-picture utilization slvt-share check-floorplan check-floorplan-bad clock-tree-report \
+	reports picture routed-picture doc-picture utilization slvt-share check-floorplan check-floorplan-bad clock-tree-report \
 	clock-tree-report-bad rule7-report rule7-report-bad early ci-flow signoff signoff-run clean FORCE
 all: final views reports check-floorplan clock-tree-report rule7-report routed-picture
 
@@ -252,6 +252,12 @@ rule7-report-bad: $(FINAL)/qarb.odb
 routed-picture: $(BUILD)/routed.png
 $(BUILD)/routed.png: $(FINAL)/qarb.def scripts/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=$@ openroad -no_splash -exit scripts/picture.tcl > $(BUILD)/routed_picture.log 2>&1
+
+# Small picture for the README
+# It is committed, so it is remade only on request.
+doc-picture: $(FINAL)/qarb.def scripts/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=doc/layout.png PICTURE_RESOLUTION=0.5 \
+	    openroad -no_splash -exit scripts/picture.tcl > $(BUILD)/doc_picture.log 2>&1
 
 # Flow in CI
 # The flow runs at full size through detailed routing, which fails on any router violation, and then its slack
