@@ -56,7 +56,7 @@ Where the order of beats on a port depends on arbitration timing, the scoreboard
 
 A queue counts as eligible for these rules only when its head packet and the doorbell that covers it were accepted at least 30 core cycles earlier, and only decisions made after at least eight cycles of ready are judged, so that pipeline latency is never taken for a fault. The owner's claim to keep the port is judged only when it took the port with a full head buffer and has sent single words since, because the head buffer refills one word a cycle. The summary line of each run gives the number of boundary decisions that were judged.
 
-Ready outputs are checked in every cycle. Outside resets, ``retire_ready`` and ``doorbell_ready`` must be high, and ``cmd_ready`` must be high while no queue holds more than 96 words. After ``core_rst_n`` falls, ``retire_ready``, ``gfx_valid`` and ``cmp_valid`` must be low within four core cycles, and ``cmd_ready`` and ``doorbell_ready`` within three further fabric cycles. They stay low until the core comes back, and ``cmd_ready`` may rise only after ``retire_ready``. After ``fabric_rst_n`` falls, ``cmd_ready`` and ``doorbell_ready`` must be low within three fabric cycles.
+Ready outputs are checked in every cycle. Outside resets, ``retire_ready`` and ``doorbell_ready`` must be high, and ``cmd_ready`` must be high while no queue holds more than 96 words. After ``core_rst_n`` falls, ``retire_ready``, ``gfx_valid`` and ``cmp_valid`` must be low within four core cycles, and ``cmd_ready`` and ``doorbell_ready`` within three further fabric cycles. They stay low until the core comes back, and ``cmd_ready`` may rise only after ``retire_ready``. After ``fabric_rst_n`` falls, ``cmd_ready`` and ``doorbell_ready`` must be low within three fabric cycles. When ``fabric_rst_n`` has been low for 40 fabric cycles and no header waits for room, ``cmd_ready`` must be high at the fifth fabric edge that samples ``fabric_rst_n`` high: two synchronizer stages, one cycle to leave reset and one to raise the readies.
 
 Runs
 ----
@@ -99,10 +99,16 @@ fabric_reset      ``+test=fabric_reset``  DR-8 in mid-packet with a header in th
                                           to 4 fabric cycles, which ends before the flush, and for 40, which
                                           outlasts it
 fabric_abort      ``+test=fabric_abort``  A fabric reset, low for 2, 20 and 40 fabric cycles, in an open
-                                          draw of queue 1 whose ring holds 128 words behind a stalled port.
-                                          The abort word waits for room, so ``cmd_ready`` and
-                                          ``doorbell_ready`` must stay low for the 100 fabric cycles that
-                                          the port is held, and traffic must resume once it drains
+                                          draw of queue 1 after its full ring has held the command stream for
+                                          40 fabric cycles behind a stalled port. The held header and then
+                                          the abort word wait for room, so ``cmd_ready`` and
+                                          ``doorbell_ready`` must stay low for the 100 fabric cycles that the
+                                          port stays stalled. Once it drains, queue 1's complete packets, the
+                                          abort beat and a draw of queue 0 must follow in order, and a
+                                          dispatch of queue 2 must go through. A fabric reset with a partial
+                                          packet of queue 1 in its ring behind a full head buffer, with the
+                                          port released 0 to 31 core cycles after the reset, so that a
+                                          refill meets the rollback
 priority          ``+test=priority``      DR-4 (owner with nothing eligible), priority order on both ports,
                                           long slice, slice of 0 (two-packet dispatches, then one-word
                                           dispatches that must alternate at every beat), a higher priority
@@ -113,7 +119,7 @@ priority          ``+test=priority``      DR-4 (owner with nothing eligible), pr
                                           status, configuration during a draw
 ================  ======================  ==================================================================
 
-The checks of the ``fabric_reset`` and ``fabric_abort`` runs are separated by a reset of both domains, so a fault in one case is not carried into the next. The ``fabric_abort`` check stands in a run of its own because it fails today (see below), and a run that fails cannot take part in the mutant check.
+The checks of the ``fabric_reset`` and ``fabric_abort`` runs are separated by a reset of both domains, so a fault in one case is not carried into the next. The 32 resets of the refill sweep follow each other without one.
 
 Figures
 -------
@@ -146,31 +152,17 @@ All twelve runs together take about 2 s of Verilator time, the longest being ``e
 Checks that fail today
 ----------------------
 
-These checks fail on the current RTL. Each is kept in its run until the RTL is corrected.
-
-============================================  =============  ======================================================
-Check                                         Run            Observed, and the rule it breaks
-============================================  =============  ======================================================
-Four error packets wait for a busy port       errors         Five of six bad doorbells for queue 6 are reported
-                                                             while queue 5 owns the compute port mid-dispatch.
-                                                             Specification, Error packet
-Fabric reset in an open draw with a full      fabric_abort   ``cmd_ready`` and ``doorbell_ready`` rise as soon as
-ring (all three reset lengths)                               ``fabric_rst_n`` is high, while the abort word of
-                                                             queue 1 still waits for room. The abort beat and the
-                                                             traffic behind it leave correctly once the port
-                                                             drains. Specification, Fabric reset alone, steps 4
-                                                             and 5
-============================================  =============  ======================================================
+No check fails on the current RTL. A check that fails is kept in its run, and is listed here with the time, what was observed and the rule it breaks, until the RTL is corrected.
 
 Mutants
 -------
 
-The mutant check of the sign-off command draws 30 mutants over all modules and 20 more in control logic, and needs 26 and 14 of them caught. A mutant counts only against runs that pass without it, so ``errors`` and ``fabric_abort`` are left out of the check while they fail (see above). You can run the check on a scratch copy of the configuration whose design file lists the other ten runs. The figures below are for the RTL at ``NUM_QUEUES`` = 8.
+The mutant check of the sign-off command draws 30 mutants over all modules and 20 more in control logic, and needs 26 and 14 of them caught. A mutant counts only against runs that pass without it, so every run must pass before the check is made. The figures below are for the RTL at ``NUM_QUEUES`` = 8.
 
 =======  ========  ======  ==========
 Draw     Caught    Needed  Survivors
 =======  ========  ======  ==========
-all      27 of 30  26      10, 26, 28
+all      28 of 30  26      10, 26
 control  18 of 20  14      92, 103
 =======  ========  ======  ==========
 
@@ -178,9 +170,8 @@ The survivors are these:
 
 - 10: the test enable of queue 4's clock gate stuck at 1. The gate then never closes, which changes power and no output.
 - 26: decode captures the free slot in every cycle in which it waits on a header, not only when it takes one. The slot is read only with payload words, which always follow the capture at their own header, so no input tells the two apart.
-- 28: a refill of queue 1 issued in the cycle of a rollback. It shows only when the read pointer is inside the discarded packet in that very cycle, which the tests at the ports do not reach.
 - 92: bit 5 of a dropped-word increment inverted. The ``disable`` run reads back the dropped-word count of every queue, and the counts in status stay right with this mutant on, so its effect does not reach an output in these runs.
-- 103: the fabric side leaves reset without waiting for the flush. The ``fabric_abort`` run catches it, but it fails on the current RTL as well and is left out of the check.
+- 103: the fabric logic's reset register toggles every fabric cycle while the reset is held, rather than staying set until the release. The readies follow the hold, which this mutant leaves intact, and a copy of the RTL with this change raises ``cmd_ready`` at the same edge in every case of the ``fabric_reset`` run and one fabric cycle later in the ``fabric_abort`` run, where the flush time is not known at the ports.
 
 What is not checked
 -------------------

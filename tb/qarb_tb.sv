@@ -135,6 +135,7 @@ module qarb_tb;
   realtime core_reset_time;
   int fabric_reset_phase;
   int fabric_reset_edges;
+  int release_edges;
   bit fabric_reset_request;
   bit first_cycle_command_ok;
   bit first_cycle_doorbell_ok;
@@ -199,6 +200,8 @@ module qarb_tb;
       if (!model.discard_new && !model.ignore_doorbells)
         core_reset_phase = 0;
     end
+    if (fabric_reset_phase == 2 && fabric_rst_n === 1'b1)
+      release_edges++;
     if (fabric_reset_phase == 2 && cmd_ready === 1'b1 && fabric_reset_edges >= 4) begin
       if (expect_first_command)
         first_cycle_command_ok = (cmd_valid === 1'b1);
@@ -266,6 +269,7 @@ module qarb_tb;
       fabric_rst_n <= 0;
       fabric_reset_phase = 1;
       fabric_reset_edges = 0;
+      release_edges = 0;
       stim.command_items.delete();
       stim.doorbell_items.delete();
       command_presented = 0;
@@ -692,6 +696,7 @@ module qarb_tb;
     core_reset_time = 0;
     fabric_reset_phase = 0;
     fabric_reset_edges = 0;
+    release_edges = 0;
     fabric_reset_request = 0;
     first_cycle_command_ok = 0;
     first_cycle_doorbell_ok = 0;

@@ -111,6 +111,12 @@
     if (fabric_reset_phase != 0)
       fail("fabric side never came back from reset");
     $display("qarb_tb: %0t ns: fabric back from reset", $realtime);
+
+    // Check the release time after a flush that is long done
+    // Two synchronizer stages, one cycle to leave reset and one to raise the
+    // readies allow a first transfer at the fifth edge that samples fabric_rst_n high.
+    if (low_cycles >= 40 && release_edges > 5)
+      fail($sformatf("cmd_ready first high %0d fabric edges after fabric_rst_n rose, later than the fifth", release_edges));
   endtask
 
   // Start the next check from a block cleared by both resets
@@ -896,50 +902,109 @@
     end
   endtask
 
-  // Abort that waits for room in a full ring
+  // Abort that waits behind a held header
   task automatic run_fabric_abort();
     int holds[3] = '{2, 20, 40};
+    longint start_words;
+    int aborts_before;
+    int quiet_cycles;
     realtime deadline;
     foreach (holds[h]) begin
       if (h > 0)
         clean_slate();
-      begin_check($sformatf("fabric reset low for %0d fabric cycles in an open draw with a full ring keeps the readies low until the abort is written",
+      begin_check($sformatf("fabric reset low for %0d fabric cycles while a header of an open draw waits for room keeps the readies low until the abort is written",
                             holds[h]));
+      aborts_before = model.aborts;
 
-      // Fill the ring of queue 1 in an open draw, with its port stalled
+      // Send packets of an open draw on queue 1 until its ring holds the stream
       set_ready(2, 0);
-      for (int p = 0; p < 32; p++)
-        send_command(1, 3, 0);
-      ring(1);
-      wait_sent_or_held(20);
-      wait_fabric(20);
-      $display("qarb_tb: %0t ns: queue 1 holds %0d words", $realtime, model.pending_words[1]);
+      start_words = words_accepted;
+      deadline = $realtime + 5000.0;
+      while (command_stall_run < 40 && $realtime < deadline) begin
+        if (stim.command_items.size() < 8) begin
+          send_command(1, 3, 0);
+          ring(1);
+        end
+        @(posedge fabric_clk);
+      end
+      if (command_stall_run < 40)
+        fail("the full ring of queue 1 never held the command stream");
+      $display("qarb_tb: %0t ns: stream held for %0d fabric cycles after %0d words, queue 1 holds %0d words",
+               $realtime, command_stall_run, words_accepted - start_words, model.pending_words[1]);
 
-      // Release the reset pin and offer a dispatch while the abort waits
+      // Reset the fabric side and offer new work while the port stays stalled
       start_fabric_reset();
       repeat (holds[h]) @(posedge fabric_clk);
       fabric_rst_n <= 1;
       fabric_reset_phase = 2;
+      send_dispatch(0, 2);
       send_dispatch(2, 2);
+
+      // Check that the readies stay low while the held header cannot be written
+      quiet_cycles = 0;
       for (int cycle = 0; cycle < 100; cycle++) begin
         @(posedge fabric_clk);
         if (cmd_ready === 1'b1 || doorbell_ready === 1'b1) begin
-          fail("a ready rose while the abort of a full ring was still waiting for room");
+          fail($sformatf("a ready rose %0d fabric cycles after fabric_rst_n, while the held header of queue 1 still had no room",
+                         cycle + 1));
           break;
         end
+        quiet_cycles++;
       end
+      $display("qarb_tb: %0t ns: readies low for %0d fabric cycles after fabric_rst_n rose", $realtime, quiet_cycles);
 
-      // Let the port drain, which makes room for the abort
+      // Let the port drain, which makes room for the held packet and then the abort
       set_ready(0, 0);
       deadline = $realtime + 5000.0;
       while (fabric_reset_phase != 0 && $realtime < deadline)
         @(posedge fabric_clk);
       if (fabric_reset_phase != 0)
         fail("fabric side never came back from reset");
-      drain("after the abort of a full ring");
+      $display("qarb_tb: %0t ns: fabric back from reset", $realtime);
+      drain("after the abort behind a held header");
       quiet_status(1);
-      end_check();
+      end_check(model.aborts == aborts_before + 1, $sformatf("%0d aborts in the model", model.aborts - aborts_before));
     end
+
+    // Sweep the port release across the rollback of a partial packet. The
+    // head buffer frees four entries at a grant and refills them on the next
+    // cycles, so one of these releases puts a refill of the partial packet's
+    // rows in the cycle of the rollback.
+    clean_slate();
+    begin_check("fabric reset while queue 1 refills its head buffer from a partial packet, port released 0 to 31 core cycles later");
+    for (int delay = 0; delay < 32; delay++)
+      abort_during_refill(delay);
+    end_check();
+  endtask
+
+  task automatic abort_during_refill(int delay);
+    longint start_words;
+
+    // Fill the port pipeline and the head buffer of queue 1
+    set_ready(2, 0);
+    for (int p = 0; p < 7; p++)
+      send_command(1, 3, 0);
+    ring(1);
+    wait_sent();
+    wait_core(30);
+
+    // Leave a partial packet in the ring behind a full head buffer
+    start_words = words_accepted;
+    push_word(header(1, TYPE_COMMAND, 3, 0), 0, 1);
+    push_word(random_word());
+    push_word(random_word());
+    push_word(random_word(), 400);
+    wait_words(start_words + 3);
+    wait_core(20);
+
+    // Reset the fabric side and let the port go after the delay
+    start_fabric_reset();
+    wait_core(delay);
+    set_ready(0, 0);
+    send_dispatch(1, 2);
+    send_dispatch(0, 1);
+    finish_fabric_reset(2);
+    drain($sformatf("after a release %0d core cycles into the reset", delay));
   endtask
 
   // Priority, age and time slice
