@@ -14,6 +14,8 @@ B2   8       detailed route  +30.1 (GR)  0    +8.2       0         1,169       3
 B3   8       detailed route  +7.9 (GR)   0    +5.0       0         807         38,656      state-bank-channels
 B4   8       detailed route  +40.8 (GR)  0    +7.0       0         804         38,656      state-bank-channels
 B6   8       GDS and views   +32.2       0    +3.0       0         0           38,656      first-full-pass
+B11  8       GDS and views   +25.4       0    +8.4       0         0           38,665      port-buffers-clock-slew
+S1   8       whole sign-off  +31.7       0    +7.6       0         0           38,665      whole-signoff-1
 ===  ======  ==============  ==========  ===  =========  ========  ==========  ==========  ===================
 
 GR marks slack read at global routing, before detailed routing stopped.
