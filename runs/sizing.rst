@@ -19,3 +19,19 @@ NUM_QUEUES is set to 8, whose placed instance count of 80,132 lies nearest the p
 At 16 queues synthesis also comes within 10% of the roughly 110,000 cells that one sign-off level fits on this machine, which left no room for scan and repair growth.
 
 The worst placed paths at 16 queues were logic, not wire: ``u_decode.write_shadow[41]`` to ``u_decode.room[27]`` (785 ps, 16 levels through a carry chain) and ``u_rename.slot_count[0]`` to ``u_rename.free_slots[4]`` (792 ps). Both met the period with ideal clocks.
+
+Placement at 8 queues
+---------------------
+
+The layout flow of commit 3a7f3fe placed the RTL of commit 116dbe3 on the designed floorplan with the scan flops swapped in, the port buffers added and timing repaired. The placed layout is drawn in ``runs/placed.png`` by ``scripts/picture.tcl`` from the placed DEF.
+
+==========================================  ==================================================
+Item                                        Result
+==========================================  ==================================================
+Placed instances                            79,986 (70,810 cells, 16 macros, 9,160 taps)
+Worst setup slack, func, SS                 +66.2 ps, TNS 0 (ideal clocks, 5% derates)
+Density of the band between the macro rows  57.3% (y = 35.8 to 73.4 um)
+SLVT share of cells                         3.7%
+==========================================  ==================================================
+
+The band's density is within the 55% to 60% that the review expected without per-queue read registers (DR-12).
