@@ -34,4 +34,4 @@ Density of the band between the macro rows  57.3% (y = 35.8 to 73.4 um)
 SLVT share of cells                         3.7%
 ==========================================  ==================================================
 
-The band's density is within the 55% to 60% that the review expected without per-queue read registers (DR-12).
+The band's density is close to the plan's estimate of about 55% for a band without per-queue read registers (DR-12).
