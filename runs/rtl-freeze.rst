@@ -1,7 +1,7 @@
 RTL freeze
 ==========
 
-The RTL is frozen at commit ``116dbe3``, the last commit that changed ``rtl/``. At that commit the whole sign-off run passed every check but ``record`` (run record First whole sign-off run), all twelve testbench runs pass, coverage is 99.4% of lines and 99.1% of branches, and the bench catches 28 of 30 mutants and 18 of 20 in control logic. Every review case DR-1 to DR-20 has its bench check or layout run, and each passes.
+The RTL is frozen at commit ``116dbe3``, the last commit that changed ``rtl/``. At that commit the whole sign-off run passed every check but ``record`` (run record Whole sign-off runs), all twelve testbench runs pass, coverage is 99.4% of lines and 99.1% of branches, and the bench catches 28 of 30 mutants and 18 of 20 in control logic. Every review case DR-1 to DR-20 has its bench check or layout run, and each passes.
 
 The frozen outline, as the sign-off placement check measured it on that layout:
 

@@ -1,5 +1,5 @@
-First whole sign-off run
-========================
+Whole sign-off runs
+===================
 
 The whole sign-off command was run on the 8-queue layout built by the flow of commit 3a7f3fe from the RTL of commit 116dbe3, in both modes, at the slow, typical and fast corners, on eight cores. It took 38 minutes.
 
@@ -12,7 +12,12 @@ Every check passed except ``record``, which had no recorded figures to compare w
             error run: runs/signoff.csv has no row for qarb: run once with --record, and commit it
     SIGNOFF FAIL qarb (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
 
-A second whole run with ``--record`` wrote ``runs/signoff.csv``.
+A second whole run of the same layout, RTL and testbench with ``--record`` wrote ``runs/signoff.csv`` and passed every check (38 minutes)::
+
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS qarb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures equal the first run's, which the table below gives.
 
 =============================  ==============================================================
 Figure                         Value
