@@ -4,8 +4,8 @@
 kind = "block"
 kit = "asap7"
 
-# Planned size is about 78,000 placed instances at 16 queues. This ceiling is
-# twice that estimate, because synthesis settings alone move the count by half.
+# The planned size is about 78,000 placed instances. This ceiling is twice that
+# estimate, because synthesis settings alone move the count by half.
 cells = 156000
 
 [limits]
@@ -108,3 +108,20 @@ max = 32
 [[goal]]
 figure = "bench_max_switch_idle_cycles"
 max = 2
+
+# Outline fixed at RTL freeze: a 1.6:1 core sized for 62% starting
+# utilization, inside a die of 252.936 x 159.840 um.
+[[goal]]
+figure = "die_area_um2"
+min = 40429.0
+max = 40429.6
+
+[[goal]]
+figure = "die_width_um"
+min = 252.931
+max = 252.941
+
+[[goal]]
+figure = "die_height_um"
+min = 159.835
+max = 159.845
