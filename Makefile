@@ -253,11 +253,12 @@ routed-picture: $(BUILD)/routed.png
 $(BUILD)/routed.png: $(FINAL)/qarb.def scripts/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=$@ openroad -no_splash -exit scripts/picture.tcl > $(BUILD)/routed_picture.log 2>&1
 
-# Small picture for the README
+# Small picture for the README, cells coloured by unit
 # It is committed, so it is remade only on request.
-doc-picture: $(FINAL)/qarb.def scripts/picture.tcl
-	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=doc/layout.png PICTURE_RESOLUTION=0.5 \
-	    openroad -no_splash -exit scripts/picture.tcl > $(BUILD)/doc_picture.log 2>&1
+doc-picture: $(FINAL)/qarb.def scripts/unit_picture.py
+	DEF_FILE=$< IMAGE_FILE=doc/layout.png $${PYTHON_EXE:-python3} scripts/unit_picture.py > $(BUILD)/doc_picture.log 2>&1 \
+	    || { tail -5 $(BUILD)/doc_picture.log; exit 1; }
+	@grep "^unit_picture: \(group\|grey\|wrote\)" $(BUILD)/doc_picture.log
 
 # Flow in CI
 # The flow runs at full size through detailed routing, which fails on any router violation, and then its slack
