@@ -207,28 +207,46 @@ early: $(BUILD)/placed.def
 	signoff run signoff/qarb.toml -j $(THREADS) --early $(BUILD)/placed.def --out build/signoff-early
 
 # Clock tree report
-# Insertion delay and skew of core_clk in each mode, at the slow and fast corners, on the extracted final layout.
+# Insertion delay and skew of core_clk and fabric_clk in each mode, at the slow and fast corners, on the extracted
+# final layout. Each corner of each mode is timed in a session of its own, and a last step tabulates them.
 clock-tree-report: $(FINAL)/qarb.odb
 	@mkdir -p $(BUILD)/reports
-	for mode in func shift; do \
-		MODE=$$mode ODB_FILE=$(FINAL)/qarb.odb SPEF_FILE=$(FINAL)/qarb.spef \
-			$(call layout_command,scripts/clock_tree_report.tcl,$(BUILD)/reports/clock_tree_$$mode.log); \
-		status=$$?; grep -h "^clock_tree_report: \(PASS\|FAIL\)" $(BUILD)/reports/clock_tree_$$mode.log; \
-		if [ $$status -ne 0 ]; then tail -3 $(BUILD)/reports/clock_tree_$$mode.log; exit 1; fi; \
+	@for mode in func shift; do \
+		for corner in slow fast; do \
+			echo "clock-tree-report: timing $$mode at the $$corner corner"; \
+			MODE=$$mode CORNER=$$corner ODB_FILE=$(FINAL)/qarb.odb SPEF_FILE=$(FINAL)/qarb.spef \
+				$(call run_layout,scripts/clock_tree_report.tcl,$(BUILD)/reports/clock_tree_$${mode}_$$corner.log); \
+		done; \
 	done
+	@CLOCK_TREE_LOGS="$(foreach mode,func shift,$(foreach corner,slow fast,$(BUILD)/reports/clock_tree_$(mode)_$(corner).log))" \
+		$(call layout_command,scripts/clock_tree_report.tcl,$(BUILD)/reports/clock_tree.log); \
+	status=$$?; \
+	if grep -q "^clock_tree_report: insertion" $(BUILD)/reports/clock_tree.log; then \
+		sed -n '/^clock_tree_report: insertion/,$$p' $(BUILD)/reports/clock_tree.log; \
+	else \
+		tail -3 $(BUILD)/reports/clock_tree.log; \
+	fi; \
+	exit $$status
 
-# Show that the clock tree report fails on a bad tree
+# Show that the clock tree report fails on a late branch of either clock
 clock-tree-report-bad: $(FINAL)/qarb.odb
 	@mkdir -p $(BUILD)/bad
-	ODB_FILE=$(FINAL)/qarb.odb BAD_ODB=$(BUILD)/bad/clock_tree.odb \
-		$(call run_layout,tests/cases/bad_clock_tree.tcl,$(BUILD)/bad/clock_tree_case.log)
-	@if MODE=func ODB_FILE=$(BUILD)/bad/clock_tree.odb SPEF_FILE=$(FINAL)/qarb.spef \
-		$(call layout_command,scripts/clock_tree_report.tcl,$(BUILD)/bad/clock_tree_report.log); then \
-		echo "clock-tree-report-bad: the report passed a bad tree"; exit 1; \
-	else \
-		grep "^clock_tree_report: FAIL" $(BUILD)/bad/clock_tree_report.log || { echo "clock-tree-report-bad: the report stopped without a verdict"; exit 1; }; \
-		echo "clock-tree-report-bad: the report failed as it must"; \
-	fi
+	@for clock in core_clk fabric_clk; do \
+		CLOCK=$$clock ODB_FILE=$(FINAL)/qarb.odb BAD_ODB=$(BUILD)/bad/clock_tree_$$clock.odb \
+			$(call run_layout,tests/cases/bad_clock_tree.tcl,$(BUILD)/bad/clock_tree_case_$$clock.log); \
+		grep -h "^bad_clock_tree:" $(BUILD)/bad/clock_tree_case_$$clock.log; \
+		for corner in slow fast; do \
+			MODE=func CORNER=$$corner ODB_FILE=$(BUILD)/bad/clock_tree_$$clock.odb SPEF_FILE=$(FINAL)/qarb.spef \
+				$(call run_layout,scripts/clock_tree_report.tcl,$(BUILD)/bad/clock_tree_$${clock}_$$corner.log); \
+		done; \
+		if CLOCK_TREE_LOGS="$(BUILD)/bad/clock_tree_$${clock}_slow.log $(BUILD)/bad/clock_tree_$${clock}_fast.log" \
+			$(call layout_command,scripts/clock_tree_report.tcl,$(BUILD)/bad/clock_tree_$$clock.log); then \
+			echo "clock-tree-report-bad: the report passed a late $$clock branch"; exit 1; \
+		fi; \
+		grep "^clock_tree_report: FAIL mode func, .*$$clock" $(BUILD)/bad/clock_tree_$$clock.log || \
+			{ tail -3 $(BUILD)/bad/clock_tree_$$clock.log; echo "clock-tree-report-bad: the report did not fail on $$clock"; exit 1; }; \
+		echo "clock-tree-report-bad: the report failed on the late $$clock branch as it must"; \
+	done
 
 # Rule 7 report on the final database
 rule7-report: $(FINAL)/qarb.odb
@@ -247,6 +265,31 @@ rule7-report-bad: $(FINAL)/qarb.odb
 		grep "^rule7_report: FAIL" $(BUILD)/bad/rule7_report.log || { echo "rule7-report-bad: the report stopped without a verdict"; exit 1; }; \
 		echo "rule7-report-bad: the report failed as it must"; \
 	fi
+
+# Hold buffer report
+# Counts the hold buffers of the final layout and classifies each by the endpoint that it serves, at the fast corner.
+.PHONY: hold-buffers hold-buffers-bad
+hold-buffers: $(FINAL)/qarb.odb
+	@mkdir -p $(BUILD)/reports
+	ODB_FILE=$(FINAL)/qarb.odb SPEF_FILE=$(FINAL)/qarb.spef \
+		$(call run_layout,scripts/hold_buffers.tcl,$(BUILD)/reports/hold_buffers.log)
+	@sed -n '/^hold_buffers: hold buffers by/,$$p' $(BUILD)/reports/hold_buffers.log
+
+# Show that the hold buffer report fails on buffers that it cannot find or classify
+hold-buffers-bad: $(FINAL)/qarb.odb
+	@mkdir -p $(BUILD)/bad
+	@for case in renamed unclassified; do \
+		CASE=$$case ODB_FILE=$(FINAL)/qarb.odb BAD_ODB=$(BUILD)/bad/hold_buffers_$$case.odb \
+			$(call run_layout,tests/cases/bad_hold_buffers.tcl,$(BUILD)/bad/hold_buffers_case_$$case.log); \
+		grep -h "^bad_hold_buffers:" $(BUILD)/bad/hold_buffers_case_$$case.log; \
+		if ODB_FILE=$(BUILD)/bad/hold_buffers_$$case.odb SPEF_FILE=$(FINAL)/qarb.spef \
+			$(call layout_command,scripts/hold_buffers.tcl,$(BUILD)/bad/hold_buffers_$$case.log); then \
+			echo "hold-buffers-bad: the report passed the $$case case"; exit 1; \
+		fi; \
+		grep "^hold_buffers: FAIL" $(BUILD)/bad/hold_buffers_$$case.log || \
+			{ tail -3 $(BUILD)/bad/hold_buffers_$$case.log; echo "hold-buffers-bad: the report stopped without a verdict"; exit 1; }; \
+		echo "hold-buffers-bad: the report failed on the $$case case as it must"; \
+	done
 
 # Routed picture
 routed-picture: $(BUILD)/routed.png

@@ -3,14 +3,34 @@
 read_db $::env(ODB_FILE)
 set block [ord::get_db_block]
 set db [ord::get_db]
+set clock $::env(CLOCK)
 
-# Delay one register's clock
-# Six buffers in front of one flop's clock pin put it far behind the rest of the tree.
+# Find a register of the clock
+# Walk the tree from the port, so that the register is on that clock whatever the instance order.
+set port [$block findBTerm $clock]
+if {$port eq "NULL"} { error "bad_clock_tree: no port $clock" }
 set flop ""
-foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} { set flop $inst; break }
+set queue [list [$port getNet]]
+while {$flop eq "" && [llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDFH* $master]} {
+            set flop $inst
+            break
+        } elseif {[regexp {^(BUF|INV|CKINV)} $master]} {
+            lappend queue [[$inst findITerm Y] getNet]
+        } elseif {[regexp {^ICG} $master]} {
+            lappend queue [[$inst findITerm GCLK] getNet]
+        }
+    }
 }
-if {$flop eq ""} { error "bad_clock_tree: no scan flop" }
+if {$flop eq ""} { error "bad_clock_tree: no scan flop on $clock" }
+
+# Delay its clock
+# Six buffers in front of the flop's clock pin put it far behind the rest of its tree.
 set clock_pin [$flop findITerm CLK]
 set net [$clock_pin getNet]
 $clock_pin disconnect
@@ -25,6 +45,6 @@ for {set index 0} {$index < 6} {incr index} {
     set net $output
 }
 $clock_pin connect $net
-puts "bad_clock_tree: six buffers put before [$flop getName]/CLK"
+puts "bad_clock_tree: six buffers put before [$flop getName]/CLK on $clock"
 
 write_db $::env(BAD_ODB)
