@@ -291,6 +291,50 @@ hold-buffers-bad: $(FINAL)/qarb.odb
 		echo "hold-buffers-bad: the report failed on the $$case case as it must"; \
 	done
 
+# Liberty model check
+# Each corner's model is held against the routed block's own timing, with one corner loaded in each session.
+# It reads the views that make views left and never rebuilds them, so that the check cannot replace what it judges.
+.PHONY: model-check model-check-bad
+MODEL_VIEWS ?= $(BUILD)/views
+MODEL_CHECK_DIR ?= $(BUILD)/model_check
+
+model-check:
+	@mkdir -p $(MODEL_CHECK_DIR)
+	@failed=""; \
+	for corner in slow fast; do \
+		for mode in func shift; do \
+			echo "model-check: timing the block in $$mode mode at the $$corner corner"; \
+			STEP=block CORNER=$$corner MODE=$$mode RESULT_DIR=$(MODEL_CHECK_DIR) FINAL_DIR=$(FINAL) \
+				$(call run_layout,scripts/model_check.tcl,$(MODEL_CHECK_DIR)/block_$${corner}_$$mode.log); \
+		done; \
+		echo "model-check: timing $(MODEL_VIEWS)/qarb_$$corner.lib"; \
+		STEP=model CORNER=$$corner MODEL_LIB=$(MODEL_VIEWS)/qarb_$$corner.lib RESULT_DIR=$(MODEL_CHECK_DIR) \
+			$(call layout_command,scripts/model_check.tcl,$(MODEL_CHECK_DIR)/model_$$corner.log) || \
+			{ failed="$$failed $$corner"; tail -3 $(MODEL_CHECK_DIR)/model_$$corner.log; }; \
+		grep -h "^model_check: " $(MODEL_CHECK_DIR)/model_$$corner.log | grep -v "^model_check: timed"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "model-check: FAIL at$$failed"; exit 1; fi; \
+	echo "model-check: PASS at both corners"
+
+# Show that the model check fails on one shifted arc
+model-check-bad:
+	@mkdir -p $(MODEL_CHECK_DIR)/bad
+	MODEL_LIB=$(MODEL_VIEWS)/qarb_slow.lib BAD_LIB=$(MODEL_CHECK_DIR)/bad/qarb_slow.lib \
+		$(call run_layout,tests/cases/bad_model.tcl,$(MODEL_CHECK_DIR)/bad/case.log)
+	@grep -h "^bad_model:" $(MODEL_CHECK_DIR)/bad/case.log
+	@for mode in func shift; do \
+		STEP=block CORNER=slow MODE=$$mode RESULT_DIR=$(MODEL_CHECK_DIR)/bad FINAL_DIR=$(FINAL) \
+			$(call run_layout,scripts/model_check.tcl,$(MODEL_CHECK_DIR)/bad/block_slow_$$mode.log); \
+	done
+	@if STEP=model CORNER=slow MODEL_LIB=$(MODEL_CHECK_DIR)/bad/qarb_slow.lib RESULT_DIR=$(MODEL_CHECK_DIR)/bad \
+		$(call layout_command,scripts/model_check.tcl,$(MODEL_CHECK_DIR)/bad/model_slow.log); then \
+		echo "model-check-bad: the check passed a shifted arc"; exit 1; \
+	fi; \
+	grep "^model_check: FAIL slow" $(MODEL_CHECK_DIR)/bad/model_slow.log; \
+	grep -q "^model_check: FAIL slow cmd_valid fabric_clk setup rise" $(MODEL_CHECK_DIR)/bad/model_slow.log || \
+		{ tail -3 $(MODEL_CHECK_DIR)/bad/model_slow.log; echo "model-check-bad: the check did not fail on the shifted arc"; exit 1; }; \
+	echo "model-check-bad: the check failed on the shifted arc as it must"
+
 # Routed picture
 routed-picture: $(BUILD)/routed.png
 $(BUILD)/routed.png: $(FINAL)/qarb.def scripts/picture.tcl
