@@ -160,6 +160,16 @@ $(BUILD)/views/done: $(BUILD)/stamps/views $(FINAL)/qarb.gds
 	@ls $(BUILD)/views
 	@touch $@
 
+# Committed views
+# The abstract and both timing models are kept in views/, and the sign-off holds them equal to the built ones.
+.PHONY: committed-views
+COMMITTED_VIEWS := qarb.lef qarb_slow.lib qarb_fast.lib
+
+committed-views: $(BUILD)/views/done
+	@mkdir -p views
+	cp $(addprefix $(BUILD)/views/,$(COMMITTED_VIEWS)) views/
+	@head -qn 1 $(addprefix views/,$(COMMITTED_VIEWS))
+
 # Reports
 reports: $(BUILD)/placed.def
 	@mkdir -p $(BUILD)/reports
@@ -291,6 +301,30 @@ hold-buffers-bad: $(FINAL)/qarb.odb
 		echo "hold-buffers-bad: the report failed on the $$case case as it must"; \
 	done
 
+# Reserved tracks and pins of the LEF abstract
+# The committed abstract is checked against the final database unless ABSTRACT names another.
+.PHONY: lef-tracks lef-tracks-bad
+ABSTRACT ?= views/qarb.lef
+
+lef-tracks: $(FINAL)/qarb.odb
+	@mkdir -p $(BUILD)/reports
+	LEF_FILE=$(ABSTRACT) ODB_FILE=$(FINAL)/qarb.odb $(call run_layout,scripts/lef_tracks.tcl,$(BUILD)/reports/lef_tracks.log)
+	@grep -h "^lef_tracks:" $(BUILD)/reports/lef_tracks.log | grep -v "^lef_tracks: read "
+
+# Show that the abstract check fails on an obstruction over a reserved track
+lef-tracks-bad: $(FINAL)/qarb.odb
+	@mkdir -p $(BUILD)/bad
+	LEF_FILE=$(ABSTRACT) ODB_FILE=$(FINAL)/qarb.odb BAD_LEF=$(BUILD)/bad/qarb.lef \
+		$(call run_layout,tests/cases/bad_lef_tracks.tcl,$(BUILD)/bad/lef_tracks_case.log)
+	@grep -h "^bad_lef_tracks:" $(BUILD)/bad/lef_tracks_case.log
+	@if LEF_FILE=$(BUILD)/bad/qarb.lef ODB_FILE=$(FINAL)/qarb.odb \
+		$(call layout_command,scripts/lef_tracks.tcl,$(BUILD)/bad/lef_tracks.log); then \
+		echo "lef-tracks-bad: the check passed a bad abstract"; exit 1; \
+	else \
+		grep "^lef_tracks: FAIL" $(BUILD)/bad/lef_tracks.log || { echo "lef-tracks-bad: the check stopped without a verdict"; exit 1; }; \
+		echo "lef-tracks-bad: the check failed as it must"; \
+	fi
+
 # Liberty model check
 # Each corner's model is held against the routed block's own timing, with one corner loaded in each session.
 # It reads the views that make views left and never rebuilds them, so that the check cannot replace what it judges.
@@ -358,7 +392,8 @@ ci-flow: $(BUILD)/routed.odb
 # Sign-off
 # Builds the layout and its views, then runs the project's own checks and the whole sign-off. Every check runs
 # even when an earlier one fails, so that one run shows every failure, and the target fails if any did.
-SIGNOFF_CHECKS := utilization slvt-share check-floorplan clock-tree-report rule7-report scan-shift four-state signoff-run
+SIGNOFF_CHECKS := utilization slvt-share check-floorplan clock-tree-report rule7-report lef-tracks model-check scan-shift \
+	four-state signoff-run
 
 signoff: final views
 	@failed=""; \

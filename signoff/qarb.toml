@@ -51,3 +51,18 @@ scheme = "reset"
 from = ["core_rst_n", "fabric_rst_n"]
 modes = ["func"]
 reason = "each raw reset pin feeds only its own two-stage reset synchronizer"
+
+# LEF abstract with the reserved M6 and M7 tracks free
+[[rebuilt]]
+committed = "views/qarb.lef"
+built = "build/flow/views/qarb.lef"
+
+# Timing model at the slow corner
+[[rebuilt]]
+committed = "views/qarb_slow.lib"
+built = "build/flow/views/qarb_slow.lib"
+
+# Timing model at the fast corner
+[[rebuilt]]
+committed = "views/qarb_fast.lib"
+built = "build/flow/views/qarb_fast.lib"
