@@ -192,6 +192,32 @@ slvt-share: $(FINAL)/qarb.def
 	DEF_FILE=$(FINAL)/qarb.def $(call run_layout,scripts/slvt_share.tcl,$(BUILD)/reports/slvt_share_final.log)
 	@grep -h "^slvt_share:" $(BUILD)/reports/slvt_share_final.log
 
+# Show that the utilization check fails without one context bank
+.PHONY: utilization-bad slvt-share-bad
+utilization-bad: $(BUILD)/pdn.odb
+	@mkdir -p $(BUILD)/bad
+	DEF_FILE=$(BUILD)/pdn.def BAD_DEF=$(BUILD)/bad/utilization.def \
+		$(call run_layout,tests/cases/bad_utilization.tcl,$(BUILD)/bad/utilization_case.log)
+	@grep -h "^bad_utilization:" $(BUILD)/bad/utilization_case.log
+	@if DEF_FILE=$(BUILD)/bad/utilization.def $(call layout_command,scripts/utilization.tcl,$(BUILD)/bad/utilization.log); then \
+		echo "utilization-bad: the check passed a core without one bank"; exit 1; \
+	else \
+		grep "^utilization: FAIL" $(BUILD)/bad/utilization.log || { echo "utilization-bad: the check stopped without a verdict"; exit 1; }; \
+		echo "utilization-bad: the check failed as it must"; \
+	fi
+
+# Show that the SLVT share check fails when half the cells are SLVT
+slvt-share-bad: $(FINAL)/qarb.def
+	@mkdir -p $(BUILD)/bad
+	DEF_FILE=$(FINAL)/qarb.def BAD_DEF=$(BUILD)/bad/slvt_share.def \
+		$(call run_layout,tests/cases/bad_slvt_share.tcl,$(BUILD)/bad/slvt_share_case.log)
+	@grep -h "^bad_slvt_share:" $(BUILD)/bad/slvt_share_case.log
+	@if DEF_FILE=$(BUILD)/bad/slvt_share.def $(call layout_command,scripts/slvt_share.tcl,$(BUILD)/bad/slvt_share.log); then \
+		echo "slvt-share-bad: the check passed a layout with half its cells SLVT"; exit 1; \
+	else \
+		grep "^slvt_share:" $(BUILD)/bad/slvt_share.log; echo "slvt-share-bad: the check failed as it must"; \
+	fi
+
 picture: $(BUILD)/placed.png
 $(BUILD)/placed.png: $(BUILD)/placed.def scripts/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=$@ openroad -no_splash -exit scripts/picture.tcl > $(BUILD)/picture.log 2>&1
