@@ -430,8 +430,10 @@ signoff: final views
 	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \
 	echo "signoff: PASS, every check passed"
 
+# A release run adds SIGNOFF_FLAGS=--release, which fails on any open item.
+SIGNOFF_FLAGS ?=
 signoff-run: final views
-	signoff run signoff/qarb.toml -j $(THREADS) --out build/signoff/qarb
+	signoff run signoff/qarb.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/qarb
 
 clean:
 	rm -rf $(BUILD)
