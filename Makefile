@@ -395,6 +395,39 @@ model-check-bad:
 		{ tail -3 $(MODEL_CHECK_DIR)/bad/model_slow.log; echo "model-check-bad: the check did not fail on the shifted arc"; exit 1; }; \
 	echo "model-check-bad: the check failed on the shifted arc as it must"
 
+# Proof that the header capture mutant of decode changes no output
+# Both copies of decode are made at run time, the mutant by a patch, and the proof takes three to five minutes.
+# Only a proof that ends in PASS counts, so a time-out or an error fails the target. The captured registers of the
+# two copies differ in states that are never read, so the proof compares outputs only, by PDR.
+MUTANT_DIR = $(CHECK_DIR)/mutants
+prove_decode = rm -rf $(2) && mkdir -p $(2) && cp rtl/qarb_decode.sv $(2)/qarb_decode.sv && \
+	cp rtl/qarb_decode.sv $(2)/qarb_decode_mutant.sv && patch -s -d $(2) qarb_decode_mutant.sv < $(1) && \
+	cp tests/mutants/decode_miter.sv tests/mutants/decode_mutant.sby $(2)/ && \
+	( cd $(2) && timeout 1500 sby -f decode_mutant.sby > sby.log 2>&1 )
+
+.PHONY: decode-mutant-proof decode-mutant-proof-bad
+decode-mutant-proof:
+	@echo "decode-mutant-proof: proving the header capture mutant of decode equal to the RTL"
+	@if $(call prove_decode,tests/mutants/header_capture.patch,$(MUTANT_DIR)/header_capture) && \
+		grep -q "DONE (PASS" $(MUTANT_DIR)/header_capture/sby.log; then \
+		grep "summary: Elapsed clock time" $(MUTANT_DIR)/header_capture/sby.log; \
+		echo "decode-mutant-proof: PASS, no output of decode differs"; \
+	else \
+		tail -8 $(MUTANT_DIR)/header_capture/sby.log; echo "decode-mutant-proof: FAIL no proof"; exit 1; \
+	fi
+
+# Show that the proof fails on a decode that captures in every cycle
+decode-mutant-proof-bad:
+	@echo "decode-mutant-proof-bad: proving a decode that captures in every cycle"
+	@if $(call prove_decode,tests/cases/decode_capture_every_cycle.patch,$(MUTANT_DIR)/every_cycle); then \
+		echo "decode-mutant-proof-bad: the proof passed a bad decode"; exit 1; \
+	else \
+		grep "failed assertion" $(MUTANT_DIR)/every_cycle/sby.log; \
+		grep -q "DONE (FAIL" $(MUTANT_DIR)/every_cycle/sby.log || \
+			{ tail -8 $(MUTANT_DIR)/every_cycle/sby.log; echo "decode-mutant-proof-bad: the proof stopped for another reason"; exit 1; }; \
+		echo "decode-mutant-proof-bad: the proof failed as it must"; \
+	fi
+
 # Routed picture
 routed-picture: $(BUILD)/routed.png
 $(BUILD)/routed.png: $(FINAL)/qarb.def scripts/picture.tcl

@@ -129,6 +129,6 @@ The cycle counts are given in the specification (ailanthus-qarb specification, s
 
 **Core reset alone.** Within four core cycles of ``core_rst_n`` falling, ``retire_ready``, ``gfx_valid`` and ``cmp_valid`` fall. Within three fabric cycles after that, ``cmd_ready`` and ``doorbell_ready`` fall. A beat that was on a port and not taken is lost, and a context load in progress ends without its last beat. Every ring, every context slot, every doorbell pointer and base, all configuration, and every word in the FIFOs are discarded. The generation counts up. After ``core_rst_n`` rises, the core ports come back first, then ``cmd_ready`` and ``doorbell_ready``. If you were in the middle of a packet when ``cmd_ready`` fell, the block accepts and drops the rest of that packet, so you must either finish it or be reset yourself. Your next header starts a packet, and you number every queue's ring positions from 0 again. A token of the old generation returned after the reset is reported with code 5.
 
-**Fabric reset alone.** Within three fabric cycles of ``fabric_rst_n`` falling, ``cmd_ready`` and ``doorbell_ready`` fall. Command fetch is reset with the fabric domain, so it must offer nothing while ``fabric_rst_n`` is low, and a word accepted before the readies fall belongs to the old stream. Every complete packet and doorbell already accepted is processed. A packet that was only partly accepted is discarded, and its queue is rolled back to the packet's start. A queue whose draw or dispatch was open sends one error beat with code 9 and the boundary flag after its complete packets, which frees its port. Every queue's complete packets become eligible, and every queue's doorbell base is set to its write pointer, so you number positions from 0 again. The core ports keep working throughout. ``cmd_ready`` rises one fabric cycle after the block leaves reset, and a header may be sent in that cycle.
+**Fabric reset alone.** Within three fabric cycles of ``fabric_rst_n`` falling, ``cmd_ready`` and ``doorbell_ready`` fall. Command fetch is reset with the fabric domain, so it must offer nothing while ``fabric_rst_n`` is low, and a word accepted before the readies fall belongs to the old stream. Every complete packet and doorbell already accepted is processed. A packet that was only partly accepted is discarded, and its queue is rolled back to the packet's start. A queue whose draw or dispatch was open sends one error beat with code 9 and the boundary flag after its complete packets, which frees its port. Every queue's complete packets become eligible, and every queue's doorbell base is set to its write pointer, so you number positions from 0 again. The core ports keep working throughout. ``cmd_ready`` rises one fabric cycle after the block leaves reset, and a header may be sent in that cycle. On an idle block the edge at which it rises is given exactly in the specification (ailanthus-qarb specification, section Fabric reset alone).
 
 **Both together.** At power-up, hold both resets low together for at least 5 ns. Everything, the FIFO pointers and the generation included, is then cleared.

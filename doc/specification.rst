@@ -283,6 +283,13 @@ Fabric reset alone
 Decode works through the flush in this order: it drains the doorbells, rebases, drains the command words (each complete packet then covered by its own doorbell), rolls back or cancels the partial packet, writes the abort words (lowest queue first, each waiting for room), rebases again and signals the flush done. While a core reset is in progress, the fabric side stays in reset, and the FIFO pointers are cleared only by a handshake that the core starts when both domains are down.
 5. The fabric side leaves reset when ``fabric_rst_n`` is high and it has seen the flush done, and raises its readies one cycle later.
 
+The fabric side leaves reset at the first fabric edge at which both conditions hold, so on an idle block the release is timed exactly. The block is idle when both FIFOs are empty, no packet is partly received, no draw or dispatch is open, no core reset is in progress and the readies have been high for at least 20 fabric cycles. The timing below is that of a simulation without delays, in which a synchronizer stage takes a new value at the first edge of its own clock after the change. In silicon each crossing may take one cycle more.
+
+- The readies fall at the second fabric edge after the first edge that samples ``fabric_rst_n`` low.
+- Counting the first core edge after that fall as the first, decode reports the flush done at the 11th core edge: three stages to see the reset, seven flush steps and the report register.
+- The fabric side samples the report at the next two fabric edges, leaves reset at the third and raises the readies at the fourth.
+- If the fourth fabric edge that samples ``fabric_rst_n`` high comes later, the readies rise there instead.
+
 Every queue keeps its state. The words discarded are those of the partial packet alone.
 
 Scan

@@ -19,7 +19,9 @@ File                                   Contents
 ``tb/qarb_tb.sv``                      Clocks, resets, drivers, consumers, the retire agent, the
                                        reset-time checks and the run selection
 ``tb/qarb_tests.svh``                  The runs
-``tb/macros/ICGx1_ASAP7_75t_L.sv``     Latch-based model of the clock gate cell, for simulation
+``tb/macros/ICGx1_ASAP7_75t_L.sv``     Latch-based model of the clock gate cell, for simulation,
+                                       with a record of the cycles in which each instance's enable
+                                       was low and the edges it passed in them
 ``tb/qarb_tb.f``                       All source files in compile order, for a local simulation
 ``tb/bench.json``                      Bench files and run arguments, in the form of the design file
 =====================================  =========================================================
@@ -58,10 +60,14 @@ A queue counts as eligible for these rules only when its head packet and the doo
 
 Ready outputs are checked in every cycle. Outside resets, ``retire_ready`` and ``doorbell_ready`` must be high, and ``cmd_ready`` must be high while no queue holds more than 96 words. After ``core_rst_n`` falls, ``retire_ready``, ``gfx_valid`` and ``cmp_valid`` must be low within four core cycles, and ``cmd_ready`` and ``doorbell_ready`` within three further fabric cycles. They stay low until the core comes back, and ``cmd_ready`` may rise only after ``retire_ready``. After ``fabric_rst_n`` falls, ``cmd_ready`` and ``doorbell_ready`` must be low within three fabric cycles. When ``fabric_rst_n`` has been low for 40 fabric cycles and no header waits for room, ``cmd_ready`` must be high at the fifth fabric edge that samples ``fabric_rst_n`` high: two synchronizer stages, one cycle to leave reset and one to raise the readies.
 
+After a fabric reset of an idle block, both readies must fall and rise at exactly the fabric edges that the specification gives (ailanthus-qarb specification, section Fabric reset alone). The testbench follows the reset from the edge at which the readies fell, counts the core edges to the flush report and the fabric edges back, and takes the later of that edge and the one set by ``fabric_rst_n``. Where an edge of one clock falls at the same instant as the edge of the other that it follows, the simulator decides their order, so that case is run again later, up to four times in all.
+
+Every run ends by judging the queue clock gates through the record that the cell model keeps. With ``scan_en`` low, no gate may pass a clock edge while its enable is low, and each of the eight gates must have had its enable low for at least 1,000 core cycles, so that a gate held open is seen. The gate-level netlist holds no instance of the model, so the check is left out there with a note.
+
 Runs
 ----
 
-Each run is selected with ``+test=NAME`` and, for the random run, ``+seed=N``. Every run first checks the complete status of queues 2 and 0 after power-up, and prints one ``CHECK name: ok`` or ``CHECK name: FAIL`` line for each named check.
+Each run is selected with ``+test=NAME`` and, for the random run, ``+seed=N``. Every run first checks the complete status of queues 2 and 0 after power-up, ends with the clock gate check, and prints one ``CHECK name: ok`` or ``CHECK name: FAIL`` line for each named check.
 
 ================  ======================  ==================================================================
 Run               Plusargs                Named checks
@@ -86,7 +92,8 @@ errors            ``+test=errors``        Reserved type and queues 8 and 20 (cod
                                           the wrap in status, DR-3 (full ring), the error list of four
 disable           ``+test=disable``       DR-6 for graphics queue 0 and compute queue 4, a disable with no
                                           open dispatch, case (f), dropped words counted past 64, dropped
-                                          words counted on every queue
+                                          words counted on every queue, and every queue's count read back
+                                          at 33 and at 62 modulo 64
 core_reset        ``+test=core_reset``    DR-7 in mid-packet with a command, a doorbell and a stale token
                                           in the first cycle after the reset, DR-7 state and generation,
                                           DR-7 in mid context write, DR-7 in mid context load, DR-7 under
@@ -97,7 +104,8 @@ fabric_reset      ``+test=fabric_reset``  DR-8 in mid-packet with a header in th
                                           write, case (c), DR-8 with the stream held and 2, 5 and 9 words in
                                           flight. Every case is run twice: with ``fabric_rst_n`` low for 2
                                           to 4 fabric cycles, which ends before the flush, and for 40, which
-                                          outlasts it
+                                          outlasts it. Then fabric resets of 1 to 20 fabric cycles on an idle
+                                          block, each with the readies' edges predicted exactly
 fabric_abort      ``+test=fabric_abort``  A fabric reset, low for 2, 20 and 40 fabric cycles, in an open
                                           draw of queue 1 after its full ring has held the command stream for
                                           40 fabric cycles behind a stalled port. The held header and then
@@ -157,23 +165,29 @@ No check fails on the current RTL. A check that fails is kept in its run, and is
 Mutants
 -------
 
-The mutant check of the sign-off command draws 30 mutants over all modules and 20 more in control logic, and needs 26 and 14 of them caught. A mutant counts only against runs that pass without it, so every run must pass before the check is made. The figures below are for the RTL at ``NUM_QUEUES`` = 8.
+The mutant check of the sign-off command draws 30 mutants over all modules and 20 more in control logic, and needs 26 and 14 of them caught. A mutant counts only against runs that pass without it, so every run must pass before the check is made. The figures below come from the bench, coverage and mutant checks of the sign-off command, run with ``--only bench,coverage,mutants`` into ``build/tb-mutants/final`` on the working tree of commit ``4d79301`` with the testbench of this document, at ``NUM_QUEUES`` = 8. All three checks passed, and coverage reached 99.4% of lines and 99.1% of branches.
 
 =======  ========  ======  ==========
 Draw     Caught    Needed  Survivors
 =======  ========  ======  ==========
-all      28 of 30  26      10, 26
-control  18 of 20  14      92, 103
+all      29 of 30  26      27
+control  20 of 20  14      none
 =======  ========  ======  ==========
 
-The survivors are these:
+Two of the 29 in the first draw end in a hang rather than a failed check. That draw differs from the one of the earlier whole sign-off run in one mutant: an inverted ``bell_take && bell_bad`` in decode's error queue has taken the place of an inverted bit of rename's ``table_slot``, so the mutants from 25 on carry numbers one higher than before. Because the numbers can move, each mutant is named below by its change as well.
 
-- 10: the test enable of queue 4's clock gate stuck at 1. The gate then never closes, which changes power and no output.
-- 26: decode captures the free slot in every cycle in which it waits on a header, not only when it takes one. The slot is read only with payload words, which always follow the capture at their own header, so no input tells the two apart.
-- 92: bit 5 of a dropped-word increment inverted. The ``disable`` run reads back the dropped-word count of every queue, and the counts in status stay right with this mutant on, so its effect does not reach an output in these runs.
-- 103: the fabric logic's reset register toggles every fabric cycle while the reset is held, rather than staying set until the release. The readies follow the hold, which this mutant leaves intact, and a copy of the RTL with this change raises ``cmd_ready`` at the same edge in every case of the ``fabric_reset`` run and one fabric cycle later in the ``fabric_abort`` run, where the flush time is not known at the ports.
+Four mutants survived the earlier run. Three are now caught, and the fourth is proved to change no output.
+
+- Test enable of queue 4's clock gate stuck at 1 (10). The gate never closes, which changes power and no output. The clock gate model now records, for each instance, the cycles in which its enable was low and the edges it passed in them, and every run ends by requiring no such edge while ``scan_en`` is low. The record names no instance, so the check works on the RTL and on the flattened design of the mutant check alike. Every run fails on this mutant. In the ``workload`` run queue 4's gate passes 9,756 edges with its enable low.
+- Bit 5 of the dropped-word increment of queue 0 inverted (92). Every increment flips bit 5, and the next increment flips it back, so the count is right after every even number of words below 32 and again from 64 to 94. The status packet carries all 16 bits of the count, but the ``disable`` run read queue 0's count back only at 4 and 10, which both look right. The run now drops words on every queue until the count is 33 modulo 64 and reads it back, then until it is 62 modulo 64 and reads it back again. The mutant shows 65 where 33 is due.
+- ``release_fabric`` stuck at 1 in ``!release_fabric`` of the fabric reset register (103). The register then toggles in every fabric cycle once the synchronized ``fabric_rst_n`` is high, and the fabric side can leave reset only in a cycle in which the register is set, that is at every second edge. When the flush report comes after ``fabric_rst_n`` has risen and arrives on the other edge, the readies rise one fabric cycle late. The ``fabric_reset`` run's holds of 40 cycles end after the flush, where the release is timed by the pin and both designs agree, and its short holds come with traffic whose flush time is not known at the ports. The new idle release sweep predicts the exact edge (see What is judged by rule), and the mutant raises the readies one edge late after holds of 3, 5, 7 and 9 fabric cycles.
+- Packet fields captured in every cycle that waits on a header (27, numbered 26 in the earlier run). This mutant is equivalent, as shown below.
+
+In mutant 27, ``consume`` is stuck at 1 in the ``consume && header`` enable of decode's packet capture. Yosys, with which the mutant check reads the RTL, gives the four registers of that block one enable, so the mutant captures all of ``packet_queue``, ``packet_boundary``, ``packet_start`` and ``context_slot`` in every cycle in which a header is due (``remaining`` is 0), not only when the header is taken. Each of the four is read only while a packet is in progress, through ``write_queue``, ``drop_queue``, the draw and disable update, the partial rollback and ``context_word_slot``, or else through the rollback queue and position, which the queues read only in cycles with ``ring_rollback_valid``. ``remaining`` leaves 0 only in a cycle in which a header is taken, where both designs capture the same values, and nothing is captured while it is not 0. The four registers therefore agree in every cycle in which they are read.
+
+``make decode-mutant-proof`` proves this. It copies the decode RTL twice at run time, applies the mutant as a patch (``tests/mutants/header_capture.patch``) to one copy and runs a property check (``tests/mutants/decode_mutant.sby``, PDR) on a miter of the two (``tests/mutants/decode_miter.sv``). The miter compares every output of decode in every cycle, the rollback queue and position in the cycles with ``ring_rollback_valid``, from a start of zeros under any inputs. The proof ended in PASS in three runs, after 196 s, 247 s and 204 s. ``make decode-mutant-proof-bad`` runs the same proof on a decode that captures in every cycle (``tests/cases/decode_capture_every_cycle.patch``), and it fails on ``context_word_slot`` at step 4 after 9 s. A proof that times out after 20 minutes fails the target. The project's equivalence checker was tried first on the same pair, with the rollback outputs masked by their valid, and gave no answer after 6 and 10 minutes in its two sequential modes, because the captured registers of the two copies differ in states in which nothing reads them.
 
 What is not checked
 -------------------
 
-The scan outputs are not checked, because they are tied low in the RTL and carry the chains in the routed netlist. The order of status packets of different queues is free. Positions that the sender counts include words dropped for a disabled queue, as the interface description states, so the doorbell pointer of such a queue runs ahead of its write pointer.
+The scan outputs are not checked, because they are tied low in the RTL and carry the chains in the routed netlist. The clock gate check is not made on a gate-level netlist, which holds no instance of the cell model. The release after a fabric reset is predicted to the edge only on an idle block, because with traffic the flush time is not known at the ports. The order of status packets of different queues is free. Positions that the sender counts include words dropped for a disabled queue, as the interface description states, so the doorbell pointer of such a queue runs ahead of its write pointer.

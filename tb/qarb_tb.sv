@@ -107,6 +107,8 @@ module qarb_tb;
   // Driver and agent state
   int core_cycle;
   int fabric_cycle;
+  realtime core_edge_time;
+  realtime fabric_edge_time;
   bit command_presented;
   bit doorbell_presented;
   bit token_presented;
@@ -135,6 +137,7 @@ module qarb_tb;
   realtime core_reset_time;
   int fabric_reset_phase;
   int fabric_reset_edges;
+  int fabric_reset_cycle;
   int release_edges;
   bit fabric_reset_request;
   bit first_cycle_command_ok;
@@ -182,6 +185,7 @@ module qarb_tb;
   // Fabric side
   always @(posedge fabric_clk) begin
     fabric_cycle++;
+    fabric_edge_time = $realtime;
 
     // Leave the reset phases before taking words of this edge
     if (core_reset_phase == 3) begin
@@ -269,6 +273,7 @@ module qarb_tb;
       fabric_rst_n <= 0;
       fabric_reset_phase = 1;
       fabric_reset_edges = 0;
+      fabric_reset_cycle = fabric_cycle;
       release_edges = 0;
       stim.command_items.delete();
       stim.doorbell_items.delete();
@@ -356,6 +361,7 @@ module qarb_tb;
   // Core side
   always @(posedge core_clk) begin
     core_cycle++;
+    core_edge_time = $realtime;
 
     // Core reset in progress
     if (core_reset_phase == 1) begin
@@ -667,6 +673,8 @@ module qarb_tb;
     scan_in = 0;
     core_cycle = 0;
     fabric_cycle = 0;
+    core_edge_time = 0;
+    fabric_edge_time = 0;
     command_presented = 0;
     doorbell_presented = 0;
     token_presented = 0;
@@ -696,6 +704,7 @@ module qarb_tb;
     core_reset_time = 0;
     fabric_reset_phase = 0;
     fabric_reset_edges = 0;
+    fabric_reset_cycle = 0;
     release_edges = 0;
     fabric_reset_request = 0;
     first_cycle_command_ok = 0;
@@ -739,6 +748,8 @@ module qarb_tb;
         run_fabric_reset();
         clean_slate();
         run_fabric_reset(40);
+        clean_slate();
+        run_fabric_release();
       end
       "fabric_abort": run_fabric_abort();
       "priority": run_priority();
@@ -749,6 +760,7 @@ module qarb_tb;
     drain("end of run");
     settle_tokens();
     drain("end of run tokens");
+    check_clock_gates();
     report_figures();
     $display("qarb_tb: %0d checks passed, %0d failed, %0d errors, %0d gfx beats, %0d cmp beats",
              stim.checks_passed, stim.checks_failed, error_count, gfx_check.beats_seen, cmp_check.beats_seen);
@@ -758,6 +770,39 @@ module qarb_tb;
       $display("BENCH FAIL");
     $finish;
   end
+
+  // Queue clock gates
+  // The gate-level netlist holds no instance of the cell model, so its record
+  // stays empty there and the check is left out with a note.
+  localparam int GATE_CLOSED_CYCLES = 1000;
+
+  task automatic check_clock_gates();
+    longint fewest;
+    longint leaked;
+    if (clock_gate_record_pkg::gates == 0) begin
+      $display("qarb_tb: no instance of the clock gate model, gate check not made");
+      return;
+    end
+    begin_check("every queue clock gate passes no edge while its enable is low");
+    fewest = -1;
+    leaked = 0;
+    for (int g = 0; g < clock_gate_record_pkg::gates; g++) begin
+      longint closed;
+      closed = clock_gate_record_pkg::closed_cycles[g];
+      if (clock_gate_record_pkg::leaked_edges[g] != 0)
+        fail($sformatf("%s passed %0d clock edges with its enable low and scan_en low",
+                       clock_gate_record_pkg::names[g], clock_gate_record_pkg::leaked_edges[g]));
+      if (closed < GATE_CLOSED_CYCLES)
+        fail($sformatf("%s had its enable low for only %0d core cycles", clock_gate_record_pkg::names[g], closed));
+      if (fewest < 0 || closed < fewest)
+        fewest = closed;
+      leaked += clock_gate_record_pkg::leaked_edges[g];
+    end
+    $display("qarb_tb: %0d clock gates, each closed for at least %0d core cycles, %0d edges passed while closed",
+             clock_gate_record_pkg::gates, fewest, leaked);
+    end_check(clock_gate_record_pkg::gates == NUM_QUEUES,
+              $sformatf("%0d clock gates found, %0d expected", clock_gate_record_pkg::gates, NUM_QUEUES));
+  endtask
 
   task automatic report_figures();
     int worst_load;

@@ -668,6 +668,37 @@
     for (int q = 0; q < NUM_QUEUES; q++)
       quiet_status(q);
     end_check();
+
+    // An inverted bit in the counter's increment is undone by the next
+    // increment, so a count read back after an even number of words can look
+    // right. Counts 33 and 62 modulo 64 are odd, and even with bit 5 set.
+    begin_check("every queue reads back dropped-word counts of 33 and 62 modulo 64");
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      send_config(q, 0, 0, 64);
+      drop_until(q, 33);
+      quiet_status(q);
+      drop_until(q, 62);
+      quiet_status(q);
+      send_config(q, 1, 0, 64);
+      send_dispatch(q, 1);
+      $display("qarb_tb: %0t ns: queue %0d has dropped %0d words", $realtime, q, model.dropped[q]);
+    end
+    drain("dropped counts modulo 64");
+    end_check();
+  endtask
+
+  // Send boundary packets to a disabled queue until its dropped-word count
+  // is equal to residue modulo 64
+  task automatic drop_until(int qid, int residue);
+    int words;
+    wait_sent();
+    words = (residue - model.dropped[qid] % 64 + 64) % 64;
+    while (words > 0) begin
+      int length;
+      length = (words > 4) ? 4 : words;
+      send_command(qid, length - 1, 1);
+      words -= length;
+    end
   endtask
 
   // Core reset alone
@@ -900,6 +931,121 @@
       drain("after a reset with a held stream");
       end_check(first_cycle_command_ok, "header not accepted in the first cycle");
     end
+  endtask
+
+  // Release after a fabric reset of an idle block
+  // A case whose crossing meets an edge of the other clock at the same instant
+  // is run again, because the simulator then decides which edge comes first.
+  task automatic run_fabric_release();
+    int by_flush;
+    int by_pin;
+    begin_check("fabric resets of 1 to 20 fabric cycles on an idle block raise the readies at the predicted edge");
+    by_flush = 0;
+    by_pin = 0;
+    for (int low = 1; low <= 20; low++) begin
+      bit judged;
+      bit flush_later;
+      judged = 0;
+      for (int attempt = 0; attempt < 4 && !judged; attempt++)
+        idle_fabric_reset(low, judged, flush_later);
+      if (!judged)
+        fail($sformatf("fabric reset low for %0d fabric cycles met coincident edges in every attempt", low));
+      else if (flush_later)
+        by_flush++;
+      else
+        by_pin++;
+    end
+    $display("qarb_tb: %0t ns: %0d releases timed by the flush report and %0d by fabric_rst_n", $realtime, by_flush, by_pin);
+    end_check(by_flush >= 4 && by_pin >= 4, "the sweep did not time both kinds of release");
+  endtask
+
+  task automatic idle_fabric_reset(int low_cycles, output bit judged, output bit flush_later);
+    int start;
+    int seen;
+    int sampled;
+    int report_edge;
+    int high_edge;
+    int expected;
+    realtime fall_time;
+    realtime report_time;
+    bit coincident;
+
+    drain("before an idle fabric reset");
+    wait_fabric(24);
+    start_fabric_reset();
+    start = fabric_reset_cycle;
+    coincident = 0;
+    report_edge = 0;
+    high_edge = 0;
+    fork
+      // Release fabric_rst_n
+      begin
+        wait (fabric_cycle >= start + low_cycles);
+        fabric_rst_n <= 1;
+        fabric_reset_phase = 2;
+      end
+
+      // Follow the reset into the core and the flush report back out
+      begin
+        wait (fabric_cycle >= start + 3);
+        fall_time = fabric_edge_time;
+        if (cmd_ready !== 1'b1 || doorbell_ready !== 1'b1)
+          fail("readies low before the third fabric edge after fabric_rst_n fell");
+        seen = core_cycle;
+        if (core_edge_time == fall_time)
+          coincident = 1;
+        wait (core_cycle >= seen + 1);
+        if (core_edge_time == fall_time)
+          coincident = 1;
+        wait (core_cycle >= seen + 11);
+        report_time = core_edge_time;
+        seen = fabric_cycle;
+        if (fabric_edge_time == report_time)
+          coincident = 1;
+        wait (fabric_cycle >= seen + 1);
+        if (fabric_edge_time == report_time)
+          coincident = 1;
+        report_edge = fabric_cycle;
+      end
+
+      // Find the first edge that samples the readies high
+      begin
+        wait (fabric_cycle >= start + 4);
+        if (cmd_ready !== 1'b0 || doorbell_ready !== 1'b0)
+          fail("readies still high at the fourth fabric edge after fabric_rst_n fell");
+        while (high_edge == 0 && fabric_cycle < start + 200) begin
+          sampled = fabric_cycle;
+          wait (fabric_cycle >= sampled + 1);
+          if (cmd_ready === 1'b1) begin
+            high_edge = fabric_cycle;
+            if (doorbell_ready !== 1'b1)
+              fail("doorbell_ready not high at the edge at which cmd_ready is");
+          end else if (doorbell_ready === 1'b1)
+            fail("doorbell_ready high before cmd_ready");
+        end
+      end
+    join
+
+    // Two stages and one cycle to leave reset, then the readies rise
+    expected = report_edge + 4;
+    if (expected < start + low_cycles + 5)
+      expected = start + low_cycles + 5;
+    flush_later = report_edge + 4 > start + low_cycles + 5;
+    judged = !coincident;
+    if (high_edge == 0) begin
+      fail($sformatf("fabric reset low for %0d fabric cycles: readies never rose", low_cycles));
+      judged = 1;
+      return;
+    end
+    wait (fabric_reset_phase == 0);
+    if (coincident)
+      $display("qarb_tb: %0t ns: reset low for %0d fabric cycles met coincident edges, run again", $realtime, low_cycles);
+    else if (high_edge != expected)
+      fail($sformatf("fabric reset low for %0d fabric cycles: readies first high at fabric edge %0d after the reset, predicted %0d (flush reported at edge %0d)",
+                     low_cycles, high_edge - start, expected - start, report_edge - start));
+    else if (trace)
+      $display("qarb_tb: %0t ns: reset low for %0d fabric cycles, readies high at edge %0d", $realtime, low_cycles, high_edge - start);
+    wait_core(1);
   endtask
 
   // Abort that waits behind a held header
