@@ -8,7 +8,7 @@ Ports, registers and the outcome of every case in which requests meet are given 
 Parameter
 ---------
 
-``NUM_QUEUES`` sets the number of hardware queues. It may lie between 8 and 20 and is 16 in this design. Queues 0 and 1 are graphics queues and serve the graphics port. All other queues are compute queues and serve the compute port. The queue number is 5 bits wide at every setting. State banks, head buffers, clock gates and arbiter widths follow the parameter. Per-port throughput does not depend on it.
+``NUM_QUEUES`` sets the number of hardware queues. It may lie between 8 and 20. The plan is 16, and the block is built at 8, the setting whose placed instance count comes nearest the planned 78,000 (section Sizes). Queues 0 and 1 are graphics queues and serve the graphics port. All other queues are compute queues and serve the compute port. The queue number is 5 bits wide at every setting. State banks, head buffers, clock gates and arbiter widths follow the parameter. Per-port throughput does not depend on it.
 
 Main figures
 ------------
@@ -318,12 +318,14 @@ South-east corner           Rename, beside the retire pins
 West strip                  Ingress FIFOs and decode, the only fabric-clock logic
 ==========================  ====================================================================
 
+The placer does not follow the plan for the rename unit. In the signed-off layout its pair table, slot state and free list lie in the west strip beside decode, whose slot lookups and context writes reach them in every cycle, and only the retire token register and the token error registers lie towards the south centre, at about x = 85 to 120 um. The retire inputs still meet their 500 ps budget from the south-east pins, so the layout was kept. The plan's south-east corner was not tried with a placement region.
+
 Pins lie on the edges of the plan: command, doorbell, ``fabric_clk`` and ``fabric_rst_n`` on the west edge, the output ports on the east edge, retire on the east half of the south edge, ``core_clk`` and ``core_rst_n`` at the centre of the south edge, and scan on the west half of the south edge. Signals route on M1 to M7. M8 and M9 carry power.
 
 Sizes
 -----
 
-At 8 queues the macros take 8 x 8.36 x 33.6 um (2,247 um²) for the state banks and 8 x 16.72 x 84 um (11,236 um²) for the context banks, 13,483 um² in all. At the plan's 16 queues the state banks took 4,494 um² and the macros 15,730 um². The plan's first estimate of 18,000 scan flops at 0.36 um² and 50,000 other cells at 0.08 um² adds about 10,600 um², so at 62% the core is about 42,500 um², about 261 x 163 um. The context bank row is 84 um tall and the state bank row 33.6 um, which leaves a band of about 45 um between them. The eight context banks in pairs with 11 um channels are about 178 um wide, and the 16 state banks in pairs with the centre gap about 150 um. The first synthesis gave 101,520 cells at 16 queues and 65,024 at 8, because the kit's plain and scan flops have only an inverted output and each register is followed by an inverter. ``NUM_QUEUES`` is set to 8, whose 80,132 placed instances come nearest the planned 78,000 (run record Sizing). The core is then 248.56 x 155.52 um.
+At 8 queues the macros take 8 x 8.36 x 33.6 um (2,247 um²) for the state banks and 8 x 16.72 x 84 um (11,236 um²) for the context banks, 13,483 um² in all. At the plan's 16 queues the state banks took 4,494 um² and the macros 15,730 um². The plan's first estimate of 18,000 scan flops at 0.36 um² and 50,000 other cells at 0.08 um² adds about 10,600 um², so at 62% the core is about 42,500 um², about 261 x 163 um. The context bank row is 84 um tall and the state bank row 33.6 um, which leaves a band of about 45 um between them. The eight context banks in pairs with 11 um channels are about 178 um wide, and the 16 state banks in pairs with the centre gap about 150 um. The first synthesis gave 101,520 cells at 16 queues and 65,024 at 8, because the kit's plain and scan flops have only an inverted output and each register is followed by an inverter. ``NUM_QUEUES`` is set to 8, whose 80,132 placed instances come nearest the planned 78,000 (run record Sizing). The core is then 248.616 x 155.520 um inside a die of 252.936 x 159.840 um, as frozen at RTL freeze.
 
 Each state bank has about 210 signal pins at a 0.144 um pitch on one edge, so a facing pair sends over 400 wires into its channel. The channels between facing state banks are therefore 14 um wide, which leaves about half of the channel's vertical tracks free, and each bank is moved by at most 24 nm so that its pin column lies between two M5 tracks (run record Detailed routing at the state bank pins).
 

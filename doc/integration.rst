@@ -1,0 +1,187 @@
+ailanthus-qarb integration notes
+================================
+
+``qarb`` is a hard block of 252.936 x 159.840 um on ASAP7 that you place once in the GPU's front end, between command fetch and its two consumers. It takes the command and doorbell streams on ``fabric_clk`` at its west edge, returns retire tokens on ``core_clk`` at its south edge, and drives the graphics and compute ports on ``core_clk`` at its east edge. Signals use M1 to M7, and the block's supplies enter on M9. This guide gives what you need to place, power, clock, reset, time and test it. The port list and the behaviour at the ports are in the interface description (ailanthus-qarb interface), and the formats in the specification (ailanthus-qarb specification, section Packets).
+
+Unless a section names another run, the figures here come from the whole sign-off run and the project's own checks on the layout of the release run (run record Release 1.0).
+
+Views
+-----
+
+Every view is built from a clean checkout by make, and the committed ones are held equal to the built ones by the sign-off run.
+
+=====================  ===========================  ================  ======================  ===================
+View                   File                         Make target       Corner or mode          Committed
+=====================  ===========================  ================  ======================  ===================
+Layout                 ``qarb.gds``                 ``make views``    all                     no, hash in the
+                                                                                              release record
+LEF abstract           ``views/qarb.lef``           ``make views``    all                     yes
+Timing model, slow     ``views/qarb_slow.lib``      ``make views``    SS, 0.63 V, 100 C,      yes
+                                                                      max RC, mode func
+Timing model, fast     ``views/qarb_fast.lib``      ``make views``    FF, min RC, mode func   yes
+Netlist                ``qarb.v``                   ``make views``    all                     no, hash in the
+                                                                                              release record
+Parasitics             ``qarb.spef``                ``make views``    one extraction for      no, hash in the
+                                                                      every corner            release record
+Constraints, func      ``qarb_func.sdc``            ``make views``    func                    no
+Constraints, shift     ``qarb_shift.sdc``           ``make views``    shift                   no
+=====================  ===========================  ================  ======================  ===================
+
+The built views are written to ``build/flow/views``. ``make committed-views`` copies the LEF and the two timing models into ``views/``. Each timing model was written in a session that had only its own corner loaded, from constraints without port driving cells, so the fast model carries the fast clock-to-output. The SDC of each mode is written flat by the timer and reads on its own, with no sourced file and no path of the build machine (run record Hand-off views).
+
+Outline and pins
+----------------
+
+The die is 252.936 x 159.840 um (40,429.3 um²) with its origin at the lower left corner. The core lies 2.16 um inside it on every side.
+
+===========  ======  =====  ================================================================
+Edge         Layer   Pins   Ports
+===========  ======  =====  ================================================================
+West         M4      102    ``cmd_*`` (66), ``doorbell_*`` (34), ``fabric_clk``,
+                            ``fabric_rst_n``
+East         M4      566    ``gfx_*`` (283), ``cmp_*`` (283)
+South        M5      53     ``core_clk``, ``core_rst_n`` at the centre, ``retire_*`` (18) on the
+                            east half, ``scan_en``, ``scan_in`` (16) and ``scan_out`` (16) on
+                            the west half
+North        none    0
+===========  ======  =====  ================================================================
+
+Supply pins ``VDD`` and ``VSS`` are 12 straps each on M9, running the full height of the block. Connect the chip's supply grid to them on M9.
+
+Reserved tracks
+~~~~~~~~~~~~~~~
+
+Every fourth track on M6 and M7 is kept free over the whole outline for your own routing. The tracks are those of the kit's track grid, counted from the die origin:
+
+=====  ==========  ==============  ============  ====================================
+Layer  Direction   Track pitch     Offset        Reserved tracks
+=====  ==========  ==============  ============  ====================================
+M6     horizontal  0.064 um        0.016 um      y = 0.016 + 0.256 *k* um, 625 tracks
+M7     vertical    0.064 um        0.016 um      x = 0.016 + 0.256 *k* um, 988 tracks
+=====  ==========  ==============  ============  ====================================
+
+The LEF abstract closes M1 to M5, M8 and M9 over the whole outline. On M6 and M7 it blocks the space between the reserved tracks and leaves each reserved track open, with a gap of 0.032 um on either side of its wire. These blocks carry a design-rule width of 0.032 um, so your router spaces a wire from them as from a minimum-width wire, which is what the block's own wiring beside a reserved track is. Without it a router would keep 0.072 um away and could use none of the tracks. The track check (``make lef-tracks``) reads the abstract and the final layout, finds every reserved track free, and finds every M6 and M7 shape of the block under a block of the abstract (run record Hand-off views). The signal pins lie on the block's edges inside the closed M4 and M5, and the supply pins inside the closed M9. No chip-level route has yet been tried against the abstract.
+
+Clocks
+------
+
+==============  ========  ============  =======================================================
+Clock           Period    Port          Driven by
+==============  ========  ============  =======================================================
+``core_clk``    0.909 ns  south centre  Your spine, modelled as ``BUFx4_ASAP7_75t_L``
+``fabric_clk``  1.25 ns   west          Command fetch's clock, modelled as ``BUFx4_ASAP7_75t_L``
+==============  ========  ============  =======================================================
+
+The two clocks are asynchronous to each other, and every crossing inside the block is synchronized. In shift mode both run at 10 ns.
+
+Insertion delay and skew inside the block, from the clock port to the register and SRAM clock pins, on the extracted final layout (own clock tree report):
+
+==============  =====  ======  =====  ==============  =========
+Clock           Mode   Corner  Sinks  Insertion (ps)  Skew (ps)
+==============  =====  ======  =====  ==============  =========
+``core_clk``    func   slow    14245  251.5           43.4
+``core_clk``    func   fast    14245  149.4           28.4
+``core_clk``    shift  slow    14245  251.5           43.4
+``core_clk``    shift  fast    14245  149.4           28.4
+``fabric_clk``  func   slow    825    99.0            2.8
+``fabric_clk``  func   fast    825    60.3            2.9
+``fabric_clk``  shift  slow    825    99.0            2.8
+``fabric_clk``  shift  fast    825    60.3            2.9
+==============  =====  ======  =====  ==============  =========
+
+The ``core_clk`` sinks are 14,221 registers and the 24 clock pins of the 16 SRAMs, and the ``fabric_clk`` sinks are 825 registers. Insertion delay is the latest arrival at a sink, and skew is the latest less the earliest, both taken late with the 5% derate. The specification caps the core insertion delay at 380 ps and the skew of both trees at 60 ps. The fabric tree has no cap.
+
+Use the insertion delay to balance the block on the spine with the geometry front end and the dispatcher. The port budgets below count from the mean clock arrival at the block's port registers, not from its clock pins:
+
+==============  ===============  ===============  ===============
+Clock           Slow (ps)        Typical (ps)     Fast (ps)
+==============  ===============  ===============  ===============
+``core_clk``    212.4            158.2            127.7
+``fabric_clk``  90.0             67.4             54.7
+==============  ===============  ===============  ===============
+
+Deliver each clock to the block's clock pin earlier by these figures than to the registers on the other side of each interface, and the budgets hold as stated. In the timing models the clock trees are folded into every arc, so you time the block with its clock pins as the reference and need no latency of your own for it. Each clock pin also carries the tree's least and greatest latency (for ``core_clk`` at the slow corner 172.1 and 222.7 ps without derates), which an ideal-clock top uses to move the pin's edge. No port driving cell is counted into any arc. The setup and hold arcs carry the block's 5% derates, while the clock-to-output arcs and the clock-tree figures are written without them. Derate the block's instance like any cell at your level (``set_timing_derate -cell_delay``), and put no ``-cell_check`` derate on it, and the model gives the block's own figures within 2 ps (run record Timing model check).
+
+Resets
+------
+
+``core_rst_n`` and ``fabric_rst_n`` are active low and may be asserted and released at any time. Each feeds only its own two-stage synchronizer, and every register resets synchronously, so the clocks must run while a reset is asserted. A reset pulse must last at least one period of its own clock.
+
+=====================  ==================================================================
+Case                   What you must do
+=====================  ==================================================================
+Power-up               Hold both resets low together for at least four cycles of the
+                       slower clock (5 ns) with both clocks running
+Core reset alone       Nothing at the command side, except that command fetch numbers every
+                       queue's ring positions from 0 afterwards. The block finishes the
+                       packet that was being received by dropping its remaining words
+Fabric reset alone     Command fetch, reset with the fabric domain, must offer nothing while
+                       ``fabric_rst_n`` is low
+Functional mode        Hold ``scan_en`` at 0
+=====================  ==================================================================
+
+A core reset alone is a handshake with the fabric side. At the ports you see this:
+
+1. Within four core cycles of ``core_rst_n`` falling, ``retire_ready``, ``gfx_valid`` and ``cmp_valid`` fall.
+2. Within three fabric cycles after that, ``cmd_ready`` and ``doorbell_ready`` fall.
+3. The core logic stays in reset while ``core_rst_n`` is low, until the ingress FIFOs are empty, and for at least four core cycles. Every ring, context slot and configuration register is cleared, and the generation carried in retire tokens counts up.
+4. After the core leaves reset, ``retire_ready`` rises and the output ports may send again. ``cmd_ready`` and ``doorbell_ready`` rise once the fabric side has seen the release.
+
+A fabric reset alone drops ``cmd_ready`` and ``doorbell_ready`` within three fabric cycles, while the core side keeps sending every complete packet and doorbell that it had accepted. A packet that was only partly accepted is discarded, and a queue whose draw or dispatch was cut short sends one error beat (code 9) with the boundary flag, which frees its port. ``cmd_ready`` rises one fabric cycle after the block leaves reset. The exact cycle counts are in the specification (ailanthus-qarb specification, section Clocks, resets and modes).
+
+Port budgets
+------------
+
+Each interface's budget is the external delay that the block's constraints allow, counted from the mean clock arrival at the port registers. It applies to every signal of the interface in both directions, with a minimum external delay of 0.
+
+=======================  ================  =========  =======================================
+Interface                Clock             Budget     Ports
+=======================  ================  =========  =======================================
+Command and doorbell     ``fabric_clk``    560 ps     ``cmd_*``, ``doorbell_*``
+Retire tokens            ``core_clk``      500 ps     ``retire_*``
+Graphics and compute     ``core_clk``      364 ps     ``gfx_*``, ``cmp_*``
+Scan, shift mode         both              2.5 ns     ``scan_in``, ``scan_out``, ``scan_en``
+=======================  ================  =========  =======================================
+
+The block assumes that every input is driven by ``BUFx2_ASAP7_75t_L`` (the clocks by ``BUFx4_ASAP7_75t_L``) and that every output drives 5 fF. Every functional input and output is registered inside the block, except ``gfx_ready`` and ``cmp_ready``. Each of these drives the load enable of its port's output register and the read side of its skid buffer in the same cycle, so it fans out to about 270 flops inside the block and must arrive within its 364 ps budget.
+
+Scan
+----
+
+The block has 16 scan chains of mux-D scan flops, stitched by location. Each scan flop has only an inverted output, so every chain inverts at each flop, and a chain of odd length returns its input inverted.
+
+======  =====  ==============  ======================================================
+Chain   Flops  Clock           Contents
+======  =====  ==============  ======================================================
+0-13    948    ``core_clk``    Core registers, stitched by location
+14      949    ``core_clk``    Core registers, stitched by location
+15      825    ``fabric_clk``  Every fabric register: the FIFOs' write sides, the
+                               length tracker and the fabric half of reset control
+======  =====  ==============  ======================================================
+
+``scan_en`` selects the scan input of every flop and is also the test enable of every queue's clock gate, so every gated clock runs while it is high. Shift at up to 100 MHz (both clocks at 10 ns), with both resets held inactive. No chain crosses a clock domain, and none ends on a synchronizer's first stage. The scan shift simulation (``make scan-shift``) shifts a pattern through every chain of the routed netlist.
+
+Power
+-----
+
+========================  =============================================================
+Item                      Figure
+========================  =============================================================
+Supply pins               ``VDD`` and ``VSS``, 12 straps each on M9
+Static IR drop            1.43% on ``VDD`` and 1.41% on ``VSS`` (10.0 mV and 9.9 mV of 700 mV), estimate
+Macro power assumed       3 mW per state bank (8), 6 mW per context bank (8), 72 mW
+Workload power            128.9 mW at the typical corner in the ``workload`` run, of which 104.4 mW in the SRAMs (estimate) and 6.4 mW in the clock trees
+========================  =============================================================
+
+The drop was computed with the supplies ideal at the block's M9 pins. The chip's own drop in its grid down to those pins adds to the block's, and the two together must stay within the 3% of the supply that the specification allows per rail.
+
+Estimates and open items
+------------------------
+
+The kit's SRAMs (``fakeregfile_128x64`` and ``fakeram_256x128``) have only a typical timing view, which the constraints derate by 10% at every corner, and their GDS cells are empty. Timing through the SRAMs, the power and the IR drop are therefore estimates, and DRC and LVS take the SRAMs from their LEF abstracts as black boxes. ASAP7 has no LVS deck, so the sign-off command traced the metal to the cells' pins rather than extracting devices.
+
+These items are open:
+
+- Chip integration has not yet accepted the views.
+- No chip-level route against the abstract and no flat timing of the block inside the chip have been tried. The timing models leave out the block's internal exceptions on the reset inputs, so they may be slightly tighter than the block.
+- The rename unit was placed beside decode in the west strip, not in the south-east corner beside the retire pins as the floorplan plans it. The retire inputs meet their budget from there, but the placement differs from the plan.
