@@ -165,7 +165,7 @@ No check fails on the current RTL. A check that fails is kept in its run, and is
 Mutants
 -------
 
-The mutant check of the sign-off command draws 30 mutants over all modules and 20 more in control logic, and needs 26 and 14 of them caught. A mutant counts only against runs that pass without it, so every run must pass before the check is made. The figures below come from the bench, coverage and mutant checks of the sign-off command, run with ``--only bench,coverage,mutants`` into ``build/tb-mutants/final`` with the testbench of commit ``53f2a6e``, at ``NUM_QUEUES`` = 8. All three checks passed, and coverage reached 99.4% of lines and 99.1% of branches.
+The mutant check of the sign-off command draws 30 mutants over all modules and 20 more in control logic, and needs 26 and 14 of them caught. A mutant counts only against runs that pass without it, so every run must pass before the check is made. The figures below come from the whole sign-off run of Release 1.0 at commit ``1e6b139`` (run record Release 1.0), at ``NUM_QUEUES`` = 8, and equal those of an earlier run of the bench, coverage and mutant checks alone on the testbench of commit ``53f2a6e``. Coverage reached 99.4% of lines and 99.1% of branches. The sign-off command also proved two further mutants of the first draw equivalent by itself, which the table does not count.
 
 =======  ========  ======  ==========
 Draw     Caught    Needed  Survivors

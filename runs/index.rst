@@ -17,6 +17,7 @@ B6   8       GDS and views   +32.2       0    +3.0       0         0           3
 B11  8       GDS and views   +25.4       0    +8.4       0         0           38,665      port-buffers-clock-slew
 S1   8       whole sign-off  +31.7       0    +7.6       0         0           38,665      whole-signoff-1
 S3   8       whole, clean    +31.7       0    +7.6       0         0           38,665      clean-signoff
+R1   8       release 1.0     +31.7       0    +7.6       0         0           38,665      release-1.0
 ===  ======  ==============  ==========  ===  =========  ========  ==========  ==========  ===================
 
 GR marks slack read at global routing, before detailed routing stopped. S2, the run with ``--record`` on the layout of S1, is in the record of S1.
