@@ -102,6 +102,32 @@ Clock           Slow (ps)        Typical (ps)     Fast (ps)
 
 Deliver each clock to the block's clock pin earlier by these figures than to the registers on the other side of each interface, and the budgets hold as stated. In the timing models the clock trees are folded into every arc, so you time the block with its clock pins as the reference and need no latency of your own for it. Each clock pin also carries the tree's least and greatest latency (for ``core_clk`` at the slow corner 172.1 and 222.7 ps without derates), which an ideal-clock top uses to move the pin's edge. No port driving cell is counted into any arc. The setup and hold arcs carry the block's 5% derates, while the clock-to-output arcs and the clock-tree figures are written without them. Derate the block's instance like any cell at your level (``set_timing_derate -cell_delay``), and put no ``-cell_check`` derate on it, and the model gives the block's own figures within 2 ps (run record Timing model check).
 
+Timing models
+-------------
+
+The timing models were held against the routed block's own timing on the same parasitics (``make model-check``, run record Timing model check), and the check passed again in the release run. The table gives a few of the 85 arcs compared at each corner, in ps for a rising port, with the models timed under the block's 5% derates. Setup and hold are the requirements at the port against the clock pin's edge, and late and early the clock-to-output delays. No arc differs by more than 0.6 ps.
+
+==================  ==============  =====  ===========  ===========  ===========  ===========
+Port                Clock           Arc    Slow, model  Slow, block  Fast, model  Fast, block
+==================  ==============  =====  ===========  ===========  ===========  ===========
+``cmd_valid``       ``fabric_clk``  setup  270.9        270.9        143.2        143.2
+``cmd_valid``       ``fabric_clk``  hold   -0.6         -0.6         6.9          6.8
+``cmd_ready``       ``fabric_clk``  late   255.2        255.2        139.9        139.9
+``doorbell_valid``  ``fabric_clk``  setup  250.8        250.8        129.4        129.4
+``doorbell_ready``  ``fabric_clk``  late   237.7        237.7        130.2        130.1
+``retire_valid``    ``core_clk``    setup  58.6         58.6         40.2         40.2
+``retire_valid``    ``core_clk``    hold   71.7         71.7         38.9         38.9
+``retire_ready``    ``core_clk``    late   342.1        342.0        198.7        198.6
+``gfx_valid``       ``core_clk``    late   513.3        512.9        312.9        312.4
+``gfx_data[0]``     ``core_clk``    late   345.9        345.8        196.0        195.9
+``gfx_ready``       ``core_clk``    setup  168.0        168.0        80.1         80.1
+``cmp_valid``       ``core_clk``    late   560.3        559.9        336.0        335.4
+``cmp_data[0]``     ``core_clk``    early  346.7        347.0        196.9        197.0
+``cmp_ready``       ``core_clk``    hold   70.7         70.7         50.3         50.3
+``scan_in[0]``      ``core_clk``    setup  -55.2        -55.2        -41.1        -41.1
+``scan_out[15]``    ``fabric_clk``  late   278.7        278.7        156.8        156.8
+==================  ==============  =====  ===========  ===========  ===========  ===========
+
 Resets
 ------
 
