@@ -451,8 +451,8 @@ ci-flow: $(BUILD)/routed.odb
 # Sign-off
 # Builds the layout and its views, then runs the project's own checks and the whole sign-off. Every check runs
 # even when an earlier one fails, so that one run shows every failure, and the target fails if any did.
-SIGNOFF_CHECKS := utilization slvt-share check-floorplan clock-tree-report rule7-report lef-tracks model-check scan-shift \
-	four-state signoff-run
+SIGNOFF_CHECKS := utilization slvt-share check-floorplan clock-tree-report rule7-report lef-tracks model-check equivalence \
+	scan-shift four-state decode-mutant-proof signoff-run
 
 signoff: final views
 	@failed=""; \

@@ -41,7 +41,7 @@ Decode mutant proof    mutant 27 changes no output of decode (``make decode-muta
                        after the run)
 =====================  ====================================================================  =======
 
-The equivalence check and the decode mutant proof are not part of ``make signoff``. Both were run in the same clone right after it: the equivalence proof took 11 s and the decode proof 185 s.
+The equivalence check and the decode mutant proof were not part of ``make signoff`` at this commit, and the next commit adds them. Both were run in the same clone right after it: the equivalence proof took 11 s and the decode proof 185 s.
 
 Figures
 -------
