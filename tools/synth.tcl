@@ -2,7 +2,7 @@
 
 # Read arguments
 array set arg $argv
-foreach key {top rtl sdc num_queues lib_dir lef_dir out threads} {
+foreach key {top rtl sdc num_queues lib_dir lef_dir out threads gate_bits} {
     if {![info exists arg($key)]} { error "synth.tcl: missing argument $key" }
 }
 set_thread_count $arg(threads)
@@ -43,6 +43,12 @@ link_design $arg(top)
 set gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 puts "synth: [llength $gates] clock gates kept"
 set_dont_touch $gates
+
+# Infer clock gates
+# Registers that share a load enable get a gate of their own in place of the recirculating multiplexer. The cell
+# differs from the per-queue gates' ICGx1, which the testbench counts. The least group is set by the clock tree.
+unset_dont_use ICGx2_ASAP7_75t_L
+set_clock_gating -cells ICGx2_ASAP7_75t_L -min_bits $arg(gate_bits) -max_bits 64 -not_behind_gates
 
 # Read constraints
 read_sdc -read_dir [file dirname $arg(sdc)] -read_dir /opt/signoff $arg(sdc)

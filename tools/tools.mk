@@ -7,7 +7,7 @@ export LAYOUT_HOOKS := tools/layout_hooks.tcl
 # Synthesis
 define run_synthesis
 $(SYNTH_TOOL) tools/synth.tcl top qarb rtl "$(RTL_FILES)" sdc $(SYNTH_SDC) num_queues $(NUM_QUEUES) \
-	lib_dir $(PLATFORM_DIR)/lib/NLDM lef_dir $(PLATFORM_DIR)/lef out $(dir $@) threads $(THREADS)
+	lib_dir $(PLATFORM_DIR)/lib/NLDM lef_dir $(PLATFORM_DIR)/lef out $(dir $@) threads $(THREADS) gate_bits $(GATE_BITS)
 endef
 
 # Layout stage or report: script, log
