@@ -2,6 +2,7 @@
 
 THREADS ?= 8
 NUM_QUEUES ?= 8
+GATE_BITS ?= 16
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 BUILD := build/flow
 
@@ -12,7 +13,7 @@ FLOW_COMMON := flow/layout_views.tcl flow/timing_views.tcl flow/checks.tcl
 
 include tools/tools.mk
 
-export PLATFORM_DIR
+export PLATFORM_DIR NUM_QUEUES
 export OUT_DIR := $(BUILD)
 export SDC_FILE := constraints/func.sdc
 export LAYOUT_SDC := constraints/layout.sdc
@@ -20,7 +21,7 @@ export NETLIST := $(BUILD)/synth/qarb.v
 LATE_COMMON := flow/corner_views.tcl flow/clock_rules.tcl flow/padding.tcl tools/layout_hooks.tcl $(FLOW_COMMON) $(SDC_FILES)
 FINAL := $(BUILD)/final
 
-.PHONY: all synth floorplan macros pins scan pdn global-place stitch place cts repair global-route route eco final views \
+.PHONY: all synth floorplan macros pins scan pdn global-place stitch place cts restitch repair global-route route eco final views \
 	reports picture routed-picture doc-picture utilization slvt-share check-floorplan check-floorplan-bad clock-tree-report \
 	clock-tree-report-bad rule7-report rule7-report-bad early ci-flow signoff signoff-run clean FORCE
 all: final views reports check-floorplan clock-tree-report rule7-report routed-picture
@@ -35,9 +36,9 @@ define stamp
 endef
 
 $(BUILD)/stamps/synth: FORCE
-	$(call stamp,$(RTL_FILES) tools/synth.tcl tools/tools.mk $(SDC_FILES),NUM_QUEUES=$(NUM_QUEUES))
+	$(call stamp,$(RTL_FILES) tools/synth.tcl tools/tools.mk $(SDC_FILES),NUM_QUEUES=$(NUM_QUEUES) GATE_BITS=$(GATE_BITS))
 $(BUILD)/stamps/floorplan: $(NETLIST) FORCE
-	$(call stamp,$(NETLIST) flow/floorplan.tcl $(FLOW_COMMON) scripts/core_size.tcl $(SDC_FILES))
+	$(call stamp,$(NETLIST) flow/floorplan.tcl $(FLOW_COMMON) $(SDC_FILES))
 $(BUILD)/stamps/macros: $(BUILD)/floorplan.odb FORCE
 	$(call stamp,$(BUILD)/floorplan.odb flow/macros.tcl $(FLOW_COMMON))
 $(BUILD)/stamps/pins: $(BUILD)/macros.odb FORCE
@@ -54,8 +55,10 @@ $(BUILD)/stamps/place: $(BUILD)/stitched.odb FORCE
 	$(call stamp,$(BUILD)/stitched.odb flow/place.tcl flow/padding.tcl tools/layout_hooks.tcl $(FLOW_COMMON) $(SDC_FILES))
 $(BUILD)/stamps/cts: $(BUILD)/placed.odb FORCE
 	$(call stamp,$(BUILD)/placed.odb flow/cts.tcl $(LATE_COMMON))
-$(BUILD)/stamps/repair: $(BUILD)/cts.odb FORCE
-	$(call stamp,$(BUILD)/cts.odb flow/repair.tcl $(LATE_COMMON))
+$(BUILD)/stamps/restitch: $(BUILD)/cts.odb FORCE
+	$(call stamp,$(BUILD)/cts.odb flow/restitch.tcl $(LATE_COMMON))
+$(BUILD)/stamps/repair: $(BUILD)/restitched.odb FORCE
+	$(call stamp,$(BUILD)/restitched.odb flow/repair.tcl $(LATE_COMMON))
 $(BUILD)/stamps/global_route: $(BUILD)/repaired.odb FORCE
 	$(call stamp,$(BUILD)/repaired.odb flow/global_route.tcl $(LATE_COMMON))
 $(BUILD)/stamps/route: $(BUILD)/global_route.odb FORCE
@@ -89,6 +92,7 @@ global-place: $(BUILD)/global_place.odb
 stitch: $(BUILD)/stitched.odb
 place: $(BUILD)/placed.def
 cts: $(BUILD)/cts.odb
+restitch: $(BUILD)/restitched.odb
 repair: $(BUILD)/repaired.odb
 global-route: $(BUILD)/global_route.odb
 route: $(BUILD)/routed.odb
@@ -115,6 +119,12 @@ $(BUILD)/placed.odb $(BUILD)/placed.def &: $(BUILD)/stamps/place
 	$(call run_layout,flow/place.tcl,$(BUILD)/place.log)
 $(BUILD)/cts.odb: $(BUILD)/stamps/cts
 	$(call run_layout,flow/cts.tcl,$(BUILD)/cts.log)
+
+# Chains in leaf order
+# Stitching writes its own chain list, and this stage writes the final one that the scan checks read.
+$(BUILD)/restitched.odb: $(BUILD)/stamps/restitch
+	$(call run_layout,flow/restitch.tcl,$(BUILD)/restitch.log)
+	@grep -h "^restitch: [0-9]* links" $(BUILD)/restitch.log
 $(BUILD)/repaired.odb: $(BUILD)/stamps/repair
 	$(call run_layout,flow/repair.tcl,$(BUILD)/repair.log)
 $(BUILD)/global_route.odb: $(BUILD)/stamps/global_route
@@ -284,6 +294,64 @@ clock-tree-report-bad: $(FINAL)/qarb.odb
 		echo "clock-tree-report-bad: the report failed on the late $$clock branch as it must"; \
 	done
 
+# Scan enable timing
+# Latest and earliest arrival of scan_en at the SE pin of every scan flop and clock gate, against the 10 ns shift
+# period, at the slow and fast corners on the extracted final layout. Each corner is timed in a session of its own,
+# and a last step tabulates them.
+.PHONY: scan-enable-timing scan-enable-timing-bad
+scan-enable-timing: $(FINAL)/qarb.odb
+	@mkdir -p $(BUILD)/reports
+	@for corner in slow fast; do \
+		echo "scan-enable-timing: timing scan_en at the $$corner corner"; \
+		CORNER=$$corner ODB_FILE=$(FINAL)/qarb.odb SPEF_FILE=$(FINAL)/qarb.spef \
+			$(call layout_command,scripts/scan_enable_timing.tcl,$(BUILD)/reports/scan_enable_$$corner.log); \
+		grep -h "^scan_enable_timing: \(fault\|PASS\|FAIL\)" $(BUILD)/reports/scan_enable_$$corner.log || \
+			tail -3 $(BUILD)/reports/scan_enable_$$corner.log; \
+	done
+	@STEP=table LOGS="$(BUILD)/reports/scan_enable_slow.log $(BUILD)/reports/scan_enable_fast.log" \
+		$(call layout_command,scripts/scan_enable_timing.tcl,$(BUILD)/reports/scan_enable.log); \
+	status=$$?; \
+	if grep -q "^scan_enable_timing: scan_en arrival" $(BUILD)/reports/scan_enable.log; then \
+		sed -n '/^scan_enable_timing: scan_en arrival/,$$p' $(BUILD)/reports/scan_enable.log; \
+	else \
+		tail -3 $(BUILD)/reports/scan_enable.log; \
+	fi; \
+	exit $$status
+
+# Show that the scan enable timing fails on SE pins off the tree
+# One scan flop and one clock gate have their SE moved to an undriven net. The table must also fail on a log
+# without result lines, here the case's own log in place of the slow corner.
+scan-enable-timing-bad: $(FINAL)/qarb.odb
+	@mkdir -p $(BUILD)/bad
+	ODB_FILE=$(FINAL)/qarb.odb BAD_ODB=$(BUILD)/bad/scan_enable.odb \
+		$(call run_layout,tests/cases/bad_scan_enable.tcl,$(BUILD)/bad/scan_enable_case.log)
+	@grep -h "^bad_scan_enable:" $(BUILD)/bad/scan_enable_case.log
+	@for corner in slow fast; do \
+		if CORNER=$$corner ODB_FILE=$(BUILD)/bad/scan_enable.odb SPEF_FILE=$(FINAL)/qarb.spef \
+			$(call layout_command,scripts/scan_enable_timing.tcl,$(BUILD)/bad/scan_enable_$$corner.log); then \
+			echo "scan-enable-timing-bad: the $$corner corner passed SE pins off the tree"; exit 1; \
+		fi; \
+		grep "^scan_enable_timing: FAIL" $(BUILD)/bad/scan_enable_$$corner.log || \
+			{ tail -3 $(BUILD)/bad/scan_enable_$$corner.log; echo "scan-enable-timing-bad: the $$corner corner stopped without a verdict"; exit 1; }; \
+		for group in "scan flops" "clock gates"; do \
+			grep -q "^scan_enable_timing: fault SE of 1 of [0-9]* $$group not reached" $(BUILD)/bad/scan_enable_$$corner.log || \
+				{ echo "scan-enable-timing-bad: the $$corner corner did not fail on the loose $$group pin"; exit 1; }; \
+		done; \
+	done
+	@if STEP=table LOGS="$(BUILD)/bad/scan_enable_slow.log $(BUILD)/bad/scan_enable_fast.log" \
+		$(call layout_command,scripts/scan_enable_timing.tcl,$(BUILD)/bad/scan_enable.log); then \
+		echo "scan-enable-timing-bad: the table passed SE pins off the tree"; exit 1; \
+	fi; \
+	grep "^scan_enable_timing: FAIL at the slow and fast corners" $(BUILD)/bad/scan_enable.log || \
+		{ tail -3 $(BUILD)/bad/scan_enable.log; echo "scan-enable-timing-bad: the table did not fail on both corners"; exit 1; }
+	@if STEP=table LOGS="$(BUILD)/bad/scan_enable_case.log $(BUILD)/bad/scan_enable_fast.log" \
+		$(call layout_command,scripts/scan_enable_timing.tcl,$(BUILD)/bad/scan_enable_lines.log); then \
+		echo "scan-enable-timing-bad: the table passed a log without result lines"; exit 1; \
+	fi; \
+	grep "^scan_enable_timing: FAIL" $(BUILD)/bad/scan_enable_lines.log || \
+		{ tail -3 $(BUILD)/bad/scan_enable_lines.log; echo "scan-enable-timing-bad: the table stopped without a verdict"; exit 1; }
+	@echo "scan-enable-timing-bad: the report failed as it must"
+
 # Rule 7 report on the final database
 rule7-report: $(FINAL)/qarb.odb
 	@mkdir -p $(BUILD)/reports
@@ -325,6 +393,48 @@ hold-buffers-bad: $(FINAL)/qarb.odb
 		grep "^hold_buffers: FAIL" $(BUILD)/bad/hold_buffers_$$case.log || \
 			{ tail -3 $(BUILD)/bad/hold_buffers_$$case.log; echo "hold-buffers-bad: the report stopped without a verdict"; exit 1; }; \
 		echo "hold-buffers-bad: the report failed on the $$case case as it must"; \
+	done
+
+
+# Hold slack step
+# Hold slack of every endpoint at the fast corner, on the global-route estimate and on the extracted final layout
+# in layout and shift modes. The compare step tabulates how slack moves by endpoint class.
+.PHONY: hold-step hold-step-bad
+HOLD_STEP_DIR := $(BUILD)/reports/hold_step
+
+define measure_hold_step
+	@mkdir -p $(1)
+	STEP=estimate ODB_FILE=$(BUILD)/global_route.odb RESULT_DIR=$(1) \
+		$(call run_layout,scripts/hold_step.tcl,$(1)/estimate.log)
+	STEP=extracted ODB_FILE=$(FINAL)/qarb.odb SPEF_FILE=$(FINAL)/qarb.spef RESULT_DIR=$(1) \
+		$(call run_layout,scripts/hold_step.tcl,$(1)/extracted.log)
+	STEP=extracted MODE=shift ODB_FILE=$(FINAL)/qarb.odb SPEF_FILE=$(FINAL)/qarb.spef RESULT_DIR=$(1) \
+		$(call run_layout,scripts/hold_step.tcl,$(1)/extracted_shift.log)
+	@grep -h "^hold_step: wrote" $(1)/estimate.log $(1)/extracted.log $(1)/extracted_shift.log
+endef
+
+hold-step: $(BUILD)/global_route.odb $(FINAL)/qarb.odb
+	$(call measure_hold_step,$(HOLD_STEP_DIR))
+	@STEP=compare RESULT_DIR=$(HOLD_STEP_DIR) $(call layout_command,scripts/hold_step.tcl,$(HOLD_STEP_DIR)/compare.log); \
+	status=$$?; \
+	grep -h "^hold_step:" $(HOLD_STEP_DIR)/compare.log | grep -v "^hold_step: read " || tail -3 $(HOLD_STEP_DIR)/compare.log; \
+	exit $$status
+
+# Show that the comparison fails on a dropped class, renamed endpoints, a short line and an empty table
+hold-step-bad: $(BUILD)/global_route.odb $(FINAL)/qarb.odb
+	$(call measure_hold_step,$(BUILD)/bad/hold_step)
+	@STEP=compare RESULT_DIR=$(BUILD)/bad/hold_step \
+		$(call layout_command,scripts/hold_step.tcl,$(BUILD)/bad/hold_step/compare.log) || \
+		{ tail -3 $(BUILD)/bad/hold_step/compare.log; echo "hold-step-bad: compare failed on the good tables"; exit 1; }
+	@for case in dropped renamed unparsed empty; do \
+		$${PYTHON_EXE:-python3} tests/cases/bad_hold_step.py $$case $(BUILD)/bad/hold_step $(BUILD)/bad/hold_step_$$case || exit 1; \
+		if STEP=compare RESULT_DIR=$(BUILD)/bad/hold_step_$$case \
+			$(call layout_command,scripts/hold_step.tcl,$(BUILD)/bad/hold_step_$$case/compare.log); then \
+			echo "hold-step-bad: compare passed the $$case case"; exit 1; \
+		fi; \
+		grep "^hold_step: FAIL" $(BUILD)/bad/hold_step_$$case/compare.log || \
+			{ tail -3 $(BUILD)/bad/hold_step_$$case/compare.log; echo "hold-step-bad: compare stopped without a verdict"; exit 1; }; \
+		echo "hold-step-bad: compare failed on the $$case case as it must"; \
 	done
 
 # Reserved tracks and pins of the LEF abstract
@@ -428,6 +538,29 @@ decode-mutant-proof-bad:
 		echo "decode-mutant-proof-bad: the proof failed as it must"; \
 	fi
 
+# Workload power by part
+# The run folder is the one that make signoff-run writes unless POWER_RUN names another.
+.PHONY: power-breakdown power-breakdown-bad
+POWER_RUN ?= build/signoff/qarb
+
+power-breakdown:
+	python3 scripts/power_breakdown.py $(POWER_RUN)
+
+# Show that the breakdown fails on a broken row, an unknown instance and a missing table
+power-breakdown-bad:
+	@mkdir -p $(BUILD)/bad
+	@for case in unparsable unknown missing; do \
+		python3 tests/cases/bad_power_breakdown.py $(POWER_RUN)/power/instances.tsv $(BUILD)/bad/power_$$case.tsv \
+			--case $$case || exit 1; \
+		if python3 scripts/power_breakdown.py $(POWER_RUN) --table $(BUILD)/bad/power_$$case.tsv \
+			> $(BUILD)/bad/power_breakdown_$$case.log 2>&1; then \
+			echo "power-breakdown-bad: the breakdown passed the $$case case"; exit 1; \
+		fi; \
+		grep "^power_breakdown: FAIL" $(BUILD)/bad/power_breakdown_$$case.log || \
+			{ tail -3 $(BUILD)/bad/power_breakdown_$$case.log; echo "power-breakdown-bad: the breakdown stopped without a verdict"; exit 1; }; \
+		echo "power-breakdown-bad: the breakdown failed on the $$case case as it must"; \
+	done
+
 # Routed picture
 routed-picture: $(BUILD)/routed.png
 $(BUILD)/routed.png: $(FINAL)/qarb.def scripts/picture.tcl
@@ -452,7 +585,7 @@ ci-flow: $(BUILD)/routed.odb
 # Builds the layout and its views, then runs the project's own checks and the whole sign-off. Every check runs
 # even when an earlier one fails, so that one run shows every failure, and the target fails if any did.
 SIGNOFF_CHECKS := utilization slvt-share check-floorplan clock-tree-report rule7-report lef-tracks model-check equivalence \
-	scan-shift four-state decode-mutant-proof signoff-run
+	scan-shift four-state decode-mutant-proof scan-enable-timing hold-buffers hold-step signoff-run
 
 signoff: final views
 	@failed=""; \

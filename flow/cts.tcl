@@ -7,6 +7,12 @@ read_constraints $::env(LAYOUT_SDC)
 source $platform/setRC.tcl
 source flow/clock_rules.tcl
 
+# Estimate clock wires on M5
+# The platform's clock wire estimate takes 51 mohm/um, four times the M6 and M7 trunks and over twice M5. With
+# clock gates that made the builder balance gated branches against a trunk far slower than routed, and the routed
+# tree came out stratified by gate depth.
+set_wire_rc -clock -layer M5
+
 # Give the mesh layers a resistance
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
@@ -20,6 +26,22 @@ source flow/padding.tcl
 
 set db [ord::get_db]
 set block [ord::get_db_block]
+
+# Find the registers that drive each SRAM
+# Address, data and enable pins are followed back to the registers that launch them.
+set sram_drivers {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set inputs [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"]
+    set registers {}
+    foreach cell [get_fanin -to $inputs -startpoints_only -only_cells -flat] {
+        if {[get_full_name $cell] eq ""} continue
+        set register [sta::sta_to_db_inst $cell]
+        if {[regexp {^(SDF|DFF)} [[$register getMaster] getName]]} { lappend registers $register }
+    }
+    dict set sram_drivers [$inst getName] $registers
+    puts "cts: [$inst getName] is driven by [llength $registers] registers"
+}
 
 # Take the SRAMs off the tree
 # The tree builder would give the SRAMs a tree of their own that arrives well ahead of the registers. Their clock
@@ -110,62 +132,104 @@ while {[llength $queue]} {
 puts "cts: $splits leaf nets split at macros"
 
 # Hang the SRAMs on the register tree
-# Each SRAM gets a buffer of its own beside its clock pins, fed from the net that feeds the nearest leaf buffer
-# of its own clock, so it arrives with the registers of that leaf. An SRAM clock pin loads 25 fF, as much as a
-# leaf of some 50 registers, so the buffer is the tree's largest whatever the size of that leaf buffer. A copy of
-# a BUFx4 leaf came 25 ps late and took the skew over 60 ps.
+# Each SRAM gets a buffer of its own beside its clock pins, so it arrives with the registers that drive its
+# address and data pins. The path from such a register's clock pin is followed up through buffers and clock gates
+# until it reaches the SRAM's own clock tree, and the SRAM is fed from the net at that point: the input of the
+# register's leaf buffer, or the input of the clock gate in front of it. Behind a gate that puts the SRAM ahead
+# of its registers by the gate and its subtree, which the hold into the SRAM needs and the setup into it pays.
+# An SRAM clock pin loads 25 fF, as much as a leaf of some 50 registers, so the buffer is the tree's largest
+# whatever the size of that leaf buffer. A copy of a BUFx4 leaf came 25 ps late and took the skew over 60 ps.
 set sram_buffer_master [$db findMaster BUFx12f_ASAP7_75t_L]
-proc leaf_drivers {net_name} {
+
+# List the nets of a clock tree
+# Follows buffers only, so that a net behind a clock gate belongs to the gate's own tree.
+proc tree_nets {net_name} {
     set queue [list [[ord::get_db_block] findNet $net_name]]
-    set drivers {}
+    set nets {}
     while {[llength $queue]} {
         set queue [lassign $queue net]
-        set sinks 0
+        dict set nets [$net getName] 1
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} continue
-            set master [[$iterm getInst] getMaster]
-            if {[regexp {^(BUF|INV)} [$master getName]]} {
+            if {[regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
                 lappend queue [[[$iterm getInst] findITerm Y] getNet]
-            } elseif {[regexp {^(SDF|DFF)} [$master getName]]} {
-                incr sinks
-            }
-        }
-        if {$sinks} {
-            foreach iterm [$net getITerms] {
-                if {[$iterm isOutputSignal]} { lappend drivers [$iterm getInst] }
             }
         }
     }
-    return $drivers
+    return $nets
+}
+
+# Find where a register's clock joins a tree
+# Returns the cell whose input net lies in the tree: the leaf buffer, a buffer above it, or a clock gate.
+proc tree_entry {register nets} {
+    set iterm [$register findITerm CLK]
+    for {set depth 0} {$depth < 32} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} { return "" }
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} { set driver [$other getInst] }
+        }
+        if {$driver eq ""} { return "" }
+        set master [[$driver getMaster] getName]
+        if {[regexp {^BUF} $master]} {
+            set iterm [$driver findITerm A]
+        } elseif {[regexp {^ICG} $master]} {
+            set iterm [$driver findITerm CLK]
+        } else {
+            return ""
+        }
+        set input_net [$iterm getNet]
+        if {$input_net ne "NULL" && [dict exists $nets [$input_net getName]]} { return $driver }
+    }
+    return ""
 }
 
 set index 0
+set sram_buffers {}
 foreach entry $hung {
     lassign $entry inst pins net_name
     set box [[$inst findITerm [lindex $pins 0]] getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set nets [tree_nets $net_name]
+
+    # Collect the entries of the driving registers
+    set entries {}
+    foreach register [dict get $sram_drivers [$inst getName]] {
+        set entry [tree_entry $register $nets]
+        if {$entry ne ""} { dict incr entries [$entry getName] }
+    }
+    if {![dict size $entries]} { error "cts: no register that drives [$inst getName] joins the tree of $net_name" }
+
+    # Take the nearest entry
+    # Distance counts to the nearest pin of the net that would feed the SRAM's buffer.
     set best ""
     set best_distance 0
-    foreach driver [leaf_drivers $net_name] {
-        if {![regexp {^BUF} [[$driver getMaster] getName]]} continue
-        set driver_box [$driver getBBox]
-        set distance [expr {abs([$driver_box xMin] - $x) + abs([$driver_box yMin] - $y)}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best $driver
-            set best_distance $distance
+    foreach name [dict keys $entries] {
+        set candidate [$block findInst $name]
+        set input [expr {[regexp {^ICG} [[$candidate getMaster] getName]] ? "CLK" : "A"}]
+        foreach iterm [[[$candidate findITerm $input] getNet] getITerms] {
+            lassign [$iterm getAvgXY] found pin_x pin_y
+            set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $candidate
+                set best_distance $distance
+            }
         }
     }
-    if {$best eq ""} { error "cts: no leaf buffer of $net_name for [$inst getName]" }
+    set input [expr {[regexp {^ICG} [[$best getMaster] getName]] ? "CLK" : "A"}]
     set buffer [odb::dbInst_create $block $sram_buffer_master "sram_clock_buffer_$index"]
     set net [odb::dbNet_create $block "sram_clock_$index"]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect [[$best findITerm A] getNet]
+    [$buffer findITerm A] connect [[$best findITerm $input] getNet]
     [$buffer findITerm Y] connect $net
     foreach pin $pins { [$inst findITerm $pin] connect $net }
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    puts [format "cts: %s hung beside leaf %s, %.1f um away" [$inst getName] [$best getName] \
+    lappend sram_buffers [list $inst $buffer $nets]
+    puts [format "cts: %s hung beside %s %s of %d entries, %.1f um away" [$inst getName] \
+        [regsub {_ASAP7.*} [[$best getMaster] getName] ""] [$best getName] [dict size $entries] \
         [expr {double($best_distance) / [[ord::get_db_tech] getDbUnitsPerMicron]}]]
     incr index
 }
@@ -176,6 +240,68 @@ detailed_placement
 set ::clock_tree_built 1
 read_constraints $::env(LAYOUT_SDC)
 estimate_parasitics -placement
+
+# Plan the SRAM latency
+# Each SRAM is planned to arrive sram_lead ahead of the median arrival of its driving registers at the slow
+# corner, so that hold into its pins needs few buffers. That lead is the SRAMs' share of the 60 ps skew, and setup
+# into the SRAMs pays for it. An SRAM that comes later than planned takes the next faster step: a stronger buffer,
+# and then the net one buffer higher in its tree, until it arrives in time or reaches the top of its tree.
+set sram_lead 10.0
+set sram_tolerance 5.0
+set sram_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+proc pin_arrival {iterm} {
+    get_property [sta::db_to_sta_pin $iterm] arrival_max_rise
+}
+proc median {values} {
+    set sorted [lsort -real $values]
+    lindex $sorted [expr {[llength $sorted] / 2}]
+}
+
+# Start every SRAM buffer at the weakest size
+foreach entry $sram_buffers {
+    [lindex $entry 1] swapMaster [$db findMaster [lindex $sram_sizes 0]]
+}
+estimate_parasitics -placement
+
+for {set round 0} {$round < 16} {incr round} {
+    set moved 0
+    foreach entry $sram_buffers {
+        lassign $entry inst buffer nets
+        set arrivals {}
+        foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+            if {![$iterm isOutputSignal]} { lappend arrivals [pin_arrival $iterm] }
+        }
+        set arrival [tcl::mathfunc::max {*}$arrivals]
+        set target [expr {[median [lmap register [dict get $sram_drivers [$inst getName]] {
+            pin_arrival [$register findITerm CLK] }]] - $sram_lead}]
+        set size [lsearch $sram_sizes [[$buffer getMaster] getName]]
+        puts [format "cts: round %d %s arrives at %.1f ps through %s, planned %.1f ps" $round [$inst getName] \
+            $arrival [regsub {_ASAP7.*} [lindex $sram_sizes $size] ""] $target]
+        if {$arrival <= $target + $sram_tolerance} continue
+
+        # Take the next faster step
+        if {$size < [llength $sram_sizes] - 1} {
+            $buffer swapMaster [$db findMaster [lindex $sram_sizes [expr {$size + 1}]]]
+            incr moved
+            continue
+        }
+        set feed [[$buffer findITerm A] getNet]
+        set parent ""
+        foreach iterm [$feed getITerms] {
+            if {[$iterm isOutputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+                set above [[[$iterm getInst] findITerm A] getNet]
+                if {[dict exists $nets [$above getName]]} { set parent $above }
+            }
+        }
+        if {$parent eq ""} continue
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect $parent
+        $buffer swapMaster [$db findMaster [lindex $sram_sizes 0]]
+        incr moved
+    }
+    if {!$moved} break
+    estimate_parasitics -placement
+}
 report_clock_skew -setup
 report_clock_latency
 

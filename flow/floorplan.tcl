@@ -7,8 +7,12 @@ link_design qarb
 source flow/checks.tcl
 read_constraints $::env(SDC_FILE)
 
-# Size the core
-source scripts/core_size.tcl
+# Set the frozen core
+# The core was sized at RTL freeze for 62% starting utilization at an aspect ratio of 1.6, and it stays so for
+# every later netlist. The utilization check reports the current figure in it.
+set core_width 248.616
+set core_height 155.520
+set row_height 0.27
 
 # Make die and rows
 # The margin between core and die carries the pins and is a whole number of rows.

@@ -80,5 +80,10 @@ strays = [cell.name for cell in merged.top_cells() if cell.cell_index() != merge
 if strays:
     fail(f"cells outside the top: {' '.join(strays[:10])}")
 
-merged.write(gds_file)
-print(f"gds_merge: wrote {gds_file}, {merged.cells()} cells")
+# Write without time stamps
+# The library and structure headers then carry zero dates, so a rebuild gives the same file.
+save_options = pya.SaveLayoutOptions()
+save_options.format = "GDS2"
+save_options.gds2_write_timestamps = False
+merged.write(gds_file, save_options)
+print(f"gds_merge: wrote {gds_file}, {merged.cells()} cells, no time stamps")

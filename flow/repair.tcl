@@ -1,7 +1,7 @@
 # Hold and setup repair
 
 source flow/corner_views.tcl
-read_db $::env(OUT_DIR)/cts.odb
+read_db $::env(OUT_DIR)/restitched.odb
 source flow/checks.tcl
 set ::clock_tree_built 1
 read_constraints $::env(LAYOUT_SDC)
@@ -14,6 +14,11 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 
 set_routing_layers -signal M2-M7 -clock M6-M7
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFF* DHL* DLL* SDFL*}
+
+# Free the hold cells
+# The kit's delay cells give hold repair two to four times a BUFx2's delay in one cell. They stay barred for every
+# other repair, which never picks them for speed.
+unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 source flow/padding.tcl
 
 # Repair hold at the fast corner

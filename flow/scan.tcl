@@ -34,6 +34,36 @@ foreach inst [$block getInsts] {
 }
 puts "scan: $swapped flops swapped to SDFHx1"
 
+# Put clock gates under scan_en
+# Synthesis ties the test enable of every gate that it infers low. Each is moved to scan_en, so that shift mode
+# clocks every flop behind it. Tie cells left without loads are removed.
+set moved 0
+set ties {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set test_enable [$inst findITerm SE]
+    set net [$test_enable getNet]
+    if {$net eq $scan_enable} continue
+    if {$net ne "NULL"} { dict set ties [$net getName] $net }
+    $test_enable disconnect
+    $test_enable connect $scan_enable
+    incr moved
+}
+dict for {name net} $ties {
+    set loads 0
+    set drivers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { lappend drivers [$iterm getInst] } else { incr loads }
+    }
+    if {$loads || [llength [$net getBTerms]]} continue
+    foreach inst $drivers {
+        if {![string match TIE* [[$inst getMaster] getName]]} { error "scan: $name is driven by [$inst getName]" }
+        odb::dbInst_destroy $inst
+    }
+    odb::dbNet_destroy $net
+}
+puts "scan: $moved clock gates moved to scan_en"
+
 # Check no plain flop is left
 set left [llength [lsearch -all -regexp [lmap inst [$block getInsts] { [$inst getMaster] getName }] {^DFF}]]
 if {$left} { error "scan: $left plain flops left" }

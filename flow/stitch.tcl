@@ -212,7 +212,7 @@ set root [build_tree $enable_loads]
 puts "stitch: scan_en drives [llength $enable_loads] pins through $tree_buffers buffers"
 
 # Write the chain list
-set list_file [open $::env(OUT_DIR)/scan_chains.txt w]
+set list_file [open $::env(OUT_DIR)/stitched_chains.txt w]
 puts $list_file "# chain position instance, from scan_in to scan_out, written by flow/stitch.tcl"
 for {set chain 0} {$chain < [llength $chains]} {incr chain} {
     set position 0

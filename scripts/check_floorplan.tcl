@@ -20,8 +20,10 @@ proc verdict {name passed detail} {
 proc microns {value} { format %.3f [expr {double($value) / $::dbu}] }
 
 # Check starting utilization
-# The core must hold the synthesized cells, with flops at the scan flop's area, and the macros at 62 percent.
-set target 62.0
+# The core is the one frozen at RTL freeze, sized then for 62 percent. It must hold the synthesized cells, with
+# flops at the scan flop's area, and the macros at no more than that figure.
+set freeze_utilization 62.0
+set frozen_core {248.616 155.520}
 set netlist [open $::env(NETLIST)]
 set cell_area 0.0
 set macro_area 0.0
@@ -43,7 +45,11 @@ while {[gets $netlist line] >= 0} {
 close $netlist
 if {$cell_area == 0.0} { error "check_floorplan: no cells read from $::env(NETLIST)" }
 set utilization [expr {100 * ($cell_area + $macro_area) / (double([$core dx]) * [$core dy])}]
-verdict utilization [expr {abs($utilization - $target) <= 0.5}] [format "%.2f%% of the core, target %.0f%%" $utilization $target]
+verdict utilization [expr {$utilization <= $freeze_utilization + 0.5}] \
+    [format "%.2f%% of the frozen core, %.2f%% at RTL freeze" $utilization $freeze_utilization]
+lassign $frozen_core frozen_width frozen_height
+verdict frozen_core [expr {abs([$core dx] - $frozen_width * $dbu) <= 1 && abs([$core dy] - $frozen_height * $dbu) <= 1}] \
+    [format "core %s x %s um, frozen %.3f x %.3f um" [microns [$core dx]] [microns [$core dy]] $frozen_width $frozen_height]
 
 # Check aspect ratio
 set ratio [expr {double([$core dx]) / [$core dy]}]

@@ -65,7 +65,10 @@ if {[info exists ::env(CLOCK_TREE_LOGS)]} {
 foreach name {ODB_FILE SPEF_FILE MODE CORNER PLATFORM_DIR} {
     if {![info exists ::env($name)]} { error "clock_tree_report: $name is not set" }
 }
+# A trial tree is judged on estimated wires when SPEF_FILE is "estimate".
+set estimate [expr {$::env(SPEF_FILE) eq "estimate"}]
 foreach name {ODB_FILE SPEF_FILE} {
+    if {$name eq "SPEF_FILE" && $estimate} continue
     if {![file readable $::env($name)]} { error "clock_tree_report: cannot read $::env($name)" }
 }
 set mode $::env(MODE)
@@ -94,7 +97,12 @@ read_liberty -corner $corner $libraries/fakeregfile_128x64.lib
 read_db $::env(ODB_FILE)
 set ::clock_tree_built 1
 read_sdc $sdc
-read_spef -corner $corner $::env(SPEF_FILE)
+if {$estimate} {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    estimate_parasitics -placement
+} else {
+    read_spef -corner $corner $::env(SPEF_FILE)
+}
 set_propagated_clock [all_clocks]
 puts "clock_tree_report: read $::env(ODB_FILE), $::env(SPEF_FILE) and $sdc at the $corner corner"
 
@@ -118,10 +126,11 @@ set sink_clock {}
 foreach clock $clocks {
     set bterm [$block findBTerm $clock]
     if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} { error "clock_tree_report: no net on port $clock" }
-    set queue [list [$bterm getNet]]
+    set queue [list [list [$bterm getNet] 0]]
     set seen {}
     while {[llength $queue]} {
-        set queue [lassign $queue net]
+        set queue [lassign $queue entry]
+        lassign $entry net gates
         if {[dict exists $seen [$net getName]]} continue
         dict set seen [$net getName] 1
         foreach iterm [$net getITerms] {
@@ -129,19 +138,21 @@ foreach clock $clocks {
             set inst [$iterm getInst]
             set master [[$inst getMaster] getName]
             set pin [[$iterm getMTerm] getName]
+            set next_gates $gates
             if {[regexp {^ICG} $master] && $pin eq "CLK"} {
                 set next [[$inst findITerm GCLK] getNet]
+                incr next_gates
             } elseif {$pin in [dict get $clock_pins $master]} {
                 set name "[$inst getName]/$pin"
                 if {[dict exists $sink_clock $name]} { error "clock_tree_report: $name is reached twice" }
-                dict set sink_clock $name [list $clock $iterm [expr {[[$inst getMaster] isBlock] ? "sram" : "register"}]]
+                dict set sink_clock $name [list $clock $iterm [expr {[[$inst getMaster] isBlock] ? "sram" : "register"}] $gates]
                 continue
             } elseif {[regexp {^(BUF|INV|CKINV)} $master]} {
                 set next [[$inst findITerm Y] getNet]
             } else {
                 error "clock_tree_report: $clock reaches $master [$inst getName]/$pin"
             }
-            if {$next ne "NULL"} { lappend queue $next }
+            if {$next ne "NULL"} { lappend queue [list $next $next_gates] }
         }
     }
 }
@@ -181,7 +192,7 @@ report_worst_slack -max -digits 1
 # The timer must agree with the trace on the clock of every sink.
 set arrivals {}
 dict for {name entry} $sink_clock {
-    lassign $entry clock iterm kind
+    lassign $entry clock iterm kind gates
     set pin [sta::db_to_sta_pin $iterm]
     with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
     set found {}
@@ -197,6 +208,7 @@ dict for {name entry} $sink_clock {
     lassign $found timed late
     if {$timed ne $clock} { error "clock_tree_report: $name is traced to $clock but timed on $timed" }
     dict lappend arrivals $clock [list $late [get_full_name $pin]]
+    dict lappend groups "$clock $kind behind $gates gates" $late
 }
 
 # Report each clock
@@ -207,4 +219,18 @@ foreach clock $clocks {
     set skew [expr {$latest - $earliest}]
     puts [format "clock_tree_report: row %s %s %s %d %.3f %.3f" $mode $corner $clock [llength $sorted] $latest $skew]
     puts [format "clock_tree_report:   latest %s at %.1f ps, earliest %s at %.1f ps" $latest_pin $latest $earliest_pin $earliest]
+    foreach item [lrange $sorted end-4 end] {
+        puts [format "clock_tree_report:     late   %.1f ps %s" {*}$item]
+    }
+    foreach item [lrange $sorted 0 4] {
+        puts [format "clock_tree_report:     early  %.1f ps %s" {*}$item]
+    }
+}
+
+# Report sinks by kind and gate depth
+foreach group [lsort [dict keys $groups]] {
+    set sorted [lsort -real [dict get $groups $group]]
+    set count [llength $sorted]
+    puts [format "clock_tree_report:   %-36s %6d sinks, %.1f to %.1f ps, median %.1f ps" $group $count \
+        [lindex $sorted 0] [lindex $sorted end] [lindex $sorted [expr {$count / 2}]]]
 }

@@ -38,7 +38,7 @@ set masters {}
 foreach inst [$block getInsts] {
     if {![regexp {^hold\d+$} [$inst getName]]} continue
     set master [[$inst getMaster] getName]
-    if {![regexp {^BUF} $master] || [$inst getSourceType] ne "TIMING"} {
+    if {![regexp {^(BUF|HB)} $master] || [$inst getSourceType] ne "TIMING"} {
         fail "[$inst getName] is a $master of source [$inst getSourceType], not a repair buffer"
     }
     dict set buffers [$inst getName] $inst
@@ -83,7 +83,7 @@ dict for {name inst} $buffers {
     set start [[lindex $points 0] pin]
     set end [$worst pin]
     set end_cell [get_property [$end instance] ref_name]
-    if {[$start is_top_level_port]} {
+    if {[$start is_top_level_port] || [$end is_top_level_port]} {
         set class port
     } elseif {$end_cell in $srams} {
         set class sram
@@ -168,7 +168,7 @@ foreach inst [$block getInsts] {
         set source_inst [$source getInst]
         if {[string match SDF* [[$source_inst getMaster] getName]]} {
             set driver $source_inst
-        } elseif {[regexp {^BUF} [[$source_inst getMaster] getName]]} {
+        } elseif {[regexp {^(BUF|HB)} [[$source_inst getMaster] getName]]} {
             if {[dict exists $buffers [$source_inst getName]]} { incr path_buffers }
             set net [[$source_inst findITerm A] getNet]
         } else {

@@ -27,9 +27,42 @@ if {$cell_area == 0.0 || $macro_area == 0.0} { error "utilization: no cells or n
 set utilization [expr {100 * ($cell_area + $macro_area) / $core_area}]
 puts [format "utilization: cells %.1f um2, macros %.1f um2, core %.1f um2 (%d taps left out)" $cell_area $macro_area $core_area $taps]
 
-# Hold to the target
-# Snapping the core to whole rows and sites moves the figure by a few hundredths of a percent.
-set target 62.0
-set passed [expr {abs($utilization - $target) <= 0.5}]
-puts [format "utilization: %s starting utilization %.2f%%, target %.0f%%" [expr {$passed ? "PASS" : "FAIL"}] $utilization $target]
-if {!$passed} { error "utilization: starting utilization off the target" }
+# Hold the frozen outline
+# The outline was sized for 62% starting utilization at RTL freeze (62.00%), and it stays as frozen. A smaller
+# netlist gives a lower figure in it, which is reported beside the freeze figure. A netlist that would need more
+# than the freeze figure, a moved outline or a missing macro fails.
+set freeze_utilization 62.00
+set frozen {die {252.936 159.840} core {248.616 155.520}}
+set die [$block getDieArea]
+set measured [dict create \
+    die [list [expr {double([$die dx]) / $dbu}] [expr {double([$die dy]) / $dbu}]] \
+    core [list [expr {double([$core dx]) / $dbu}] [expr {double([$core dy]) / $dbu}]]]
+set failures {}
+foreach area {die core} {
+    lassign [dict get $frozen $area] width height
+    lassign [dict get $measured $area] measured_width measured_height
+    puts [format "utilization: %s %.3f x %.3f um, frozen %.3f x %.3f um" $area $measured_width $measured_height $width $height]
+    if {abs($measured_width - $width) > 0.001 || abs($measured_height - $height) > 0.001} {
+        lappend failures "the $area is not the frozen one"
+    }
+}
+
+set queues [expr {[info exists ::env(NUM_QUEUES)] ? $::env(NUM_QUEUES) : 8}]
+set expected [dict create fakeregfile_128x64 $queues fakeram_256x128 8]
+dict for {master count} $expected {
+    set found 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $master} { incr found }
+    }
+    puts "utilization: $found $master macros, $count expected"
+    if {$found != $count} { lappend failures "$found $master macros, not $count" }
+}
+
+if {$utilization > $freeze_utilization + 0.5} {
+    lappend failures [format "%.2f%% exceeds the freeze figure" $utilization]
+}
+set passed [expr {![llength $failures]}]
+puts [format "utilization: %s starting utilization %.2f%% in the frozen outline, %.2f%% at RTL freeze%s" \
+    [expr {$passed ? "PASS" : "FAIL"}] $utilization $freeze_utilization \
+    [expr {$passed ? "" : ", [join $failures {, }]"}]]
+if {!$passed} { error "utilization: the outline does not hold" }

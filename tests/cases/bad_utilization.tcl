@@ -5,7 +5,7 @@ read_def $::env(DEF_FILE)
 set block [ord::get_db_block]
 
 # Remove one context bank
-# Its 1,404 um2 are 3.6% of the core, far beyond the check's half a percent.
+# The check counts the macros that the outline was sized for, so one missing bank must fail it.
 set bank ""
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "fakeram_256x128"} { set bank $inst; break }
