@@ -6,7 +6,7 @@ import collections
 import re
 import sys
 
-KINDS = ["flops", "clock gates", "inverters", "buffers", "AO32", "other logic", "ties", "macros", "taps", "fill"]
+KINDS = ["flops", "clock gates", "inverters", "buffers", "delay cells", "AO32", "other logic", "ties", "macros", "taps", "fill"]
 
 
 def kind_of(master):
@@ -19,6 +19,8 @@ def kind_of(master):
         return "inverters"
     if base.startswith("BUF"):
         return "buffers"
+    if base.startswith("HB"):
+        return "delay cells"
     if base.startswith("AO32"):
         return "AO32"
     if base.startswith("TIE"):

@@ -125,14 +125,15 @@ set block [ord::get_db_block]
 puts "scan_enable_timing: read $::env(ODB_FILE) at the $corner corner"
 
 # Trace scan_en through its tree
-# Buffers and inverters are followed, and an SE pin counts only behind an even number of inverters. Any other load
-# is a fault, because nothing here would time it.
+# Buffers, the kit's delay cells and inverters are followed, and an SE pin counts only behind an even number of
+# inverters. Hold repair may resize a buffer of the tree to a delay cell. Any other load is a fault, because nothing
+# here would time it.
 set port [$block findBTerm scan_en]
 if {$port eq "NULL" || [$port getNet] eq "NULL"} { fail "at the $corner corner, no net on port scan_en" }
 set faults {}
 set reached {}
 set seen {}
-set tree_cells {BUF 0 INV 0}
+set tree_cells {BUF 0 HB 0 INV 0}
 set queue [list [list [$port getNet] 0]]
 while {[llength $queue]} {
     set queue [lassign $queue entry]
@@ -145,7 +146,7 @@ while {[llength $queue]} {
         set master [[$inst getMaster] getName]
         set pin [[$iterm getMTerm] getName]
         set name "[string map {\\ {}} [$inst getName]]/$pin"
-        if {[regexp {^(BUF|INV)} $master -> kind]} {
+        if {[regexp {^(BUF|HB|INV)} $master -> kind]} {
             dict incr tree_cells $kind
             set output [[$inst findITerm Y] getNet]
             if {$output ne "NULL"} { lappend queue [list $output [expr {$kind eq "INV" ? !$inverted : $inverted}]] }
@@ -160,7 +161,8 @@ while {[llength $queue]} {
         }
     }
 }
-puts "scan_enable_timing: scan_en reaches [dict size $reached] SE pins through [dict get $tree_cells BUF] buffers and [dict get $tree_cells INV] inverters"
+puts "scan_enable_timing: scan_en reaches [dict size $reached] SE pins through [dict get $tree_cells BUF] buffers,\
+ [dict get $tree_cells HB] delay cells and [dict get $tree_cells INV] inverters"
 
 # Find every SE pin
 set members {flops {} gates {}}
@@ -191,7 +193,7 @@ foreach inst [$block getInsts] {
 }
 dict for {group label} $groups {
     if {[dict get $unreached $group]} {
-        lappend faults "SE of [dict get $unreached $group] of [llength [dict get $members $group]] $label not reached from scan_en through buffers and inverter pairs"
+        lappend faults "SE of [dict get $unreached $group] of [llength [dict get $members $group]] $label not reached from scan_en through buffers, delay cells and inverter pairs"
     }
 }
 set flop_count [llength [dict get $members flops]]
