@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan of ailanthus-qarb was reviewed against the requirements before design work began, by reading and arithmetic, with concrete cases worked step by step. A second reading of the plan later found six more cases (DR-15 to DR-20). Each fault below was shown by its failing case, the plan was changed, and the change is covered by the bench check or layout run named in the last column. Bench checks are printed in the bench log under the name given (for example ``CHECK DR-2``), and the runs are described in the verification plan (ailanthus-qarb verification).
+The plan of ailanthus-qarb was reviewed against the requirements before design work began, by reading and arithmetic, with concrete cases worked step by step. A second reading of the plan later found six more cases (DR-15 to DR-20). The plan for release 1.1 (register clock gating and hold recovery) was reviewed the same way before its work began, and found five more (DR-21 to DR-25). Each fault below was shown by its failing case, the plan was changed, and the change is covered by the bench check or layout run named in the last column. Bench checks are printed in the bench log under the name given (for example ``CHECK DR-2``), and the runs are described in the verification plan (ailanthus-qarb verification).
 
 .. list-table::
    :header-rows: 1
@@ -112,6 +112,32 @@ The plan of ailanthus-qarb was reviewed against the requirements before design w
      - high
      - One boundary serves both sides: the first boundary packet in the stream after the disable. The queue is granted until every packet written before it has left.
      - Bench check ``(f)``.
+
+   * - DR-21
+     - Inferred clock gates could break the 60 ps skew. A head-buffer flop behind its queue's gate and an inferred gate feeds ``head_eligible``, which feeds ungated arbiter flops in the one-cycle loop. The tree builder balances gated against free branches only coarsely, release 1.0 held 43.4 ps with 8 gates, and about 200 gates were expected.
+     - high
+     - A trial clock tree on the gated netlist came first. Groups have at least 16 flops and at most 64, and the clock tree report gives every sink's gate depth. The tree builder estimates clock wires on M5 in place of the platform's figure, which had let the routed tree come out stratified by gate depth.
+     - Clock tree report in both modes at slow and fast, on the trial and the final layout, with sinks counted behind every gate (run record Release 1.1).
+   * - DR-22
+     - The frozen outline can no longer show 62%. Removing the recirculating multiplexers takes about a fifth of the cell area, so the same outline gives a lower figure, and the utilization check held 62.0 +- 0.5% on every landing.
+     - high
+     - 62% is the starting utilization that set the outline at RTL freeze. The floorplan now takes the frozen core, and the utilization check holds the frozen die, core and macros and reports the current figure beside the freeze figure.
+     - ``make utilization`` with its bad case, and the die goals of the sign-off run.
+   * - DR-23
+     - Behind inferred gates, a state bank's own clock net keeps only the loop flops at the arbiter, so the layout hung the bank's clock from a net tens of microns away or found no leaf buffer at all.
+     - medium
+     - Each SRAM is hung under the tree of the registers that drive its address and data pins, followed up through buffers and gates, and its buffer is sized and raised until it arrives a planned 10 ps ahead of their median arrival, which is its share of the skew.
+     - Clock tree report with the SRAM pins among the sinks, and setup into and out of the SRAMs at the slow corner in the sign-off run.
+   * - DR-24
+     - The hold margins of 10 ps after placement and 5 ps after global routing were taken from release 1.0, whose estimate-to-extracted step came from a different tree and different chains.
+     - medium
+     - The margins stay until the step is measured by endpoint class on a release 1.1 layout at the fast corner, and the scan links are compared with shift mode there.
+     - ``make hold-step`` and ``make hold-buffers`` on the final layout, and hold in both modes at the fast corner in the sign-off run.
+   * - DR-25
+     - The SRAM views charge the same energy on every clock edge whatever the enables, so a read, write and idle split of SRAM power is an artefact. Gating the context banks needs a new gate in the RTL, which the locked testbench would count as wrong.
+     - medium
+     - SRAM power is given as clock-edge energy. An RTL change may only tighten the existing per-queue gates, with the power report as its reason. The context banks stay on the ungated clock.
+     - ``make power-breakdown`` on the workload run of the sign-off, before and after (run record Release 1.1).
 
 Suspected, not shown
 --------------------

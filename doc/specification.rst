@@ -295,12 +295,12 @@ Every queue keeps its state. The words discarded are those of the partial packet
 Scan
 ----
 
-There are 16 scan chains of mux-D scan flops (``SDFHx1``, which has only QN, so a chain inverts at each flop). Chains 0 to 14 hold the core domain and chain 15 holds the fabric domain, so no chain crosses a clock domain, and no chain ends on a synchronizer's first stage. Every queue has its own clock gate, whose test enable is ``scan_en``. The scan ports are declared in the RTL with ``scan_out`` tied low, and the layout flow swaps the flops and stitches the chains.
+There are 16 scan chains of mux-D scan flops (``SDFHx1``, which has only QN, so a chain inverts at each flop). Chains 0 to 14 hold the core domain and chain 15 holds the fabric domain, so no chain crosses a clock domain, and no chain ends on a synchronizer's first stage. Every queue has its own clock gate, whose test enable is ``scan_en``. Synthesis adds a clock gate (``ICGx2``) for each group of 16 to 64 registers that share a load enable and stand behind no per-queue gate, and its test enable is ``scan_en`` too. The scan ports are declared in the RTL with ``scan_out`` tied low, and the layout flow swaps the flops, stitches the chains by location after placement and stitches them again in leaf-buffer order after the clock tree.
 
 Floorplan
 =========
 
-The outline is a rectangle 1.6 times as wide as it is tall, sized for 62% starting utilization: the standard cells of the synthesized netlist with scan flops, and the macros, over the core area. It is fixed at RTL freeze.
+The outline is a rectangle 1.6 times as wide as it is tall, sized for 62% starting utilization: the standard cells of the synthesized netlist with scan flops, and the macros, over the core area. It is fixed at RTL freeze (62.00%). A later netlist keeps the frozen outline, and its starting utilization is given beside the freeze figure: the gated netlist of release 1.1 starts at 59.47%.
 
 ==========================  ====================================================================
 Region                      Contents
@@ -344,4 +344,4 @@ M1 and M2 carry the row rails. M5 carries vertical straps that tie the rails tog
 Clock tree and manufacturability rules
 --------------------------------------
 
-The ``core_clk`` pin is at the centre of the south edge. Its trunk, from the root to the last buffer above the leaf level, routes on M6 and M7 at double spacing, and leaf nets route on M2 to M5. Insertion delay must stay within 380 ps and skew within 60 ps in both modes at the slow and fast corners. The SRAMs' clock pins hang on the register tree. Every fourth track on M6 and M7 is kept free of the block's wires over the whole outline by blockages made before any routing, and the block's LEF abstract shows those tracks as free. Every clock gate and every cell with five or more signal pins, scan flops included, gets one site of placement padding on each side. The layout scripts apply these rules at build time, and a script reports compliance with each rule on the final database.
+The ``core_clk`` pin is at the centre of the south edge. Its trunk, from the root to the last buffer above the leaf level, routes on M6 and M7 at double spacing, and leaf nets route on M2 to M5. Insertion delay must stay within 380 ps and skew within 60 ps in both modes at the slow and fast corners. Each SRAM's clock pins hang under the tree of the registers that drive its address and data pins, followed through their clock gates, and are planned to arrive 10 ps ahead of those registers' median arrival at the slow corner. Those 10 ps are the SRAMs' share of the 60 ps skew, paid from the setup slack into the SRAMs. Every fourth track on M6 and M7 is kept free of the block's wires over the whole outline by blockages made before any routing, and the block's LEF abstract shows those tracks as free. Every clock gate and every cell with five or more signal pins, scan flops included, gets one site of placement padding on each side. The layout scripts apply these rules at build time, and a script reports compliance with each rule on the final database.

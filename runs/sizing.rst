@@ -35,3 +35,19 @@ SLVT share of cells                         3.7%
 ==========================================  ==================================================
 
 The band's density is close to the plan's estimate of about 55% for a band without per-queue read registers (DR-12).
+
+Synthesis with register clock gates
+-----------------------------------
+
+Release 1.1 infers clock gates for groups of 16 to 64 flops that share a load enable, one level deep (see the record Release 1.1). To size a later derivative, the RTL of commit 116dbe3 was synthesized with those settings at 12, 16 and 20 queues, with synthesis alone and no layout. The counts come from ``scripts/cell_kinds.py`` on each netlist and leave out the macros. AO32 gates are mostly the recirculating multiplexers of registers that keep one.
+
+==========  ======  ===========  ==========  =======  =======  ===========  ===========  =============
+NUM_QUEUES  Flops   Clock gates  Inverters   AO32     Buffers  Other logic  Cells        Placed (est.)
+==========  ======  ===========  ==========  =======  =======  ===========  ===========  =============
+8           15,046  159          13,293      13,410   213      14,198       56,319       75,000
+12          18,242  172          16,783      17,839   230      19,702       72,968       96,000
+16          21,453  184          20,096      23,514   417      23,859       89,523       116,000
+20          24,681  198          23,307      29,635   571      28,542       106,934      138,000
+==========  ======  ===========  ==========  =======  =======  ===========  ===========  =============
+
+The 8-queue row is the netlist that release 1.1 lays out. Its layout grew the 56,319 synthesized cells to 65,643 placed cells (1.17 times) and added 9,160 taps and endcaps and the 16 macros. The placed column applies that growth to the other rows, with taps in proportion to the core area of the first sizing runs, and is an estimate. Other logic includes the two tie cells. Each queue adds about 4,150 synthesized cells. At 20 queues the synthesized count nears the roughly 110,000 cells that one sign-off level fits on this machine, so a 20-queue derivative would leave little room for repair growth.
