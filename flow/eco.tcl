@@ -11,8 +11,8 @@ set_routing_layers -signal M2-M7 -clock M6-M7
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFF* DHL* DLL* SDFL*}
 
 # Free the hold cells
-# The kit's delay cells give hold repair two to four times a BUFx2's delay in one cell. They stay barred for every
-# other repair, which never picks them for speed.
+# The kit's delay cells give hold repair up to the delay of two or three BUFx2 in one cell. Hold repair inserts them, and
+# the repairs may also resize existing buffers to them.
 unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 source flow/padding.tcl
 

@@ -38,7 +38,7 @@ The chains are stitched twice. After global placement they are stitched by locat
 Hold repair
 -----------
 
-The margins stayed at 10 ps after placement and 5 ps after global routing. ``make hold-step`` measures the step from the global-route estimate to the extracted layout by endpoint class at the fast corner (record Release 1.1). Hold repair may use the kit's delay cells ``HB1xp67`` to ``HB4xp67``, which the flow had barred with every fractional drive. On G4 they timed at both corners and the router gave no violation and no pin without access. Hold repair inserted 3,091 of them and 27 buffers, and also resized about 970 port and repair buffers to delay cells.
+The margins stayed at 10 ps after placement and 5 ps after global routing. ``make hold-step`` measures the step from the global-route estimate to the extracted layout by endpoint class at the fast corner (record Release 1.1). Hold repair may use the kit's delay cells ``HB1xp67`` to ``HB4xp67``, which the flow had barred with every fractional drive. On G4 they timed at both corners and the router gave no violation and no pin without access. Hold repair inserted 3,091 of them and 27 buffers, and about 970 port, repair and scan-enable buffers were resized to delay cells by the repairs.
 
 On G4 the hold buffers by class, from ``make hold-buffers``::
 
