@@ -117,14 +117,16 @@ proc order_domain {flops strips} {
             lappend order {*}[lmap item [lsort -integer -decreasing -index 0 $keyed] { lindex $item 1 }]
         }
 
-        # Keep synchronizer first stages off the chain's end
-        # A first stage that drove scan_out would feed more than the next stage of its synchronizer.
-        for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
-            if {![regexp {\.stage1(\[\d+\])?$} [[lindex $order $index] getName]]} break
-        }
-        if {$index < 0} { error "restitch: a chain holds only synchronizer first stages" }
-        set last_flop [lindex $order $index]
-        lappend chains [concat [lreplace $order $index $index] [list $last_flop]]
+        # Keep synchronizer first stages off both ends
+        # A first stage that drove scan_out would feed more than the next stage of its synchronizer. One that took
+        # scan_in first put the port's arc in the timing model 6 ps off the block's, so the chain starts elsewhere too.
+        set plain [lsearch -all -not -regexp [lmap flop $order { $flop getName }] {\.stage1(\\?\[\d+\\?\])?\$}]
+        if {[llength $plain] < 2} { error "restitch: a chain holds fewer than two flops that are no synchronizer first stage" }
+        set first [lindex $plain 0]
+        set last [lindex $plain end]
+        set middle [lreplace $order $last $last]
+        set middle [lreplace $middle $first $first]
+        lappend chains [concat [list [lindex $order $first]] $middle [list [lindex $order $last]]]
     }
     return $chains
 }

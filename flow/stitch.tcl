@@ -60,7 +60,7 @@ proc order_strip {flops} {
     # Keep synchronizer first stages off the chain's end
     # A first stage that drove scan_out would feed more than the next stage of its synchronizer.
     for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
-        if {![regexp {\.stage1(\[\d+\])?\$} [[lindex $order $index] getName]]} break
+        if {![regexp {\.stage1(\\?\[\d+\\?\])?\$} [[lindex $order $index] getName]]} break
     }
     if {$index < 0} { error "stitch: a chain holds only synchronizer first stages" }
     set last [lindex $order $index]
