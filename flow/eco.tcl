@@ -41,9 +41,26 @@ if {$setup < 0 || $hold < 0} {
     puts "eco: nothing to repair"
 }
 
-# Reroute leaf nets that left M2 to M5
-# The router may climb to M6 to reach an SRAM's clock pin. Such a net loses its wire and is routed again under
-# its layer range.
+# Reroute clock nets that left their layers
+# The router may climb to M6 to reach an SRAM's clock pin, or run a trunk along M5 for more than a pin's access.
+# Such a net loses its wire and is routed again under its layer range. A trunk may keep pieces under half a micron
+# below M6, at its pins and via stacks.
+proc low_pieces {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} { return 0 }
+    set limit [expr {round(0.5 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+    set count 0
+    set iterator [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    $iterator begin $wire
+    while {[$iterator next $shape]} {
+        if {[$shape isVia]} continue
+        if {[[$shape getTechLayer] getName] in {M6 M7}} continue
+        if {max([$shape getDX], [$shape getDY]) >= $limit} { incr count }
+    }
+    return $count
+}
+
 lassign [clock_nets] trunk leaf
 set strays {}
 foreach net $leaf {
@@ -51,6 +68,12 @@ foreach net $leaf {
     if {"M6" in $layers || "M7" in $layers} { lappend strays $net }
 }
 puts "eco: [llength $strays] leaf nets above M5 [lmap net $strays { $net getName }]"
+set low_trunks {}
+foreach net $trunk {
+    if {[low_pieces $net]} { lappend low_trunks $net }
+}
+puts "eco: [llength $low_trunks] trunk nets below M6 [lmap net $low_trunks { $net getName }]"
+set strays [concat $strays $low_trunks]
 if {[llength $strays]} {
     global_route -start_incremental
     foreach net $strays { odb::dbWire_destroy [$net getWire] }
@@ -59,9 +82,13 @@ if {[llength $strays]} {
     detailed_route -output_drc $::env(OUT_DIR)/eco_drc.rpt -droute_end_iter 64 -verbose 1
     set left {}
     foreach net $strays {
-        if {"M6" in [wire_layers $net] || "M7" in [wire_layers $net]} { lappend left [$net getName] }
+        if {$net in $low_trunks} {
+            if {[low_pieces $net]} { lappend left [$net getName] }
+        } elseif {"M6" in [wire_layers $net] || "M7" in [wire_layers $net]} {
+            lappend left [$net getName]
+        }
     }
-    puts "eco: [llength $left] leaf nets still above M5 $left"
+    puts "eco: [llength $left] clock nets still off their layers $left"
 }
 
 # Check the route again
