@@ -19,11 +19,12 @@ G2      G1 with clock wires on M5           66.0 FAIL   40.5         +21.6      
 G3      gates one deep, clock wires on M5   52.4        40.2         +32.1         +4.6          3,960
 G4      G3 with the kit's delay cells       47.8        36.9         +23.0         +7.3          3,118
 G5      G4 with a 20 ps SRAM lead           86.3 FAIL   45.3         +38.1         +7.3          2,991
+G7      G4 with the chain ends fixed        51.0        36.7         +27.4         +9.4          2,962
 ======  ==================================  ==========  ===========  ============  ============  =============
 
 In G1 the routed tree came out stratified by gate depth. At the slow corner the median arrival was 254.5 ps at registers behind no gate, 267.8 ps behind one and 275.8 ps behind two, and the latest register (302.0 ps) sat behind two gates. The estimate at the tree stage had shown those medians within 3 ps. The platform estimates clock wires at 51 mohm/um, four times the M6 and M7 trunks, and the tree builder balanced gated branches against a trunk far slower than the routed one. G2 estimates clock wires on M5 (19 mohm/um), which brought the estimate nearer the routed tree, but the stratification stayed (255.4, 268.1 and 275.6 ps) and the skew with it. Two layouts with gates two deep thus missed the 60 ps skew, so the registers behind a per-queue gate keep their multiplexers (``-not_behind_gates``), and every inferred gate stands at one level of the tree, beside the per-queue gates. That gives back 4,608 gated bits and about 8,000 cells. G3 held the skew, with the medians 257.8 ps ungated and 267.7 ps behind one gate.
 
-G4 is G3 with the kit's delay cells freed for hold repair (below), and it is the layout of release 1.1. G5 raised the SRAMs' planned lead from 10 to 20 ps. Its hold cells fell by only 127, and the latest register came at 323.1 ps, 35 ps later than in G4, so the skew failed. That cause was not traced. A sixth run (G6) let setup repair after global routing change only the cells of failing paths, to see whether the 1,434 hold cells that the repair after global routing adds came from its resizing of some 2,000 cells. It resized 30 cells and still added 1,434 hold cells, so the change was dropped, and the run was stopped in detailed routing.
+G4 is G3 with the kit's delay cells freed for hold repair (below). A whole sign-off run on G4 failed only the crossing check: the second stitching had ended chain 5 on the core reset synchronizer's first stage, because its name test missed the cell suffix. The project's timing model check failed too, on the ``scan_in[15]`` arcs (2.5 to 6.2 ps off the block), with the fabric chain starting on the fabric reset synchronizer's first stage. G7 keeps such stages off both ends of every chain, and it is the layout of release 1.1. G5 raised the SRAMs' planned lead from 10 to 20 ps. Its hold cells fell by only 127, and the latest register came at 323.1 ps, 35 ps later than in G4, so the skew failed. That cause was not traced. A sixth run (G6) let setup repair after global routing change only the cells of failing paths, to see whether the 1,434 hold cells that the repair after global routing adds came from its resizing of some 2,000 cells. It resized 30 cells and still added 1,434 hold cells, so the change was dropped, and the run was stopped in detailed routing.
 
 SRAM clocks
 -----------
@@ -33,26 +34,26 @@ Behind inferred gates a state bank's own clock net (its queue's gated clock) rea
 Scan chains
 -----------
 
-The chains are stitched twice. After global placement they are stitched by location as before, and after the clock tree a new stage stitches each domain again in leaf-buffer order: the leaves are cut west to east into strips of equal flop count, one a chain, and within a strip the leaves of the west half run north and those of the east half south, with each leaf's flops kept together. The chains keep their domains and lengths (14 of 948, one of 949 and the fabric chain of 825). Links between flops on different leaf buffers fell from 6,689 to 876, and the scan-link hold buffers from 3,169 to 539. Buffers and inverters that repair had put on an old scan link and that drive nothing after the new stitching are removed. The final chain list is the one the scan shift simulation reads.
+The chains are stitched twice. After global placement they are stitched by location as before, and after the clock tree a new stage stitches each domain again in leaf-buffer order: the leaves are cut west to east into strips of equal flop count, one a chain, and within a strip the leaves of the west half run north and those of the east half south, with each leaf's flops kept together. The chains keep their domains and lengths (14 of 948, one of 949 and the fabric chain of 825). Links between flops on different leaf buffers fell from 6,689 to 876, and the scan-link hold buffers from 3,169 to 530 (G7). Buffers and inverters that repair had put on an old scan link and that drive nothing after the new stitching are removed. The final chain list is the one the scan shift simulation reads.
 
 Hold repair
 -----------
 
-The margins stayed at 10 ps after placement and 5 ps after global routing. ``make hold-step`` measures the step from the global-route estimate to the extracted layout by endpoint class at the fast corner (record Release 1.1). Hold repair may use the kit's delay cells ``HB1xp67`` to ``HB4xp67``, which the flow had barred with every fractional drive. On G4 they timed at both corners and the router gave no violation and no pin without access. Hold repair inserted 3,091 of them and 27 buffers, and about 970 port, repair and scan-enable buffers were resized to delay cells by the repairs.
+The margins stayed at 10 ps after placement and 5 ps after global routing. ``make hold-step`` measures the step from the global-route estimate to the extracted layout by endpoint class at the fast corner (record Release 1.1). Hold repair may use the kit's delay cells ``HB1xp67`` to ``HB4xp67``, which the flow had barred with every fractional drive. On G4 and G7 they timed at both corners and the router gave no violation and no pin without access. On G4 hold repair inserted 3,091 of them and 27 buffers, and about 970 port, repair and scan-enable buffers were resized to delay cells by the repairs.
 
-On G4 the hold buffers by class, from ``make hold-buffers``::
+On G7 the hold buffers by class, from ``make hold-buffers``::
 
     Class        Buffers Endpoints  Chain Hold time   Skew Short path Buffer delay  Slack Unbuffered Miss without
-    SRAM inputs     1352      1087   1.24      50.0   -2.6       40.0         38.9   23.6      -15.4         1022
-    Scan links       539       420   1.30       6.1   16.4       37.0         19.9   26.4        6.5           57
-    Port inputs      213       162   1.83       4.0   13.4       25.7         24.6   24.9        0.3           92
-    Other           1014       651   1.59       5.9   20.3       48.3         18.9   32.9       14.0           14
-    Total           3118      2320
+    SRAM inputs     1353      1090   1.24      50.0   -2.8       40.0         38.9   23.6      -15.2         1016
+    Scan links       530       425   1.25       6.1   16.1       37.0         18.9   25.7        6.7           54
+    Port inputs      214       157   1.85       4.1   13.2       25.4         24.8   24.9        0.2           93
+    Other            865       605   1.47       6.0   20.1       47.4         17.0   30.3       13.3           13
+    Total           2962      2277
 
 The aim of about 2,000 was not reached. Two classes hold the count up:
 
-- SRAM inputs (1,352). Every SRAM input asks 50 ps of hold in the typical-only views, and a register's short path to it is about 40 ps. Only an earlier SRAM clock would remove cells, and the SRAM pins are already the earliest core sinks at the slow corner, 4.5 ps ahead of the earliest register with the registers spread over 43 ps. G5 showed that a larger lead breaks the skew. Each endpoint now takes 1.24 cells, against 2.94 buffers in release 1.0.
-- Other register inputs (1,014, against 26 in release 1.0). Gated and ungated branches of the tree differ by about 10 ps at their medians, and paths from an early ungated register to a register behind a gate have a mean skew of 20 ps. A tree that balanced gated branches better would cut these.
+- SRAM inputs (1,353). Every SRAM input asks 50 ps of hold in the typical-only views, and a register's short path to it is about 40 ps. Only an earlier SRAM clock would remove cells, and the SRAM pins are already the earliest core sinks at the slow corner, 4.5 ps ahead of the earliest register with the registers spread over 43 ps. G5 showed that a larger lead breaks the skew. Each endpoint now takes 1.24 cells, against 2.94 buffers in release 1.0.
+- Other register inputs (865, against 26 in release 1.0). Gated and ungated branches of the tree differ by about 10 ps at their medians, and paths from an early ungated register to a register behind a gate have a mean skew of 20 ps. A tree that balanced gated branches better would cut these.
 
 Cells by kind
 -------------
@@ -60,15 +61,15 @@ Cells by kind
 Counted by ``scripts/cell_kinds.py`` on the synthesized netlist and the final DEF. The release 1.0 columns are from the release run's build of commit ``1e6b139``.
 
 =============  ==============  ==============  ==============  ==============
-Kind           1.0 synthesis   1.1 synthesis   1.0 final       1.1 final (G4)
+Kind           1.0 synthesis   1.1 synthesis   1.0 final       1.1 final (G7)
 =============  ==============  ==============  ==============  ==============
 Flops          15,046          15,046          15,046          15,046
 Clock gates    8               159             8               159
-Inverters      14,724          13,293          16,994          15,033
+Inverters      14,724          13,293          16,994          15,031
 AO32           15,551          13,410          15,551          13,410
-Buffers        316             213             10,458          2,899
-Delay cells    0               0               0               4,062
-Other logic    19,510          14,196          19,525          14,196
+Buffers        316             213             10,458          2,890
+Delay cells    0               0               0               3,891
+Other logic    19,510          14,196          19,525          14,197
 Ties           2               2               572             838
-Cells          65,157          56,319          78,154          65,643
+Cells          65,157          56,319          78,154          65,462
 =============  ==============  ==============  ==============  ==============

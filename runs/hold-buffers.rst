@@ -83,3 +83,20 @@ Not checked
 -----------
 
 The layout constraints time SI with ``scan_en`` free, as repair sees it. The hold of the scan links was not compared with the shift mode of sign-off, which holds ``scan_en`` high. The count of the first full pass was taken from its run record and not measured again, so the drop from about 7,150 to 6,726 was not analysed.
+
+Release 1.1
+-----------
+
+Three of the four changes were built for release 1.1 (record Register clock gating and hold recovery): the chains are stitched again in leaf order after the clock tree, each SRAM's clock is planned 10 ps ahead of its driving registers, and hold repair may use the kit's delay cells, which timed at both corners and left the router no pin without access. The margins stayed at 10 ps and 5 ps. The count fell from 6,726 to 2,962 on the release 1.1 layout (run G7).
+
+===========  =========  =========  ==========================================================
+Class        1.0        1.1        What changed
+===========  =========  =========  ==========================================================
+SRAM inputs  3,449      1,353      1.24 delay cells an endpoint in place of 2.94 buffers
+Scan links   3,169      530        links between leaf buffers fell from 6,689 to 876
+Port inputs  82         214        skew of 13.2 ps from the port to its register
+Other        26         865        paths from ungated registers to registers behind a gate
+All          6,726      2,962
+===========  =========  =========  ==========================================================
+
+The step from the global-route estimate to the extracted layout was measured on the release 1.1 layout by ``make hold-step``. On G7 its 5th percentile lies between -7.6 ps (SRAM inputs) and -1.6 ps (scan links), but the large steps fall on endpoints with slack to spare. Of the 700 endpoints estimated below 15 ps, the worst lost 3.8 ps, and no endpoint has negative extracted hold slack. On G4 the same figure was 5.2 ps over 674 endpoints. An endpoint repaired to exactly 5 ps could thus end near zero, so the 5 ps margin after global routing is the least that the two measurements support, and it stays. The scan links' hold in shift mode is never below their hold in the layout constraints. The step from placement to global routing was not measured, so the 10 ps margin after placement stays as it was.

@@ -6,8 +6,8 @@ Each row is one run of the flow that decided something. The records beside this 
 ===  ======  ==============  ==========  ===  =========  ========  ==========  ==========  ===================
 Run  Queues  Stage reached   WNS (ps)    TNS  Hold (ps)  Overflow  Router DRC  Core (um2)  Record
 ===  ======  ==============  ==========  ===  =========  ========  ==========  ==========  ===================
-R1   16      placement       +61.1       0    not run    not run   not run     51,013      sizing
-R2   16      placement       +68.5       0    not run    not run   not run     51,015      sizing
+P1   16      placement       +61.1       0    not run    not run   not run     51,013      sizing
+P2   16      placement       +68.5       0    not run    not run   not run     51,015      sizing
 Q12  12      placement       +48.7       0    not run    not run   not run     44,732      sizing
 Q8   8       placement       +63.1       0    not run    not run   not run     38,657      sizing
 B2   8       detailed route  +30.1 (GR)  0    +8.2       0         1,169       38,656      state-bank-channels
@@ -17,7 +17,13 @@ B6   8       GDS and views   +32.2       0    +3.0       0         0           3
 B11  8       GDS and views   +25.4       0    +8.4       0         0           38,665      port-buffers-clock-slew
 S1   8       whole sign-off  +31.7       0    +7.6       0         0           38,665      whole-signoff-1
 S3   8       whole, clean    +31.7       0    +7.6       0         0           38,665      clean-signoff
-R1   8       release 1.0     +31.7       0    +7.6       0         0           38,665      release-1.0
+V10  8       release 1.0     +31.7       0    +7.6       0         0           38,665      release-1.0
+G1   8       GDS, gated      +22.9       0    +3.4       n/r        0           38,665      clock-gating
+G2   8       GDS, gated      +21.6       0    +3.6       n/r        0           38,665      clock-gating
+G3   8       GDS, gated      +32.1       0    +4.6       n/r        0           38,665      clock-gating
+G4   8       GDS, gated      +23.0       0    +7.3       0         0           38,665      clock-gating
+G5   8       GDS, gated      +38.1       0    +7.3       0         0           38,665      clock-gating
+G7   8       GDS, gated      +27.4       0    +9.4       0         0           38,665      clock-gating
 ===  ======  ==============  ==========  ===  =========  ========  ==========  ==========  ===================
 
-GR marks slack read at global routing, before detailed routing stopped. S2, the run with ``--record`` on the layout of S1, is in the record of S1.
+GR marks slack read at global routing, before detailed routing stopped. The G rows give the layout's own timing in layout mode at the end of the flow, and G1, G2 and G5 missed the 60 ps core skew (record Register clock gating and hold recovery). Overflow counts gcell edges short of tracks at the end of global routing, and n/r marks a log that was not read before it was overwritten. S2, the run with ``--record`` on the layout of S1, is in the record of S1.
