@@ -3,7 +3,7 @@ ailanthus-qarb integration notes
 
 ``qarb`` is a hard block of 252.936 x 159.840 um on ASAP7 that you place once in the GPU's front end, between command fetch and its two consumers. It takes the command and doorbell streams on ``fabric_clk`` at its west edge, returns retire tokens on ``core_clk`` at its south edge, and drives the graphics and compute ports on ``core_clk`` at its east edge. Signals use M1 to M7, and the block's supplies enter on M9. This guide gives what you need to place, power, clock, reset, time and test it. The port list and the behaviour at the ports are in the interface description (ailanthus-qarb interface), and the formats in the specification (ailanthus-qarb specification, section Packets).
 
-Unless a section names another run, the figures here come from the whole sign-off run and the project's own checks on the layout of the release run (run record Release 1.0).
+Unless a section names another run, the figures here come from the whole sign-off run and the project's own checks on the layout of release 1.1 (run record Release 1.1).
 
 Views
 -----
@@ -79,53 +79,53 @@ Insertion delay and skew inside the block, from the clock port to the register a
 ==============  =====  ======  =====  ==============  =========
 Clock           Mode   Corner  Sinks  Insertion (ps)  Skew (ps)
 ==============  =====  ======  =====  ==============  =========
-``core_clk``    func   slow    14245  251.5           43.4
-``core_clk``    func   fast    14245  149.4           28.4
-``core_clk``    shift  slow    14245  251.5           43.4
-``core_clk``    shift  fast    14245  149.4           28.4
-``fabric_clk``  func   slow    825    99.0            2.8
-``fabric_clk``  func   fast    825    60.3            2.9
-``fabric_clk``  shift  slow    825    99.0            2.8
-``fabric_clk``  shift  fast    825    60.3            2.9
+``core_clk``    func   slow    14245  290.0           51.0
+``core_clk``    func   fast    14245  178.4           36.7
+``core_clk``    shift  slow    14245  290.0           51.0
+``core_clk``    shift  fast    14245  178.4           36.7
+``fabric_clk``  func   slow    825    141.8           10.0
+``fabric_clk``  func   fast    825    85.2            7.3
+``fabric_clk``  shift  slow    825    141.8           10.0
+``fabric_clk``  shift  fast    825    85.2            7.3
 ==============  =====  ======  =====  ==============  =========
 
-The ``core_clk`` sinks are 14,221 registers and the 24 clock pins of the 16 SRAMs, and the ``fabric_clk`` sinks are 825 registers. Insertion delay is the latest arrival at a sink, and skew is the latest less the earliest, both taken late with the 5% derate. The specification caps the core insertion delay at 380 ps and the skew of both trees at 60 ps. The fabric tree has no cap.
+The ``core_clk`` sinks are 14,221 registers and the 24 clock pins of the 16 SRAMs, and the ``fabric_clk`` sinks are 825 registers. They include every sink behind a clock gate: the eight per-queue gates and the 151 gates that synthesis infers for groups of 16 to 64 registers, each one level deep. Insertion delay is the latest arrival at a sink, and skew is the latest less the earliest, both taken late with the 5% derate. Each SRAM's clock is planned 10 ps ahead of the registers that drive it, and that lead is counted in the skew. The specification caps the core insertion delay at 380 ps and the skew of both trees at 60 ps. The fabric tree has no cap.
 
 Use the insertion delay to balance the block on the spine with the geometry front end and the dispatcher. The port budgets below count from the mean clock arrival at the block's port registers, not from its clock pins:
 
 ==============  ===============  ===============  ===============
 Clock           Slow (ps)        Typical (ps)     Fast (ps)
 ==============  ===============  ===============  ===============
-``core_clk``    212.4            158.2            127.7
-``fabric_clk``  90.0             67.4             54.7
+``core_clk``    248.4            185.1            150.0
+``fabric_clk``  126.0            93.5             75.2
 ==============  ===============  ===============  ===============
 
-Deliver each clock to the block's clock pin earlier by these figures than to the registers on the other side of each interface, and the budgets hold as stated. In the timing models the clock trees are folded into every arc, so you time the block with its clock pins as the reference and need no latency of your own for it. Each clock pin also carries the tree's least and greatest latency (for ``core_clk`` at the slow corner 172.1 and 222.7 ps without derates), which an ideal-clock top uses to move the pin's edge. No port driving cell is counted into any arc. The setup and hold arcs carry the block's 5% derates, while the clock-to-output arcs and the clock-tree figures are written without them. Derate the block's instance like any cell at your level (``set_timing_derate -cell_delay``), and put no ``-cell_check`` derate on it, and the model gives the block's own figures within 2 ps (run record Timing model check).
+Deliver each clock to the block's clock pin earlier by these figures than to the registers on the other side of each interface, and the budgets hold as stated. In the timing models the clock trees are folded into every arc, so you time the block with its clock pins as the reference and need no latency of your own for it. Each clock pin also carries the tree's least and greatest latency (for ``core_clk`` at the slow corner 199.9 and 256.6 ps without derates), which an ideal-clock top uses to move the pin's edge. No port driving cell is counted into any arc. The setup and hold arcs carry the block's 5% derates, while the clock-to-output arcs and the clock-tree figures are written without them. Derate the block's instance like any cell at your level (``set_timing_derate -cell_delay``), and put no ``-cell_check`` derate on it, and the model gives the block's own figures within 2 ps (run record Timing model check).
 
 Timing models
 -------------
 
-The timing models were held against the routed block's own timing on the same parasitics (``make model-check``, run record Timing model check), and the check passed again in the release run. The table gives a few of the 85 arcs compared at each corner, in ps for a rising port, with the models timed under the block's 5% derates. Setup and hold are the requirements at the port against the clock pin's edge, and late and early the clock-to-output delays. No arc differs by more than 0.6 ps.
+The timing models were held against the routed block's own timing on the same parasitics (``make model-check``, run record Timing model check), and the check passed again in the release run. The table gives a few of the 85 arcs compared at each corner, in ps for a rising port, with the models timed under the block's 5% derates. Setup and hold are the requirements at the port against the clock pin's edge, and late and early the clock-to-output delays. No arc differs by more than 1.0 ps.
 
 ==================  ==============  =====  ===========  ===========  ===========  ===========
 Port                Clock           Arc    Slow, model  Slow, block  Fast, model  Fast, block
 ==================  ==============  =====  ===========  ===========  ===========  ===========
-``cmd_valid``       ``fabric_clk``  setup  270.9        270.9        143.2        143.2
-``cmd_valid``       ``fabric_clk``  hold   -0.6         -0.6         6.9          6.8
-``cmd_ready``       ``fabric_clk``  late   255.2        255.2        139.9        139.9
-``doorbell_valid``  ``fabric_clk``  setup  250.8        250.8        129.4        129.4
-``doorbell_ready``  ``fabric_clk``  late   237.7        237.7        130.2        130.1
-``retire_valid``    ``core_clk``    setup  58.6         58.6         40.2         40.2
-``retire_valid``    ``core_clk``    hold   71.7         71.7         38.9         38.9
-``retire_ready``    ``core_clk``    late   342.1        342.0        198.7        198.6
-``gfx_valid``       ``core_clk``    late   513.3        512.9        312.9        312.4
-``gfx_data[0]``     ``core_clk``    late   345.9        345.8        196.0        195.9
-``gfx_ready``       ``core_clk``    setup  168.0        168.0        80.1         80.1
-``cmp_valid``       ``core_clk``    late   560.3        559.9        336.0        335.4
-``cmp_data[0]``     ``core_clk``    early  346.7        347.0        196.9        197.0
-``cmp_ready``       ``core_clk``    hold   70.7         70.7         50.3         50.3
-``scan_in[0]``      ``core_clk``    setup  -55.2        -55.2        -41.1        -41.1
-``scan_out[15]``    ``fabric_clk``  late   278.7        278.7        156.8        156.8
+``cmd_valid``       ``fabric_clk``  setup  244.9        244.9        122.6        122.6
+``cmd_valid``       ``fabric_clk``  hold   25.9         25.9         21.1         21.1
+``cmd_ready``       ``fabric_clk``  late   286.1        286.0        154.4        154.3
+``doorbell_valid``  ``fabric_clk``  setup  247.9        247.9        126.9        126.9
+``doorbell_ready``  ``fabric_clk``  late   289.7        289.5        156.6        156.5
+``retire_valid``    ``core_clk``    setup  47.8         47.8         20.4         20.4
+``retire_valid``    ``core_clk``    hold   113.2        113.2        76.9         76.9
+``retire_ready``    ``core_clk``    late   408.1        407.9        229.7        229.7
+``gfx_valid``       ``core_clk``    late   668.0        667.0        380.8        380.2
+``gfx_data[0]``     ``core_clk``    late   396.1        395.6        222.4        222.3
+``gfx_ready``       ``core_clk``    setup  161.1        161.1        63.3         63.3
+``cmp_valid``       ``core_clk``    late   645.5        644.8        374.0        373.6
+``cmp_data[0]``     ``core_clk``    early  375.2        375.5        209.7        209.8
+``cmp_ready``       ``core_clk``    hold   117.5        117.3        83.6         83.6
+``scan_in[0]``      ``core_clk``    setup  -89.1        -89.1        -66.6        -66.6
+``scan_out[15]``    ``fabric_clk``  late   306.9        306.7        167.7        167.6
 ==================  ==============  =====  ===========  ===========  ===========  ===========
 
 Resets
@@ -174,18 +174,31 @@ The block assumes that every input is driven by ``BUFx2_ASAP7_75t_L`` (the clock
 Scan
 ----
 
-The block has 16 scan chains of mux-D scan flops, stitched by location. Each scan flop has only an inverted output, so every chain inverts at each flop, and a chain of odd length returns its input inverted.
+The block has 16 scan chains of mux-D scan flops. They are stitched by location after placement and again in leaf-buffer order after the clock tree, so that neighbours on a chain mostly share a clock leaf: 876 of the 15,030 links join flops on different leaves. Each scan flop has only an inverted output, so every chain inverts at each flop, and a chain of odd length returns its input inverted.
 
 ======  =====  ==============  ======================================================
 Chain   Flops  Clock           Contents
 ======  =====  ==============  ======================================================
-0-13    948    ``core_clk``    Core registers, stitched by location
-14      949    ``core_clk``    Core registers, stitched by location
+0-13    948    ``core_clk``    Core registers, one strip of leaves each, west to east
+14      949    ``core_clk``    Core registers, the easternmost strip
 15      825    ``fabric_clk``  Every fabric register: the FIFOs' write sides, the
                                length tracker and the fabric half of reset control
 ======  =====  ==============  ======================================================
 
-``scan_en`` selects the scan input of every flop and is also the test enable of every queue's clock gate, so every gated clock runs while it is high. Shift at up to 100 MHz (both clocks at 10 ns), with both resets held inactive. No chain crosses a clock domain, and none ends on a synchronizer's first stage. The scan shift simulation (``make scan-shift``) shifts a pattern through every chain of the routed netlist.
+``scan_en`` selects the scan input of every flop and is also the test enable of every clock gate, the per-queue gates and the inferred ones, so every gated clock runs while it is high. The chain list of the final layout is ``build/flow/scan_chains.txt``, written by ``make``. Shift at up to 100 MHz (both clocks at 10 ns), with both resets held inactive. No chain crosses a clock domain, and none ends on a synchronizer's first stage. The scan shift simulation (``make scan-shift``) shifts a pattern through every chain of the routed netlist.
+
+Neither sign-off mode times ``scan_en``, because each holds it constant, so you must time it at the chip. ``make scan-enable-timing`` times ``scan_en`` as data from the port with zero input delay, at each corner in a session of its own, to the SE pin of every scan flop and every clock gate on the extracted final layout:
+
+======  ===========  ======  ===========  =============  ================  ===============
+Corner  Group        Pins    Latest (ps)  Earliest (ps)  Setup slack (ps)  Hold slack (ps)
+======  ===========  ======  ===========  =============  ================  ===============
+Slow    Scan flops   15046   1185.4       222.8          8953.4            -62.9
+Slow    Clock gates  159     1190.9       283.7          8853.8            162.9
+Fast    Scan flops   15046   613.9        118.4          9457.1            -49.7
+Fast    Clock gates  159     618.9        156.0          9406.9            76.0
+======  ===========  ======  ===========  =============  ================  ===============
+
+Slack is against the 10 ns shift period, with the capturing cell's own SE setup or hold, its clock arrival, the 5% derate and the uncertainties of the constraints. The tree reaches every SE pin through buffers and delay cells only. Change ``scan_en`` no earlier than 62.9 ps after a shift clock edge at the block's clock ports and no later than 8,853.8 ps after it. The negative hold slack means that ``scan_en`` must not change at the clock edge itself: give it a minimum input delay of at least 62.9 ps against the shift clock.
 
 Power
 -----
@@ -196,10 +209,10 @@ Item                      Figure
 Supply pins               ``VDD`` and ``VSS``, 12 straps each on M9
 Static IR drop            1.43% on ``VDD`` and 1.41% on ``VSS`` (10.0 mV and 9.9 mV of 700 mV), estimate
 Macro power assumed       3 mW per state bank (8), 6 mW per context bank (8), 72 mW
-Workload power            128.9 mW at the typical corner in the ``workload`` run, of which 104.4 mW in the SRAMs (estimate) and 6.4 mW in the clock trees
+Workload power            116.0 mW at the typical corner in the ``workload`` run (estimate): 44.0 mW timed from the run's activity and the 72 mW assumed for the macros
 ========================  =============================================================
 
-The drop was computed with the supplies ideal at the block's M9 pins. The chip's own drop in its grid down to those pins adds to the block's, and the two together must stay within the 3% of the supply that the specification allows per rail.
+Of the 44.0 mW timed from the activity, the SRAMs take 32.4 mW (the context banks 24.7 mW on the ungated core clock, the state banks 7.7 mW), the logic of the units 6.6 mW, the clock trees 3.9 mW and the cells added by layout 1.1 mW (``make power-breakdown``, run record Release 1.1). The SRAM views charge 1.345 pJ on every clock edge whatever the enables, so SRAM power falls only where a macro's clock is gated. The drop was computed with the supplies ideal at the block's M9 pins. The chip's own drop in its grid down to those pins adds to the block's, and the two together must stay within the 3% of the supply that the specification allows per rail.
 
 Estimates and open items
 ------------------------

@@ -24,7 +24,7 @@ G7      G4 with the chain ends fixed        51.0        36.7         +27.4      
 
 In G1 the routed tree came out stratified by gate depth. At the slow corner the median arrival was 254.5 ps at registers behind no gate, 267.8 ps behind one and 275.8 ps behind two, and the latest register (302.0 ps) sat behind two gates. The estimate at the tree stage had shown those medians within 3 ps. The platform estimates clock wires at 51 mohm/um, four times the M6 and M7 trunks, and the tree builder balanced gated branches against a trunk far slower than the routed one. G2 estimates clock wires on M5 (19 mohm/um), which brought the estimate nearer the routed tree, but the stratification stayed (255.4, 268.1 and 275.6 ps) and the skew with it. Two layouts with gates two deep thus missed the 60 ps skew, so the registers behind a per-queue gate keep their multiplexers (``-not_behind_gates``), and every inferred gate stands at one level of the tree, beside the per-queue gates. That gives back 4,608 gated bits and about 8,000 cells. G3 held the skew, with the medians 257.8 ps ungated and 267.7 ps behind one gate.
 
-G4 is G3 with the kit's delay cells freed for hold repair (below). A whole sign-off run on G4 failed only the crossing check: the second stitching had ended chain 5 on the core reset synchronizer's first stage, because its name test missed the cell suffix. The project's timing model check failed too, on the ``scan_in[15]`` arcs (2.5 to 6.2 ps off the block), with the fabric chain starting on the fabric reset synchronizer's first stage. G7 keeps such stages off both ends of every chain, and it is the layout of release 1.1. G5 raised the SRAMs' planned lead from 10 to 20 ps. Its hold cells fell by only 127, and the latest register came at 323.1 ps, 35 ps later than in G4, so the skew failed. That cause was not traced. A sixth run (G6) let setup repair after global routing change only the cells of failing paths, to see whether the 1,434 hold cells that the repair after global routing adds came from its resizing of some 2,000 cells. It resized 30 cells and still added 1,434 hold cells, so the change was dropped, and the run was stopped in detailed routing.
+G4 is G3 with the kit's delay cells freed for hold repair (below). A whole sign-off run on G4 failed only the crossing check: the second stitching had ended chain 5 on the core reset synchronizer's first stage, because its name test missed the cell suffix. The project's timing model check failed too, on the ``scan_in[15]`` arcs (2.5 to 6.2 ps off the block), with the fabric chain starting on the fabric reset synchronizer's first stage. The scan enable report failed as well, because repair had resized one buffer of the ``scan_en`` tree to a delay cell, which the report took for a stray load; it now follows delay cells. G7 keeps synchronizer first stages off both ends of every chain, and it is the layout of release 1.1. Its routed repair also reroutes a clock trunk that the router had left 0.53 um on M5, which rule 7a failed. G5 raised the SRAMs' planned lead from 10 to 20 ps. Its hold cells fell by only 127, and the latest register came at 323.1 ps, 35 ps later than in G4, so the skew failed. That cause was not traced. A sixth run (G6) let setup repair after global routing change only the cells of failing paths, to see whether the 1,434 hold cells that the repair after global routing adds came from its resizing of some 2,000 cells. It resized 30 cells and still added 1,434 hold cells, so the change was dropped, and the run was stopped in detailed routing.
 
 SRAM clocks
 -----------

@@ -24,6 +24,9 @@ G3   8       GDS, gated      +32.1       0    +4.6       n/r        0           
 G4   8       GDS, gated      +23.0       0    +7.3       0         0           38,665      clock-gating
 G5   8       GDS, gated      +38.1       0    +7.3       0         0           38,665      clock-gating
 G7   8       GDS, gated      +27.4       0    +9.4       0         0           38,665      clock-gating
+S4   8       whole sign-off  +30.1       0    +7.5       0         0           38,665      clock-gating
+S5   8       whole sign-off  +33.0       0    +8.0       0         0           38,665      release-1.1
+V11  8       release 1.1     +33.0       0    +8.0       0         0           38,665      release-1.1
 ===  ======  ==============  ==========  ===  =========  ========  ==========  ==========  ===================
 
-GR marks slack read at global routing, before detailed routing stopped. The G rows give the layout's own timing in layout mode at the end of the flow, and G1, G2 and G5 missed the 60 ps core skew (record Register clock gating and hold recovery). Overflow counts gcell edges short of tracks at the end of global routing, and n/r marks a log that was not read before it was overwritten. S2, the run with ``--record`` on the layout of S1, is in the record of S1.
+GR marks slack read at global routing, before detailed routing stopped. The G rows give the layout's own timing in layout mode at the end of the flow, and G1, G2 and G5 missed the 60 ps core skew (record Register clock gating and hold recovery). Overflow counts gcell edges short of tracks at the end of global routing, and n/r marks a log that was not read before it was overwritten. S2, the run with ``--record`` on the layout of S1, is in the record of S1. S4 is the whole sign-off on G4, which failed the crossing check, and S5 the run with ``--record`` on G7.
