@@ -55,6 +55,22 @@ The aim of about 2,000 was not reached. Two classes hold the count up:
 - SRAM inputs (1,353). Every SRAM input asks 50 ps of hold in the typical-only views, and a register's short path to it is about 40 ps. Only an earlier SRAM clock would remove cells, and the SRAM pins are already the earliest core sinks at the slow corner, 4.5 ps ahead of the earliest register with the registers spread over 43 ps. G5 showed that a larger lead breaks the skew. Each endpoint now takes 1.24 cells, against 2.94 buffers in release 1.0.
 - Other register inputs (865, against 26 in release 1.0). Gated and ungated branches of the tree differ by about 10 ps at their medians, and paths from an early ungated register to a register behind a gate have a mean skew of 20 ps. A tree that balanced gated branches better would cut these.
 
+Timing of the gates
+-------------------
+
+With ideal clocks after placement the worst setup slack was +66.2 ps in release 1.0 and +48.4 ps on G7, and with the tree built, on estimated wires, +42.5 ps and +23.6 ps. A gate's enable must settle before the gate's own clock edge, which comes earlier than its registers', so the gated enables lost some of the margin that the registers had. On the final G7 database the clock tree report (``make clock-tree-report``, with these lines added after the release run) gives, in ps:
+
+=====================================  ==========  ==========  ===========  ===========
+Worst slack                            func, slow  func, fast  shift, slow  shift, fast
+=====================================  ==========  ==========  ===========  ===========
+Clock gate enables, setup (159 pins)   80.3        203.9       7,056.0      7,247.2
+Clock gate enables, hold (159 pins)    119.0       63.4        119.0        63.4
+Setup into the SRAMs (2,256 pins)      65.4        404.1       9,156.4      9,495.1
+Setup out of the SRAMs (16 macros)     404.7       446.6       9,495.7      9,537.6
+=====================================  ==========  ==========  ===========  ===========
+
+The setup into the SRAMs at the slow corner fell from +79.5 ps in release 1.0 to +65.4 ps, which is the planned SRAM lead paid as intended.
+
 Cells by kind
 -------------
 

@@ -234,3 +234,37 @@ foreach group [lsort [dict keys $groups]] {
     puts [format "clock_tree_report:   %-36s %6d sinks, %.1f to %.1f ps, median %.1f ps" $group $count \
         [lindex $sorted 0] [lindex $sorted end] [lindex $sorted [expr {$count / 2}]]]
 }
+
+# Report gate enables and SRAM paths
+# The enable of every clock gate is timed against the gate's clock edge (clock gating setup and hold), and the
+# SRAMs' planned early clock is paid from the setup into their inputs and shows in the setup out of them. The
+# worst slack of each is printed for this mode and corner. Sign-off judges them, so none is a verdict here.
+set gate_enables {}
+set sram_inputs {}
+set sram_cells {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^ICG} $master]} {
+        lappend gate_enables [sta::db_to_sta_pin [$inst findITerm ENA]]
+    } elseif {[[$inst getMaster] isBlock]} {
+        lappend sram_cells [sta::db_to_sta_inst $inst]
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ni [dict get $clock_pins $master]} {
+                lappend sram_inputs [sta::db_to_sta_pin $iterm]
+            }
+        }
+    }
+}
+if {![llength $gate_enables] || ![llength $sram_inputs]} { error "clock_tree_report: no clock gate or no SRAM input found" }
+proc worst_path {side args} {
+    set worst ""
+    foreach path [find_timing_paths -path_delay $side -group_path_count 100000 -endpoint_path_count 1 {*}$args] {
+        if {$worst eq "" || [$path slack] < [$worst slack]} { set worst $path }
+    }
+    if {$worst eq ""} { return "no timed path" }
+    format "%.1f ps at %s" [expr {[$worst slack] * 1e12}] [get_full_name [$worst pin]]
+}
+puts "clock_tree_report: gate enables, [llength $gate_enables] pins, setup [worst_path max -to $gate_enables]"
+puts "clock_tree_report: gate enables, [llength $gate_enables] pins, hold [worst_path min -to $gate_enables]"
+puts "clock_tree_report: SRAM inputs, [llength $sram_inputs] pins, setup [worst_path max -to $sram_inputs]"
+puts "clock_tree_report: SRAM outputs, [llength $sram_cells] SRAMs, setup [worst_path max -from $sram_cells]"
