@@ -66,7 +66,7 @@ four-state: $(NETLIST) $(CELL_MODELS)
 	@mkdir -p $(CHECK_DIR)/four_state
 	@echo "four-state: RTL at NUM_QUEUES=$(NUM_QUEUES)"
 	@scripts/expect_pass.sh four_state $(CHECK_DIR)/four_state/rtl.log $(call simulate,four_state_tb, \
-		+define+DUT_PARAMETERS=.NUM_QUEUES\($(NUM_QUEUES)\) tests/four_state_tb.sv $(DESIGN_FILES) $(MACRO_MODELS) $(CELL_MODELS))
+		+define+QARB_NUM_QUEUES=$(NUM_QUEUES) tests/four_state_tb.sv $(DESIGN_FILES) $(MACRO_MODELS) $(CELL_MODELS))
 	@echo "four-state: netlist $(CHECK_NETLIST)"
 	@scripts/expect_pass.sh four_state $(CHECK_DIR)/four_state/netlist.log $(call simulate,four_state_tb, \
 		tests/four_state_tb.sv $(CHECK_NETLIST) $(MACRO_MODELS) $(CELL_MODELS))
@@ -78,7 +78,7 @@ four-state-bad: $(CELL_MODELS)
 	cp $(DESIGN_FILES) $(CHECK_DIR)/cases/rtl/
 	patch -d $(CHECK_DIR)/cases/rtl -p1 < tests/cases/unreset_output_valid.patch
 	@if scripts/expect_pass.sh four_state $(CHECK_DIR)/cases/four_state.log $(call simulate,four_state_tb, \
-		+define+DUT_PARAMETERS=.NUM_QUEUES\($(NUM_QUEUES)\) tests/four_state_tb.sv \
+		+define+QARB_NUM_QUEUES=$(NUM_QUEUES) tests/four_state_tb.sv \
 		$(addprefix $(CHECK_DIR)/cases/rtl/,$(notdir $(DESIGN_FILES))) $(MACRO_MODELS) $(CELL_MODELS)); then \
 		echo "four-state-bad: the check passed a bad design"; exit 1; \
 	else \

@@ -36,7 +36,7 @@ set_register_policy keep
 set_keep_registers
 
 # Read RTL
-read_rtl -top $arg(top) -parameter NUM_QUEUES=$arg(num_queues) {*}$arg(rtl)
+read_rtl -top $arg(top) -define QARB_NUM_QUEUES=$arg(num_queues) {*}$arg(rtl)
 link_design $arg(top)
 
 # Keep the clock gates

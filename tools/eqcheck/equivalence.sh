@@ -58,7 +58,7 @@ rm -rf "$work/in" "$work/report.json" "$work/eqcheck.log" "$work/job.yaml"
 mkdir -p "$work/in"
 
 # Write the reference without scan_out
-gatesyn ref --top qarb -G NUM_QUEUES="$num_queues" --remove-port scan_out \
+gatesyn ref --top qarb -D QARB_NUM_QUEUES="$num_queues" --remove-port scan_out \
     $(printf -- '--lib %s ' "${libraries[@]}") --threads "$threads" \
     --findings "$work/in/findings.txt" -o "$work/in/reference.v" "${sources[@]}" > "$work/reference.log" 2>&1 ||
     { tail -20 "$work/reference.log"; fail "the reference could not be written"; }
