@@ -20,6 +20,9 @@
     "rtl/qarb.sv"
   ],
   "inc": [],
+  "defines": {
+    "QARB_NUM_QUEUES": 8
+  },
   "clocks": [
     {
       "port": "core_clk",

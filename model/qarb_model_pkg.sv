@@ -5,7 +5,7 @@ package qarb_model_pkg;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam int NUM_QUEUES = 8;
+  localparam int NUM_QUEUES = `QARB_NUM_QUEUES;
   localparam int NUM_SLOTS = 32;
   localparam int RING_ROWS = 120;
   localparam int RING_POSITIONS = 240;

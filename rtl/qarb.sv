@@ -1,6 +1,6 @@
 // Multi-queue command arbiter
 module qarb #(
-    parameter int NUM_QUEUES = 8
+    parameter int NUM_QUEUES = `QARB_NUM_QUEUES
 ) (
     input  logic         fabric_clk,
     input  logic         fabric_rst_n,

@@ -2,10 +2,6 @@
 
 `timescale 1ns/1ps
 
-`ifndef DUT_PARAMETERS
-`define DUT_PARAMETERS
-`endif
-
 module four_state_tb;
 
   // Clocks
@@ -46,7 +42,7 @@ module four_state_tb;
   logic [15:0] scan_in;
   logic [15:0] scan_out;
 
-  qarb #(`DUT_PARAMETERS) dut (
+  qarb dut (
     .fabric_clk     (fabric_clk),
     .fabric_rst_n   (fabric_rst_n),
     .core_clk       (core_clk),
