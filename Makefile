@@ -1,10 +1,21 @@
 # qarb build
 
 THREADS ?= 8
-NUM_QUEUES ?= 8
 GATE_BITS ?= 16
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
-BUILD := build/flow
+
+# Level
+# qarb is the released block and qarb16 its 16-queue derivative. Both build from the same RTL and scripts. The
+# level's design description sets the queue count by its one define, and each level has its own build folder.
+LEVEL ?= qarb
+LEVEL_DESIGN := $(if $(filter qarb,$(LEVEL)),design.json,designs/$(LEVEL).json)
+ifeq ($(origin NUM_QUEUES),undefined)
+NUM_QUEUES := $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["defines"]["QARB_NUM_QUEUES"])' $(LEVEL_DESIGN))
+endif
+ifeq ($(NUM_QUEUES),)
+$(error no QARB_NUM_QUEUES define in $(LEVEL_DESIGN) for level $(LEVEL))
+endif
+BUILD := $(if $(filter qarb,$(LEVEL)),build/flow,build/$(LEVEL))
 
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 SYNTH_SDC := constraints/func.sdc
@@ -13,7 +24,7 @@ FLOW_COMMON := flow/layout_views.tcl flow/timing_views.tcl flow/checks.tcl
 
 include tools/tools.mk
 
-export PLATFORM_DIR NUM_QUEUES
+export PLATFORM_DIR NUM_QUEUES LEVEL
 export OUT_DIR := $(BUILD)
 export SDC_FILE := constraints/func.sdc
 export LAYOUT_SDC := constraints/layout.sdc
@@ -70,7 +81,7 @@ $(BUILD)/stamps/final: $(BUILD)/eco.odb FORCE
 $(BUILD)/stamps/gds: $(FINAL)/qarb.def FORCE
 	$(call stamp,$(FINAL)/qarb.def flow/gds_merge.py)
 $(BUILD)/stamps/views: $(FINAL)/qarb.odb FORCE
-	$(call stamp,$(FINAL)/qarb.odb flow/views.tcl flow/mode_views.tcl flow/timing_model.tcl $(LATE_COMMON))
+	$(call stamp,$(FINAL)/qarb.odb flow/views.tcl flow/mode_views.tcl flow/timing_model.tcl flow/name_views.py $(LATE_COMMON),LEVEL=$(LEVEL))
 
 # Synthesis
 synth: $(NETLIST)
@@ -157,23 +168,23 @@ $(FINAL)/qarb.gds: $(BUILD)/stamps/gds
 # Each corner's Liberty model is written in a session that has only that corner loaded.
 $(BUILD)/views/done: $(BUILD)/stamps/views $(FINAL)/qarb.gds
 	@mkdir -p $(BUILD)/views
-	VIEWS_DIR=$(BUILD)/views FINAL_DIR=$(FINAL) $(call run_layout,flow/views.tcl,$(BUILD)/views/views.log)
+	VIEWS_DIR=$(BUILD)/views FINAL_DIR=$(FINAL) VIEW_NAME=$(LEVEL) $(call run_layout,flow/views.tcl,$(BUILD)/views/views.log)
 	for mode in func shift; do \
-		MODE=$$mode VIEWS_DIR=$(BUILD)/views FINAL_DIR=$(FINAL) \
+		MODE=$$mode VIEWS_DIR=$(BUILD)/views FINAL_DIR=$(FINAL) VIEW_NAME=$(LEVEL) \
 			$(call run_layout,flow/mode_views.tcl,$(BUILD)/views/mode_views_$$mode.log) || exit 1; \
 	done
 	for corner in slow fast; do \
-		CORNER=$$corner VIEWS_DIR=$(BUILD)/views FINAL_DIR=$(FINAL) \
+		CORNER=$$corner VIEWS_DIR=$(BUILD)/views FINAL_DIR=$(FINAL) VIEW_NAME=$(LEVEL) \
 			$(call run_layout,flow/timing_model.tcl,$(BUILD)/views/timing_model_$$corner.log) || exit 1; \
 	done
-	cp $(FINAL)/qarb.gds $(FINAL)/qarb.v $(FINAL)/qarb.spef $(BUILD)/views/
+	$${PYTHON_EXE:-python3} flow/name_views.py $(FINAL) $(BUILD)/views $(LEVEL)
 	@ls $(BUILD)/views
 	@touch $@
 
 # Committed views
 # The abstract and both timing models are kept in views/, and the sign-off holds them equal to the built ones.
 .PHONY: committed-views
-COMMITTED_VIEWS := qarb.lef qarb_slow.lib qarb_fast.lib
+COMMITTED_VIEWS := $(LEVEL).lef $(LEVEL)_slow.lib $(LEVEL)_fast.lib
 
 committed-views: $(BUILD)/views/done
 	@mkdir -p views
@@ -250,7 +261,7 @@ check-floorplan-bad: $(BUILD)/placed.def
 
 # Early sign-off on the placed layout
 early: $(BUILD)/placed.def
-	signoff run signoff/qarb.toml -j $(THREADS) --early $(BUILD)/placed.def --out build/signoff-early
+	signoff run signoff/$(LEVEL).toml -j $(THREADS) --early $(BUILD)/placed.def --out build/signoff-early-$(LEVEL)
 
 # Clock tree report
 # Insertion delay and skew of core_clk and fabric_clk in each mode, at the slow and fast corners, on the extracted
@@ -440,7 +451,7 @@ hold-step-bad: $(BUILD)/global_route.odb $(FINAL)/qarb.odb
 # Reserved tracks and pins of the LEF abstract
 # The committed abstract is checked against the final database unless ABSTRACT names another.
 .PHONY: lef-tracks lef-tracks-bad
-ABSTRACT ?= views/qarb.lef
+ABSTRACT ?= views/$(LEVEL).lef
 
 lef-tracks: $(FINAL)/qarb.odb
 	@mkdir -p $(BUILD)/reports
@@ -450,10 +461,10 @@ lef-tracks: $(FINAL)/qarb.odb
 # Show that the abstract check fails on an obstruction over a reserved track
 lef-tracks-bad: $(FINAL)/qarb.odb
 	@mkdir -p $(BUILD)/bad
-	LEF_FILE=$(ABSTRACT) ODB_FILE=$(FINAL)/qarb.odb BAD_LEF=$(BUILD)/bad/qarb.lef \
+	LEF_FILE=$(ABSTRACT) ODB_FILE=$(FINAL)/qarb.odb BAD_LEF=$(BUILD)/bad/$(LEVEL).lef \
 		$(call run_layout,tests/cases/bad_lef_tracks.tcl,$(BUILD)/bad/lef_tracks_case.log)
 	@grep -h "^bad_lef_tracks:" $(BUILD)/bad/lef_tracks_case.log
-	@if LEF_FILE=$(BUILD)/bad/qarb.lef ODB_FILE=$(FINAL)/qarb.odb \
+	@if LEF_FILE=$(BUILD)/bad/$(LEVEL).lef ODB_FILE=$(FINAL)/qarb.odb \
 		$(call layout_command,scripts/lef_tracks.tcl,$(BUILD)/bad/lef_tracks.log); then \
 		echo "lef-tracks-bad: the check passed a bad abstract"; exit 1; \
 	else \
@@ -477,8 +488,8 @@ model-check:
 			STEP=block CORNER=$$corner MODE=$$mode RESULT_DIR=$(MODEL_CHECK_DIR) FINAL_DIR=$(FINAL) \
 				$(call run_layout,scripts/model_check.tcl,$(MODEL_CHECK_DIR)/block_$${corner}_$$mode.log); \
 		done; \
-		echo "model-check: timing $(MODEL_VIEWS)/qarb_$$corner.lib"; \
-		STEP=model CORNER=$$corner MODEL_LIB=$(MODEL_VIEWS)/qarb_$$corner.lib RESULT_DIR=$(MODEL_CHECK_DIR) \
+		echo "model-check: timing $(MODEL_VIEWS)/$(LEVEL)_$$corner.lib"; \
+		STEP=model CORNER=$$corner MODEL_LIB=$(MODEL_VIEWS)/$(LEVEL)_$$corner.lib RESULT_DIR=$(MODEL_CHECK_DIR) \
 			$(call layout_command,scripts/model_check.tcl,$(MODEL_CHECK_DIR)/model_$$corner.log) || \
 			{ failed="$$failed $$corner"; tail -3 $(MODEL_CHECK_DIR)/model_$$corner.log; }; \
 		grep -h "^model_check: " $(MODEL_CHECK_DIR)/model_$$corner.log | grep -v "^model_check: timed"; \
@@ -489,14 +500,14 @@ model-check:
 # Show that the model check fails on one shifted arc
 model-check-bad:
 	@mkdir -p $(MODEL_CHECK_DIR)/bad
-	MODEL_LIB=$(MODEL_VIEWS)/qarb_slow.lib BAD_LIB=$(MODEL_CHECK_DIR)/bad/qarb_slow.lib \
+	MODEL_LIB=$(MODEL_VIEWS)/$(LEVEL)_slow.lib BAD_LIB=$(MODEL_CHECK_DIR)/bad/$(LEVEL)_slow.lib \
 		$(call run_layout,tests/cases/bad_model.tcl,$(MODEL_CHECK_DIR)/bad/case.log)
 	@grep -h "^bad_model:" $(MODEL_CHECK_DIR)/bad/case.log
 	@for mode in func shift; do \
 		STEP=block CORNER=slow MODE=$$mode RESULT_DIR=$(MODEL_CHECK_DIR)/bad FINAL_DIR=$(FINAL) \
 			$(call run_layout,scripts/model_check.tcl,$(MODEL_CHECK_DIR)/bad/block_slow_$$mode.log); \
 	done
-	@if STEP=model CORNER=slow MODEL_LIB=$(MODEL_CHECK_DIR)/bad/qarb_slow.lib RESULT_DIR=$(MODEL_CHECK_DIR)/bad \
+	@if STEP=model CORNER=slow MODEL_LIB=$(MODEL_CHECK_DIR)/bad/$(LEVEL)_slow.lib RESULT_DIR=$(MODEL_CHECK_DIR)/bad \
 		$(call layout_command,scripts/model_check.tcl,$(MODEL_CHECK_DIR)/bad/model_slow.log); then \
 		echo "model-check-bad: the check passed a shifted arc"; exit 1; \
 	fi; \
@@ -541,7 +552,7 @@ decode-mutant-proof-bad:
 # Workload power by part
 # The run folder is the one that make signoff-run writes unless POWER_RUN names another.
 .PHONY: power-breakdown power-breakdown-bad
-POWER_RUN ?= build/signoff/qarb
+POWER_RUN ?= build/signoff/$(LEVEL)
 
 power-breakdown:
 	python3 scripts/power_breakdown.py $(POWER_RUN)
@@ -598,8 +609,9 @@ signoff: final views
 
 # A release run adds SIGNOFF_FLAGS=--release, which fails on any open item.
 SIGNOFF_FLAGS ?=
+SIGNOFF_THREADS ?= $(THREADS)
 signoff-run: final views
-	signoff run signoff/qarb.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/qarb
+	signoff run signoff/$(LEVEL).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(LEVEL)
 
 clean:
 	rm -rf $(BUILD)

@@ -7,18 +7,17 @@ link_design qarb
 source flow/checks.tcl
 read_constraints $::env(SDC_FILE)
 
-# Set the frozen core
-# The core was sized at RTL freeze for 62% starting utilization at an aspect ratio of 1.6, and it stays so for
-# every later netlist. The utilization check reports the current figure in it.
-set core_width 248.616
-set core_height 155.520
-set row_height 0.27
+# Set the level's core
+# The core is sized for 62% starting utilization at an aspect ratio of 1.6 and frozen at the level's RTL freeze,
+# and it stays so for every later netlist. The utilization check reports the current figure in it.
+source flow/outline.tcl
+puts "floorplan: level $level, core $core_width x $core_height um"
 
 # Make die and rows
 # The margin between core and die carries the pins and is a whole number of rows.
-set margin [expr {8 * $row_height}]
+set margin $outline_margin
 initialize_floorplan -site asap7sc7p5t \
-    -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
+    -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $margin $margin [expr {$core_width + $margin}] [expr {$core_height + $margin}]]
 source $platform/openRoad/make_tracks.tcl
 

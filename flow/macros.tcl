@@ -92,23 +92,31 @@ set pair_count [expr {$queue_count / 2}]
 set order {}
 for {set queue 2} {$queue < $queue_count} {incr queue} { lappend order $queue }
 lappend order 0 1
-set slot [expr {($row_right - $row_left - $centre_gap) / $pair_count}]
 set state_pair_width [expr {2 * $state_width + $state_channel}]
+
+# Start the row at the west edge when the ingress strip leaves no room
+# Above eight queues the pairs no longer fit east of the ingress strip with full channels, so the row starts at the
+# core's west edge, under the ingress logic. A channel is never narrowed below the width that has routed clean.
+set state_left $row_left
+set slot [expr {($row_right - $state_left - $centre_gap) / $pair_count}]
 if {$slot < $state_pair_width} {
-    set state_channel [expr {$slot - 2 * $state_width}]
-    puts "macros: state bank channel narrowed to $state_channel um"
-    if {$state_channel < 6.0} { error "macros: the state bank row does not fit" }
-    set state_pair_width $slot
+    set state_left $core_left
+    set slot [expr {($row_right - $state_left - $centre_gap) / $pair_count}]
+    puts [format "macros: state bank row starts at the west edge, %.3f um per pair" $slot]
+}
+if {$slot < $state_pair_width} {
+    error [format "macros: %d state bank pairs need %.3f um each with %.1f um channels, and the row leaves %.3f um" \
+        $pair_count $state_pair_width $state_channel $slot]
 }
 set centre_pair [expr {$pair_count / 2}]
 for {set pair 0} {$pair < $pair_count} {incr pair} {
-    set x [expr {$row_left + $pair * $slot + ($slot - $state_pair_width) / 2}]
+    set x [expr {$state_left + $pair * $slot + ($slot - $state_pair_width) / 2}]
     if {$pair >= $centre_pair} { set x [expr {$x + $centre_gap}] }
     place_bank [dict get $state_banks [lindex $order [expr {2 * $pair}]]] [off_track $x MY] $core_bottom MY
     place_bank [dict get $state_banks [lindex $order [expr {2 * $pair + 1}]]] \
         [off_track [expr {$x + $state_width + $state_channel}] R0] $core_bottom R0
 }
-set centre [expr {$row_left + $centre_pair * $slot + $centre_gap / 2}]
+set centre [expr {$state_left + $centre_pair * $slot + $centre_gap / 2}]
 puts [format "macros: centre gap at x = %.3f" $centre]
 
 check_macros

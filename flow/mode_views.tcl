@@ -11,13 +11,13 @@ set mode $::env(MODE)
 read_spef -corner slow $::env(FINAL_DIR)/qarb.spef
 read_spef -corner fast $::env(FINAL_DIR)/qarb.spef
 read_sdc constraints/$mode.sdc
-write_sdc $::env(VIEWS_DIR)/qarb_$mode.sdc
+write_sdc $::env(VIEWS_DIR)/$::env(VIEW_NAME)_$mode.sdc
 
 # Name this script and free the driving cells
 # The writer's own first line names the layout tool and its build, so it is replaced. Each set_driving_cell names
 # the slow corner's library, which stops a timer that has only the fast corner loaded, so that option is dropped
 # and the cell is taken from whichever corner is read.
-set file $::env(VIEWS_DIR)/qarb_$mode.sdc
+set file $::env(VIEWS_DIR)/$::env(VIEW_NAME)_$mode.sdc
 set channel [open $file]
 set lines [split [read -nonewline $channel] \n]
 close $channel

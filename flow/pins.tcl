@@ -11,12 +11,12 @@ set die_height [expr {double([$die yMax]) / $dbu}]
 
 # Find the south row
 # The state banks stand on the south edge. Pins go only where no bank stands: west of the row, in its centre gap
-# and east of it.
+# and east of it. The centre gap is the widest gap between two pairs, since a pair's own channel may be wider.
 set spans {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "fakeregfile_128x64"} {
         set box [$inst getBBox]
-        lappend spans [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}]]
+        lappend spans [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}] [$inst getOrient]]
     }
 }
 set spans [lsort -real -index 0 $spans]
@@ -24,6 +24,7 @@ set row_left [lindex $spans 0 0]
 set row_right [lindex $spans end 1]
 set widest 0.0
 for {set index 1} {$index < [llength $spans]} {incr index} {
+    if {[lindex $spans [expr {$index - 1}] 2] ne "R0"} continue
     set gap_left [lindex $spans [expr {$index - 1}] 1]
     set gap_right [lindex $spans $index 0]
     if {$gap_right - $gap_left > $widest} {
@@ -53,7 +54,15 @@ set_io_pin_constraint -region right:$half-$die_height -pin_names [port_names {cm
 set_io_pin_constraint -region bottom:[expr {$centre_left + 1}]-[expr {$centre_right - 1}] \
     -pin_names [port_names {core_clk core_rst_n}]
 set_io_pin_constraint -region bottom:[expr {$row_right + 1}]-[expr {$die_width - 2}] -pin_names [port_names {retire_*}]
-set_io_pin_constraint -region bottom:2-[expr {$row_left - 1}] -pin_names [port_names {scan_*}]
+
+# Place scan pins
+# They go west of the row where it leaves room, else into the centre gap beside the clock pins.
+if {$row_left - 3 >= 5.0} {
+    set_io_pin_constraint -region bottom:2-[expr {$row_left - 1}] -pin_names [port_names {scan_*}]
+} else {
+    set_io_pin_constraint -region bottom:[expr {$centre_left + 0.5}]-[expr {$centre_right - 0.5}] -pin_names [port_names {scan_*}]
+    puts "pins: scan pins in the centre gap"
+}
 
 place_pins -hor_layers M4 -ver_layers M5
 

@@ -27,12 +27,14 @@ if {$cell_area == 0.0 || $macro_area == 0.0} { error "utilization: no cells or n
 set utilization [expr {100 * ($cell_area + $macro_area) / $core_area}]
 puts [format "utilization: cells %.1f um2, macros %.1f um2, core %.1f um2 (%d taps left out)" $cell_area $macro_area $core_area $taps]
 
-# Hold the frozen outline
-# The outline was sized for 62% starting utilization at RTL freeze (62.00%), and it stays as frozen. A smaller
-# netlist gives a lower figure in it, which is reported beside the freeze figure. A netlist that would need more
-# than the freeze figure, a moved outline or a missing macro fails.
-set freeze_utilization 62.00
-set frozen {die {252.936 159.840} core {248.616 155.520}}
+# Hold the level's outline
+# Each level's outline was sized for 62% starting utilization and stays as frozen at its RTL freeze. A smaller
+# netlist gives a lower figure in it, which is reported beside the sizing figure. A netlist that would need more
+# than that figure, a moved outline or a missing macro fails.
+source flow/outline.tcl
+set freeze_utilization [dict get $outline utilization]
+set frozen [dict create die [list $die_width $die_height] core [list $core_width $core_height]]
+puts "utilization: level $level, outline [expr {[dict get $outline frozen] ? {frozen at RTL freeze} : {sized, not yet frozen}}]"
 set die [$block getDieArea]
 set measured [dict create \
     die [list [expr {double([$die dx]) / $dbu}] [expr {double([$die dy]) / $dbu}]] \
@@ -41,13 +43,14 @@ set failures {}
 foreach area {die core} {
     lassign [dict get $frozen $area] width height
     lassign [dict get $measured $area] measured_width measured_height
-    puts [format "utilization: %s %.3f x %.3f um, frozen %.3f x %.3f um" $area $measured_width $measured_height $width $height]
+    puts [format "utilization: %s %.3f x %.3f um, outline %.3f x %.3f um" $area $measured_width $measured_height $width $height]
     if {abs($measured_width - $width) > 0.001 || abs($measured_height - $height) > 0.001} {
         lappend failures "the $area is not the frozen one"
     }
 }
 
-set queues [expr {[info exists ::env(NUM_QUEUES)] ? $::env(NUM_QUEUES) : 8}]
+if {![info exists ::env(NUM_QUEUES)]} { error "utilization: NUM_QUEUES is not set" }
+set queues $::env(NUM_QUEUES)
 set expected [dict create fakeregfile_128x64 $queues fakeram_256x128 8]
 dict for {master count} $expected {
     set found 0
@@ -62,7 +65,7 @@ if {$utilization > $freeze_utilization + 0.5} {
     lappend failures [format "%.2f%% exceeds the freeze figure" $utilization]
 }
 set passed [expr {![llength $failures]}]
-puts [format "utilization: %s starting utilization %.2f%% in the frozen outline, %.2f%% at RTL freeze%s" \
+puts [format "utilization: %s starting utilization %.2f%% in the outline, %.2f%% when it was sized%s" \
     [expr {$passed ? "PASS" : "FAIL"}] $utilization $freeze_utilization \
     [expr {$passed ? "" : ", [join $failures {, }]"}]]
 if {!$passed} { error "utilization: the outline does not hold" }
