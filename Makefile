@@ -49,7 +49,7 @@ endef
 $(BUILD)/stamps/synth: FORCE
 	$(call stamp,$(RTL_FILES) tools/synth.tcl tools/tools.mk $(SDC_FILES),NUM_QUEUES=$(NUM_QUEUES) GATE_BITS=$(GATE_BITS))
 $(BUILD)/stamps/floorplan: $(NETLIST) FORCE
-	$(call stamp,$(NETLIST) flow/floorplan.tcl $(FLOW_COMMON) $(SDC_FILES))
+	$(call stamp,$(NETLIST) flow/floorplan.tcl flow/outline.tcl $(FLOW_COMMON) $(SDC_FILES),LEVEL=$(LEVEL))
 $(BUILD)/stamps/macros: $(BUILD)/floorplan.odb FORCE
 	$(call stamp,$(BUILD)/floorplan.odb flow/macros.tcl $(FLOW_COMMON))
 $(BUILD)/stamps/pins: $(BUILD)/macros.odb FORCE
