@@ -1,7 +1,7 @@
 # Project checks
 
 SIMULATOR := poppy
-CHECK_DIR := build/checks
+CHECK_DIR := $(BUILD)/checks
 CHECK_THREADS ?= 4
 EQUIVALENCE_BUDGET ?= 900
 DESIGN_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
