@@ -555,7 +555,7 @@ decode-mutant-proof-bad:
 POWER_RUN ?= build/signoff/$(LEVEL)
 
 power-breakdown:
-	python3 scripts/power_breakdown.py $(POWER_RUN)
+	python3 scripts/power_breakdown.py $(POWER_RUN) --limits signoff/$(LEVEL).limits.toml
 
 # Show that the breakdown fails on a broken row, an unknown instance and a missing table
 power-breakdown-bad:

@@ -123,7 +123,9 @@ while {[gets $lef line] >= 0} {
 }
 close $lef
 if {$state ne "top"} { error "lef_tracks: the abstract ends inside a $state section" }
-if {$macros ne [list [$block getName]]} { error "lef_tracks: the abstract holds the macros {$macros}, not [$block getName] alone" }
+# The abstract carries the level's name, which is the block's own at qarb.
+set macro_name [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : [$block getName]}]
+if {$macros ne [list $macro_name]} { error "lef_tracks: the abstract holds the macros {$macros}, not $macro_name alone" }
 set obstruction_count [llength [lsearch -all -index 5 -exact $shapes ""]]
 puts "lef_tracks: read $::env(LEF_FILE), [dict size $pins] pins, $obstruction_count obstruction shapes"
 

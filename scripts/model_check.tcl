@@ -224,8 +224,9 @@ if {![info exists ::env(MODEL_LIB)] || ![file readable $::env(MODEL_LIB)]} {
     error "model_check: MODEL_LIB is not set or cannot be read"
 }
 read_liberty $::env(MODEL_LIB)
-set cell [get_lib_cells -quiet */qarb]
-if {[llength $cell] != 1} { error "model_check: $::env(MODEL_LIB) has no single cell qarb" }
+set cell_name [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "qarb"}]
+set cell [get_lib_cells -quiet */$cell_name]
+if {[llength $cell] != 1} { error "model_check: $::env(MODEL_LIB) has no single cell $cell_name" }
 
 # Write the wrapper
 set buses {}
@@ -247,7 +248,7 @@ set names [concat [dict keys $bits] [dict keys $buses]]
 puts $channel "module qarb_model ([join $names {, }]);"
 dict for {name direction} $bits { puts $channel "  $direction $name;" }
 dict for {name range} $buses { puts $channel "  [lindex $range 0] \[[lindex $range 1]:0\] $name;" }
-puts $channel "  qarb u_block ([join [lmap name $names { format ".%s(%s)" $name $name }] {, }]);"
+puts $channel "  $cell_name u_block ([join [lmap name $names { format ".%s(%s)" $name $name }] {, }]);"
 puts $channel "endmodule"
 close $channel
 read_verilog $wrapper

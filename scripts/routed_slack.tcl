@@ -20,7 +20,7 @@ set pending {}
 if {[file exists signoff/pending]} {
     set file [open signoff/pending]
     foreach line [split [read $file] \n] {
-        if {[regexp {^\s*(qarb:slack\S*)} $line -> key]} { lappend pending $key }
+        if {[regexp {^\s*(\S+):slack\S*} $line key name] && $name eq $::env(LEVEL)} { lappend pending [string trim $key] }
     }
     close $file
 }
