@@ -472,6 +472,29 @@ lef-tracks-bad: $(FINAL)/qarb.odb
 		echo "lef-tracks-bad: the check failed as it must"; \
 	fi
 
+# Both levels' views in one session
+# The committed abstracts and slow timing models of every level are read together, and each level's name must
+# give one macro and one Liberty cell.
+.PHONY: view-names view-names-bad
+LEVELS := qarb qarb16
+
+view-names:
+	@mkdir -p build/reports
+	LEVELS="$(LEVELS)" VIEW_DIR=views openroad -no_splash -exit scripts/view_names.tcl > build/reports/view_names.log 2>&1 || \
+		{ grep "^view_names:" build/reports/view_names.log || tail -3 build/reports/view_names.log; exit 1; }
+	@grep "^view_names:" build/reports/view_names.log
+
+# Show that the check fails when the derivative's abstract keeps the name qarb
+view-names-bad:
+	@mkdir -p build/bad
+	tests/cases/same_name_views.sh views build/bad/view_names
+	@if LEVELS="$(LEVELS)" VIEW_DIR=build/bad/view_names openroad -no_splash -exit scripts/view_names.tcl \
+		> build/bad/view_names.log 2>&1; then \
+		echo "view-names-bad: the check passed two macros of one name"; exit 1; \
+	fi; \
+	grep "^view_names: FAIL" build/bad/view_names.log || { tail -3 build/bad/view_names.log; echo "view-names-bad: the check stopped without a verdict"; exit 1; }; \
+	echo "view-names-bad: the check failed as it must"
+
 # Liberty model check
 # Each corner's model is held against the routed block's own timing, with one corner loaded in each session.
 # It reads the views that make views left and never rebuilds them, so that the check cannot replace what it judges.
