@@ -185,20 +185,30 @@
     end_check();
   endtask
 
+  // Queues that hold context state in the random runs
+  // Both graphics queues and four compute queues, spread so that at 16 queues
+  // each of the four compute group stages carries loads. At 8 they are queues 0 to 5.
+  localparam int CONTEXT_QUEUES = 6;
+  localparam int CONTEXT_STRIDE = (NUM_QUEUES - 3) / 3;
+
+  function automatic int context_queue(int index);
+    return (index < 2) ? index : 2 + (index - 2) * CONTEXT_STRIDE;
+  endfunction
+
   // Dispatches that open with loads on both ports at once
   task automatic phase_loads_both_ports();
     int switches_before;
     begin_check("DR-5 switches to context loads on both ports at once");
     switches_before = gfx_check.switches_measured + cmp_check.switches_measured;
-    for (int q = 0; q < 6; q++)
-      send_write(q, 0);
+    for (int i = 0; i < CONTEXT_QUEUES; i++)
+      send_write(context_queue(i), 0);
     drain("context writes");
     set_ready(2, 2);
     for (int round = 0; round < 2; round++)
-      for (int q = 0; q < 6; q++) begin
-        send_load(q, 0, 0);
-        send_command(q, 1, 1);
-        ring(q);
+      for (int i = 0; i < CONTEXT_QUEUES; i++) begin
+        send_load(context_queue(i), 0, 0);
+        send_command(context_queue(i), 1, 1);
+        ring(context_queue(i));
       end
     wait_sent();
     wait_core(80);
@@ -253,7 +263,7 @@
       if (action < 66)
         stim.random_dispatch(qid, 1);
       else if (action < 74)
-        send_write(pick(0, 5), pick(0, 1));
+        send_write(context_queue(pick(0, CONTEXT_QUEUES - 1)), pick(0, 1));
       else if (action < 82) begin
         if (!status_in_flight(port_of(qid)))
           send_config(qid, 1, pick(0, 3), chance(30) ? 0 : (chance(50) ? 255 : pick(1, 80)));
@@ -285,6 +295,22 @@
     quiet_status(1);
     end_check();
   endtask
+
+  // Pairs of the slot exhaustion check
+  // Pairs are counted queue by queue, each queue with the same number of
+  // contexts, so that every queue's entries of the rename table are used.
+  // That is four contexts at 8 queues and two at 16.
+  localparam int PAIR_CONTEXTS = (NUM_SLOTS + NUM_QUEUES - 1) / NUM_QUEUES;
+  localparam int SPARE_QUEUE = (NUM_SLOTS - 1) / PAIR_CONTEXTS;
+  localparam int SPARE_CONTEXT = (NUM_SLOTS - 1) % PAIR_CONTEXTS;
+
+  function automatic int filled_contexts(int qid);
+    int contexts;
+    contexts = NUM_SLOTS - 1 - qid * PAIR_CONTEXTS;
+    if (contexts < 0)
+      return 0;
+    return (contexts > PAIR_CONTEXTS) ? PAIR_CONTEXTS : contexts;
+  endfunction
 
   // Rename table, slots and tokens
   task automatic run_rename();
@@ -331,29 +357,32 @@
     quiet_status(2);
     end_check();
 
-    // Fill the table to 31 pairs: four contexts on queues 0 to 6, three on queue 7
+    // Fill the table to 31 pairs, the same number of contexts on every queue
+    // as far as the slots go. The 32nd pair is kept for the refused write:
+    // queue 7 context 3 at 8 queues, queue 15 context 1 at 16.
     begin_check("slot exhaustion: a new pair may not take the last free slot");
     for (int q = 0; q < NUM_QUEUES; q++)
-      for (int c = 0; c < 4; c++)
-        if (!model.pair_valid[q][c] && !(q == 7 && c == 3))
+      for (int c = 0; c < filled_contexts(q); c++)
+        if (!model.pair_valid[q][c])
           send_write(q, c);
     wait_sent(60000.0);
     for (int q = 0; q < NUM_QUEUES; q++) begin
       int contexts;
-      contexts = (q == 7) ? 3 : 4;
+      contexts = filled_contexts(q);
       for (int c = 0; c < contexts; c++)
         send_load(q, c, c == contexts - 1);
-      ring(q);
+      if (contexts > 0)
+        ring(q);
     end
     drain("loads of 31 pairs");
     settle_tokens();
-    quiet_status(7);
-    send_write(7, 3);
-    send_load(7, 3, 1);
-    send_command(7, 2, 1);
-    ring(7);
+    quiet_status(SPARE_QUEUE);
+    send_write(SPARE_QUEUE, SPARE_CONTEXT);
+    send_load(SPARE_QUEUE, SPARE_CONTEXT, 1);
+    send_command(SPARE_QUEUE, 2, 1);
+    ring(SPARE_QUEUE);
     drain("refused write");
-    quiet_status(7);
+    quiet_status(SPARE_QUEUE);
     end_check(model.free_slots() == 1, $sformatf("model has %0d free slots, not 1", model.free_slots()));
 
     begin_check("(a) with 31 pairs mapped a new pair gets a slot once last-use loads release others");
@@ -362,14 +391,15 @@
     ring(2);
     drain("last-use loads");
     settle_tokens();
-    send_write(7, 3);
-    send_load(7, 3, 1);
-    ring(7);
+    send_write(SPARE_QUEUE, SPARE_CONTEXT);
+    send_load(SPARE_QUEUE, SPARE_CONTEXT, 1);
+    ring(SPARE_QUEUE);
     drain("new pair");
     settle_tokens();
-    quiet_status(7);
-    end_check(model.pair_valid[7][3] && model.pair_slot[7][3] == model.last_write_slot,
-              "queue 7 context 3 has no slot");
+    quiet_status(SPARE_QUEUE);
+    end_check(model.pair_valid[SPARE_QUEUE][SPARE_CONTEXT] &&
+              model.pair_slot[SPARE_QUEUE][SPARE_CONTEXT] == model.last_write_slot,
+              $sformatf("queue %0d context %0d has no slot", SPARE_QUEUE, SPARE_CONTEXT));
 
     // Dropped write clears the mapping
     begin_check("(b) a dropped context write leaves its pair unmapped and a load gives one error beat");
@@ -421,6 +451,15 @@
     end_check();
   endtask
 
+  // Words accepted before a full ring holds the stream behind a stalled port
+  // Five beats of four words wait in the port's stages and eight words in the
+  // head buffer, then the ring takes words while a whole packet fits, and the
+  // held header and eight words in the command FIFO follow. With four-word
+  // packets the ring takes all 120 rows, 157 words in all. With a one-word
+  // packet among them the header is held with three rows free, 154 words.
+  localparam int FULL_RING_WORDS = 157;
+  localparam int ROW_SHORT_WORDS = 154;
+
   // Error packets
   task automatic run_errors();
     logic [15:0] token;
@@ -428,6 +467,7 @@
     longint held_words;
     int generation;
     int merged_before;
+    int interleaves_before;
 
     begin_check("reserved type and queue out of range give error code 7");
     push_word(header(3, 5, 3, 1), 0, 1);
@@ -560,10 +600,56 @@
     drain("error list");
     quiet_status(6);
     end_check();
+
+    // Each queue keeps its own draw state and room count, so every queue
+    // gets an interleaved packet and a full ring
+    begin_check("a ring packet inside the open draw or dispatch of each queue gives error code 1");
+    interleaves_before = model.interleave_errors;
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      int other;
+      other = (q + 1) % NUM_QUEUES;
+      send_command(q, 0, 0);
+      send_command(other, 1, 1);
+      send_command(q, 0, 1);
+      ring(q);
+      ring(other);
+    end
+    drain("interleaving on every queue");
+    end_check(model.interleave_errors == interleaves_before + NUM_QUEUES,
+              $sformatf("%0d interleaved packets in the model, %0d sent",
+                        model.interleave_errors - interleaves_before, NUM_QUEUES));
+
+    // A header that just fits is written, and one that lacks a row is held
+    begin_check("a ring holds the command stream exactly when a header does not fit, on every queue");
+    for (int q = 0; q < NUM_QUEUES; q++)
+      for (int short_packet = 0; short_packet < 2; short_packet++) begin
+        int expected;
+        if (port_of(q) == PORT_GFX)
+          set_ready(2, 0);
+        else
+          set_ready(0, 2);
+        longest_command_stall = 0;
+        start_words = words_accepted;
+        for (int i = 0; i < 48; i++)
+          send_command(q, (short_packet && i == 7) ? 0 : 3, i % 4 == 3);
+        ring(q);
+        wait_hold(40);
+        held_words = words_accepted - start_words;
+        expected = short_packet ? ROW_SHORT_WORDS : FULL_RING_WORDS;
+        $display("qarb_tb: %0t ns: stream held after %0d words for queue %0d", $realtime, held_words, q);
+        if (longest_command_stall < 40 || held_words != expected)
+          fail($sformatf("queue %0d: stream held after %0d words for %0d fabric cycles, %0d words expected",
+                         q, held_words, longest_command_stall, expected));
+        set_ready(0, 0);
+        drain("full ring");
+      end
+    end_check();
   endtask
 
   // Disable rule
   task automatic run_disable();
+    int dropped_before[NUM_QUEUES];
+    int wrong_drops;
     begin_check("DR-6 a graphics queue disabled mid-draw finishes its draw and frees the port");
     send_command(0, 1, 0);
     send_command(0, 0, 0);
@@ -685,6 +771,24 @@
     end
     drain("dropped counts modulo 64");
     end_check();
+
+    // Each queue keeps its own waiting disable
+    begin_check("a disable inside the open draw or dispatch of each queue waits for its boundary packet");
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      dropped_before[q] = model.dropped[q];
+      send_command(q, 0, 0);
+      send_config(q, 0, 0, 64);
+      send_command(q, 1, 1);
+      send_command(q, 2, 1);
+      send_config(q, 1, 0, 64);
+      send_dispatch(q, 1);
+    end
+    drain("disables at the boundary on every queue");
+    wrong_drops = 0;
+    for (int q = 0; q < NUM_QUEUES; q++)
+      if (model.dropped[q] != dropped_before[q] + 3)
+        wrong_drops++;
+    end_check(wrong_drops == 0, $sformatf("%0d queues did not drop exactly the packet after the boundary", wrong_drops));
   endtask
 
   // Send boundary packets to a disabled queue until its dropped-word count
@@ -1121,6 +1225,23 @@
     for (int delay = 0; delay < 32; delay++)
       abort_during_refill(delay);
     end_check();
+
+    // Each queue keeps its own draw state, so every queue gets an abort
+    clean_slate();
+    begin_check("a fabric reset in an open draw or dispatch of each queue sends its abort beat");
+    aborts_before = model.aborts;
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      send_command(q, 1, 0);
+      ring(q);
+      wait_sent();
+      wait_queue_out(q);
+      start_fabric_reset();
+      send_dispatch(q, 1);
+      finish_fabric_reset(2);
+      drain($sformatf("after the abort of queue %0d", q));
+    end
+    end_check(model.aborts == aborts_before + NUM_QUEUES,
+              $sformatf("%0d aborts in the model, %0d expected", model.aborts - aborts_before, NUM_QUEUES));
   endtask
 
   task automatic abort_during_refill(int delay);
@@ -1152,6 +1273,9 @@
     finish_fabric_reset(2);
     drain($sformatf("after a release %0d core cycles into the reset", delay));
   endtask
+
+  // Bits of a queue number below NUM_QUEUES
+  localparam int QUEUE_BITS = $clog2(NUM_QUEUES);
 
   // Priority, age and time slice
   task automatic run_priority();
@@ -1293,14 +1417,16 @@
     end
 
     begin_check("every queue with a backlog of 40 words is served by priority and age");
-    // Give every ordered pair of queues priorities 1 and 0, then 3 and 2, in some round
-    for (int round = 0; round < 7; round++) begin
+    // Order every two queues both ways, once by priorities 1 and 0 and once
+    // by 3 and 2. Each round splits the queues by one bit of their numbers,
+    // so 8 queues take seven rounds and 16 take nine, the last one random.
+    for (int round = 0; round < 2 * QUEUE_BITS + 1; round++) begin
       for (int q = 0; q < NUM_QUEUES; q++) begin
         int bit_value;
         int upper;
-        bit_value = (q >> (round % 3)) & 1;
-        upper = (round >= 3) ? 1 : 0;
-        send_config(q, 1, (round == 6) ? pick(0, 3) : 2 * upper + (bit_value ^ upper), 16);
+        bit_value = (q >> (round % QUEUE_BITS)) & 1;
+        upper = (round >= QUEUE_BITS) ? 1 : 0;
+        send_config(q, 1, (round == 2 * QUEUE_BITS) ? pick(0, 3) : 2 * upper + (bit_value ^ upper), 16);
       end
       wait_sent();
       wait_core(80);
