@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan of ailanthus-qarb was reviewed against the requirements before design work began, by reading and arithmetic, with concrete cases worked step by step. A second reading of the plan later found six more cases (DR-15 to DR-20). The plan for release 1.1 (register clock gating and hold recovery) was reviewed the same way before its work began, and found five more (DR-21 to DR-25). Each fault below was shown by its failing case, the plan was changed, and the change is covered by the bench check or layout run named in the last column. Bench checks are printed in the bench log under the name given (for example ``CHECK DR-2``), and the runs are described in the verification plan (ailanthus-qarb verification).
+The plan of ailanthus-qarb was reviewed against the requirements before design work began, by reading and arithmetic, with concrete cases worked step by step. A second reading of the plan later found six more cases (DR-15 to DR-20). The plan for release 1.1 (register clock gating and hold recovery) was reviewed the same way before its work began, and found five more (DR-21 to DR-25). The plan of the 16-queue derivative ``qarb16`` was reviewed the same way and found three more (DR-26 to DR-28). Each fault below was shown by its failing case, the plan was changed, and the change is covered by the bench check or layout run named in the last column. Bench checks are printed in the bench log under the name given (for example ``CHECK DR-2``), and the runs are described in the verification plan (ailanthus-qarb verification).
 
 .. list-table::
    :header-rows: 1
@@ -138,6 +138,21 @@ The plan of ailanthus-qarb was reviewed against the requirements before design w
      - medium
      - SRAM power is given as clock-edge energy. An RTL change may only tighten the existing per-queue gates, with the power report as its reason. The context banks stay on the ungated clock.
      - ``make power-breakdown`` on the workload run of the sign-off, before and after (run record Release 1.1).
+   * - DR-26
+     - At 62% and 1.6:1 the derivative's core is about 280 um wide. Eight facing pairs of state banks with 14 um channels and the 10 um centre gap need about 256 um, but the south row started east of the 30 um ingress strip and stopped at the 15 um east column, so the macro script narrowed every channel to about 11 um, which had never routed (8 um left over a thousand router violations at 8 queues), and pairs moved off the M5 tracks overlapped by 40 nm.
+     - high
+     - Where the pairs do not fit east of the ingress strip, the row starts at the core's west edge under the ingress logic and runs to the east column, and the macro script fails rather than narrow a channel. The scan pins move into the centre gap. The outline keeps 62% and 1.6:1.
+     - ``make check-floorplan LEVEL=qarb16`` (macros inside the core, no overlap, every channel at least 14 um less the half-track shift of each bank, pins on their edges and never under a bank, chains traced), its bad case, and the detailed route of the first full pass at 16 queues with no router violation (run record qarb16 first full pass).
+   * - DR-27
+     - Both levels wrote their LEF macro, GDS top cell, netlist module and Liberty cell as ``qarb``, so a chip library that read both kept one abstract of 252.9 x 159.8 um or one of about 284 x 179 um, without an error.
+     - medium
+     - The derivative's hand-off views carry the name ``qarb16``. The integration notes say that ``qarb`` is the block of the desktop GPU and ``qarb16`` its derivative, and the README says which level is signed off.
+     - ``make view-names``: both levels' committed abstracts and slow models in one OpenROAD session give two macros and two Liberty cells, and its bad case with the derivative's macro renamed to ``qarb`` fails.
+   * - DR-28
+     - Bench, coverage, mutants and the flow at both levels on every landing came to about two hours, since the mutant check alone took over half an hour at 8 queues and the RTL is larger at 16.
+     - medium
+     - Coverage and mutants run in CI at ``qarb`` alone, because both levels share the RTL and the testbench, and the derivative's run in ``make signoff``. The two levels run side by side in CI, each with its bench, its flow through detailed routing, ``--early``, the floorplan check, equivalence and its own checks.
+     - The time of every step and of the whole run in the CI log.
 
 Suspected, not shown
 --------------------

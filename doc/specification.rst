@@ -1,14 +1,24 @@
 ailanthus-qarb specification
 ============================
 
-ailanthus-qarb is the command arbiter in the front end of the desktop GPU. Command fetch sends it a 64-bit command stream and a 32-bit doorbell stream on the fabric clock. The block keeps the pending packets of every hardware queue in that queue's own state bank, picks one queue per cycle for each consumer, and sends packets and context state to the geometry front end on the graphics port and to the compute dispatcher on the compute port. It is built on ASAP7 at 1.1 GHz (SS, 0.63 V, 100 C) as one flat level named ``qarb`` with 24 SRAM macros at the planned 16 queues. The top module is ``qarb``.
+ailanthus-qarb is the command arbiter in the front end of the desktop GPU. Command fetch sends it a 64-bit command stream and a 32-bit doorbell stream on the fabric clock. The block keeps the pending packets of every hardware queue in that queue's own state bank, picks one queue per cycle for each consumer, and sends packets and context state to the geometry front end on the graphics port and to the compute dispatcher on the compute port. It is built on ASAP7 at 1.1 GHz (SS, 0.63 V, 100 C) as one flat level. The top module is ``qarb``. The released level ``qarb`` has 8 queues and 16 SRAM macros, and the derivative ``qarb16`` has the planned 16 queues and 24 SRAM macros (section Parameter).
 
 Ports, registers and the outcome of every case in which requests meet are given in the interface description (ailanthus-qarb interface, all sections). This document gives the structure, the packet formats, the clocking and resets, the floorplan and the sizes derived from them.
 
 Parameter
 ---------
 
-``NUM_QUEUES`` sets the number of hardware queues. It may lie between 8 and 20. The plan is 16, and the block is built at 8, the setting whose placed instance count comes nearest the planned 78,000 (section Sizes). Queues 0 and 1 are graphics queues and serve the graphics port. All other queues are compute queues and serve the compute port. The queue number is 5 bits wide at every setting. State banks, head buffers, clock gates and arbiter widths follow the parameter. Per-port throughput does not depend on it.
+``NUM_QUEUES`` sets the number of hardware queues. It may lie between 8 and 20. The plan is 16, and the block is built at 8, the setting whose placed instance count comes nearest the planned 78,000 (section Sizes). The top takes its default from the define ``QARB_NUM_QUEUES``, which each level's design description sets once, and the reference model and the testbench take their queue count from the same define. No parameter is overridden anywhere.
+
+=========  ===========================  ===========================  ================================
+Level      Design description           ``QARB_NUM_QUEUES``          Build
+=========  ===========================  ===========================  ================================
+qarb       ``design.json``              8                            ``make``, into ``build/flow``
+qarb16     ``designs/qarb16.json``      16                           ``make LEVEL=qarb16``, into
+                                                                     ``build/qarb16``
+=========  ===========================  ===========================  ================================
+
+Queues 0 and 1 are graphics queues and serve the graphics port. All other queues are compute queues and serve the compute port. The queue number is 5 bits wide at every setting. State banks, head buffers, clock gates and arbiter widths follow the parameter. Per-port throughput does not depend on it.
 
 Main figures
 ------------
@@ -300,7 +310,16 @@ There are 16 scan chains of mux-D scan flops (``SDFHx1``, which has only QN, so 
 Floorplan
 =========
 
-The outline is a rectangle 1.6 times as wide as it is tall, sized for 62% starting utilization: the standard cells of the synthesized netlist with scan flops, and the macros, over the core area. It is fixed at RTL freeze (62.00%). A later netlist keeps the frozen outline, and its starting utilization is given beside the freeze figure: the gated netlist of release 1.1 starts at 59.47%.
+The outline is a rectangle 1.6 times as wide as it is tall, sized for 62% starting utilization: the standard cells of the synthesized netlist with scan flops, and the macros, over the core area. Each level's outline is fixed at its own RTL freeze. A later netlist keeps the frozen outline, and its starting utilization is given beside the freeze figure: the gated netlist of release 1.1 starts at 59.47% in the outline of ``qarb`` (62.00% at freeze).
+
+=========  ======================  ======================  ==============
+Level      Core (um)               Die (um)                At freeze
+=========  ======================  ======================  ==============
+qarb       248.616 x 155.520       252.936 x 159.840       62.00%
+qarb16     279.936 x 174.960       284.256 x 179.280       62.05%
+=========  ======================  ======================  ==============
+
+Both outlines are in ``flow/outline.tcl``, from which the floorplan, the utilization check and the floorplan check read them.
 
 ==========================  ====================================================================
 Region                      Contents
@@ -322,10 +341,14 @@ The placer does not follow the plan for the rename unit. In the signed-off layou
 
 Pins lie on the edges of the plan: command, doorbell, ``fabric_clk`` and ``fabric_rst_n`` on the west edge, the output ports on the east edge, retire on the east half of the south edge, ``core_clk`` and ``core_rst_n`` at the centre of the south edge, and scan on the west half of the south edge. Signals route on M1 to M7. M8 and M9 carry power.
 
+At 16 queues the eight state bank pairs no longer fit east of the west strip with 14 um channels, so the south row starts at the core's west edge, under the ingress logic, and runs to the east column, 31.7 um a pair. The gaps between pairs are then under 1 um wide, and the scan pins move into the centre gap beside ``core_clk`` and ``core_rst_n``. The retire pins stay on the south edge east of the row, in the east column. The macro script never narrows a channel below 14 um: it stops with an error instead. The context bank row is the same at both levels. At 16 queues the rename unit is held by a placement region to the east 60 um of the core, 34 to 56 um above its south edge, in the band above the graphics state banks beside the retire pins. A placed comparison gave the retire inputs 274 ps of slack there against 7 ps where the placer puts rename when free, beside decode (run record qarb16 first full pass). ``qarb`` keeps the placement with which it was signed off.
+
 Sizes
 -----
 
 At 8 queues the macros take 8 x 8.36 x 33.6 um (2,247 um²) for the state banks and 8 x 16.72 x 84 um (11,236 um²) for the context banks, 13,483 um² in all. At the plan's 16 queues the state banks took 4,494 um² and the macros 15,730 um². The plan's first estimate of 18,000 scan flops at 0.36 um² and 50,000 other cells at 0.08 um² adds about 10,600 um², so at 62% the core is about 42,500 um², about 261 x 163 um. The context bank row is 84 um tall and the state bank row 33.6 um, which leaves a band of about 45 um between them. The eight context banks in pairs with 11 um channels are about 178 um wide, and the 16 state banks in pairs with the centre gap about 150 um. The first synthesis gave 101,520 cells at 16 queues and 65,024 at 8, because the kit's plain and scan flops have only an inverted output and each register is followed by an inverter. ``NUM_QUEUES`` is set to 8, whose 80,132 placed instances come nearest the planned 78,000 (run record Sizing). The core is then 248.616 x 155.520 um inside a die of 252.936 x 159.840 um, as frozen at RTL freeze.
+
+At 16 queues, with the release 1.1 synthesis settings, the netlist has 89,523 cells and 24 macros. With the flops at the scan flop's area the cells take 14,661.1 um² and the macros 15,730.2 um², 30,391.3 um² in all, which at 62% needs 49,018 um² of core. At 1.6:1 that is 648 rows (174.960 um) by 5,184 sites (279.936 um), 48,977.6 um² and 62.05%. The eight state bank pairs with 14 um channels and the 10 um centre gap take 255.8 um of the 264.9 um between the core's west edge and the east column, and the eight context banks in pairs with 11 um channels take 178 um of the 235 um east of the west strip. The band between the rows is 57 um tall (run record qarb16 first full pass).
 
 Each state bank has about 210 signal pins at a 0.144 um pitch on one edge, so a facing pair sends over 400 wires into its channel. The channels between facing state banks are therefore 14 um wide, which leaves about half of the channel's vertical tracks free, and each bank is moved by at most 24 nm so that its pin column lies between two M5 tracks (run record Detailed routing at the state bank pins).
 

@@ -26,7 +26,7 @@ File                                   Contents
 ``tb/bench.json``                      Bench files and run arguments, in the form of the design file
 =====================================  =========================================================
 
-The testbench is written for ``NUM_QUEUES`` = 8: queues 0 and 1 serve the graphics port and queues 2 to 7 the compute port. The model takes the same value from its own package, because the testbench may not override the design's parameter.
+The testbench serves both levels. The define ``QARB_NUM_QUEUES`` sets the queue count of the design and of the model alike, because the testbench may not override the design's parameter: 8 for ``qarb`` and 16 for ``qarb16``. Queues 0 and 1 serve the graphics port and the others the compute port. Every directed case that names queues is derived from the queue count, and at 8 queues it gives the queues that it gave when the bench was written for 8 alone.
 
 The fabric clock runs at 1.25 ns and the core clock at the period given by ``+period_ns`` (0.909 ns when it is absent). The two clocks are started with an offset, so their edges drift against each other. Both resets are held low together for 15 ns at the start of every run. No output is judged before that reset has been released and every ready output has risen, because gate-level runs start from random and all-ones states.
 
@@ -62,7 +62,7 @@ Ready outputs are checked in every cycle. Outside resets, ``retire_ready`` and `
 
 After a fabric reset of an idle block, both readies must fall and rise at exactly the fabric edges that the specification gives (ailanthus-qarb specification, section Fabric reset alone). The testbench follows the reset from the edge at which the readies fell, counts the core edges to the flush report and the fabric edges back, and takes the later of that edge and the one set by ``fabric_rst_n``. Where an edge of one clock falls at the same instant as the edge of the other that it follows, the simulator decides their order, so that case is run again later, up to four times in all.
 
-Every run ends by judging the queue clock gates through the record that the cell model keeps. With ``scan_en`` low, no gate may pass a clock edge while its enable is low, and each of the eight gates must have had its enable low for at least 1,000 core cycles, so that a gate held open is seen. The gate-level netlist holds no instance of the model, so the check is left out there with a note.
+Every run ends by judging the queue clock gates through the record that the cell model keeps. With ``scan_en`` low, no gate may pass a clock edge while its enable is low, and each queue's gate (8 or 16 of them) must have had its enable low for at least 1,000 core cycles, so that a gate held open is seen. The gate-level netlist holds no instance of the model, so the check is left out there with a note.
 
 Runs
 ----
@@ -73,34 +73,42 @@ Each run is selected with ``+test=NAME`` and, for the random run, ``+seed=N``. E
 Run               Plusargs                Named checks
 ================  ======================  ==================================================================
 workload          ``+test=workload``      8,000 single-word commands in dispatches and draws of eight over
-                                          all eight queues, both ports always ready. Every command must have
+                                          all queues, both ports always ready. Every command must have
                                           left 64 core cycles after the last acceptance. DR-4
-random            ``+test=random          DR-5 (loads opening dispatches on queues 0 to 5, both ports at
-                  +seed=1`` to ``4``      once), DR-11 (random traffic with loads, rewrites and configuration
+random            ``+test=random          DR-5 (loads opening dispatches on six queues, both ports at
+                  +seed=1`` to ``4``      once: queues 0 to 5 at 8 queues, 0, 1, 2, 6, 10 and 14 at 16, one
+                                          in each compute group stage), DR-11 (random traffic with loads, rewrites and configuration
                                           under random, bursty and stalled ready on both ports), DR-1 (a
                                           token returned twice)
 rename            ``+test=rename``        DR-1 (40 rewrites of the eight pairs of queues 2 to 5, tokens early,
-                                          late, twice and out of order), slot exhaustion (queues 0 to 6 hold
-                                          four pairs and queue 7 three, so 31 slots are mapped and the write
-                                          of queue 7 context 3 is refused), case (a) (that write gets a slot
+                                          late, twice and out of order), slot exhaustion (the table is filled
+                                          queue by queue to 31 pairs: four on queues 0 to 6 and three on
+                                          queue 7 at 8 queues, two on queues 0 to 14 and one on queue 15 at
+                                          16, and the write of the last pair is refused), case (a) (that write gets a slot
                                           once last-use loads of queue 2 have retired), case (b), DR-3
                                           (stream goes on after exhaustion), DR-2
-errors            ``+test=errors``        Reserved type and queues 8 and 20 (code 7), bad doorbell rows and
-                                          a doorbell for queue 8 (code 6), interleaving (code 1), bad and
+errors            ``+test=errors``        Reserved type and the first queue number past the last queue and
+                                          20 (code 7), bad doorbell rows and a doorbell for that queue
+                                          number (code 6), interleaving (code 1), bad and
                                           stale tokens (codes 4 and 5), disabled queue, four status requests
                                           (two for queue 5) giving one packet for each queue, pointers past
-                                          the wrap in status, DR-3 (full ring), the error list of four
+                                          the wrap in status, DR-3 (full ring), the error list of four,
+                                          then on every queue an interleaved packet inside an open dispatch
+                                          (code 1) and the exact word count at which the ring holds the
+                                          stream: 157 words with all 120 rows used, and 154 with a one-word
+                                          packet among them and three rows free
 disable           ``+test=disable``       DR-6 for graphics queue 0 and compute queue 4, a disable with no
                                           open dispatch, case (f), dropped words counted past 64, dropped
                                           words counted on every queue, and every queue's count read back
-                                          at 33 and at 62 modulo 64
+                                          at 33 and at 62 modulo 64, then a disable inside every queue's open
+                                          dispatch, which must wait for its boundary packet
 core_reset        ``+test=core_reset``    DR-7 in mid-packet with a command, a doorbell and a stale token
                                           in the first cycle after the reset, DR-7 state and generation,
                                           DR-7 in mid context write, DR-7 in mid context load, DR-7 under
                                           load (every register back at its reset value), case (d) with a
                                           reset of one core cycle
 fabric_reset      ``+test=fabric_reset``  DR-8 in mid-packet with a header in the first cycle after the
-                                          reset, case (e) on each of the eight queues, a partial context
+                                          reset, case (e) on every queue, a partial context
                                           write, case (c), DR-8 with the stream held and 2, 5 and 9 words in
                                           flight. Every case is run twice: with ``fabric_rst_n`` low for 2
                                           to 4 fabric cycles, which ends before the flush, and for 40, which
@@ -116,14 +124,16 @@ fabric_abort      ``+test=fabric_abort``  A fabric reset, low for 2, 20 and 40 f
                                           dispatch of queue 2 must go through. A fabric reset with a partial
                                           packet of queue 1 in its ring behind a full head buffer, with the
                                           port released 0 to 31 core cycles after the reset, so that a
-                                          refill meets the rollback
+                                          refill meets the rollback. Then a fabric reset inside every
+                                          queue's open dispatch, each of which must give that queue's abort
+                                          beat
 priority          ``+test=priority``      DR-4 (owner with nothing eligible), priority order on both ports,
                                           long slice, slice of 0 (two-packet dispatches, then one-word
                                           dispatches that must alternate at every beat), a higher priority
                                           arriving during a slice, a slice of 100 cycles on each port, a
                                           backlog of 40 words on every queue under seven sets of priorities
-                                          (every ordered pair of queues gets 1 and 0, and 3 and 2, and one
-                                          set is random) with every queue's configuration read back in
+                                          (one round for each bit of the queue number, so every ordered pair
+                                          of queues gets 1 and 0, and 3 and 2, and one set is random) with every queue's configuration read back in
                                           status, configuration during a draw
 ================  ======================  ==================================================================
 
@@ -150,12 +160,12 @@ Running one run
 .. code-block:: sh
 
    verilator --binary --timing -Wno-fatal -j 4 -f tb/qarb_tb.f --top qarb_tb \
-       -Mdir build/tb/obj -o qarb_sim
+       +define+QARB_NUM_QUEUES=8 -Mdir build/tb/obj -o qarb_sim
    build/tb/obj/qarb_sim +test=rename +period_ns=0.909
 
-The four-state simulator takes the same file list and plusargs (see tools/). Add ``+trace`` to print every beat taken and every packet the model completes. The watchdog ends a run with ``BENCH FAIL`` after 400 us of simulated time, or after ``+watchdog_ns=N``.
+Set ``QARB_NUM_QUEUES=16`` for the derivative. The four-state simulator takes the same file list, define and plusargs (see tools/). Add ``+trace`` to print every beat taken and every packet the model completes. The watchdog ends a run with ``BENCH FAIL`` after 400 us of simulated time, or after ``+watchdog_ns=N``.
 
-All twelve runs together take about 2 s of Verilator time, the longest being ``errors`` and ``rename`` at about 0.3 s each. A build takes about 45 s.
+All twelve runs together took 1.6 s of Verilator time at 8 queues and 2.5 s at 16 (figure ``rtl_simulation_s`` of the sign-off's bench check, against its aim of 40 s). A build takes about 45 s.
 
 Checks that fail today
 ----------------------
@@ -191,3 +201,10 @@ What is not checked
 -------------------
 
 The scan outputs are not checked, because they are tied low in the RTL and carry the chains in the routed netlist. The clock gate check is not made on a gate-level netlist, which holds no instance of the cell model. The release after a fabric reset is predicted to the edge only on an idle block, because with traffic the flush time is not known at the ports. The order of status packets of different queues is free. Positions that the sender counts include words dropped for a disabled queue, as the interface description states, so the doorbell pointer of such a queue runs ahead of its write pointer.
+
+These weaknesses are known and stay open:
+
+- A disable that is still waiting for its boundary when a fabric reset writes an abort word is not specified. The RTL applies the disable at the abort word, while the model waits for the next boundary packet in the stream, and a probe run in a copy of the bench fails on it. No run makes this case, and the branch that handles it in decode (the abort of a disabled queue) stays uncovered until the specification settles it.
+- In the ``errors`` run the DR-3 case waits for a packet of queue 3 that no doorbell covers, so that wait always runs to its 20 us limit and can never fail. It is kept so that the run's stimulus at 8 queues is unchanged.
+- Refill cancellation at a rollback (queue 1), the slice cases, merged status requests and the full error list are checked on one or two queues at both sizes, not on every queue.
+- The exact word counts of the full-ring check (157 and 154) depend on the five beat registers between a queue and its port, so a change to that pipeline changes them.
