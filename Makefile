@@ -621,18 +621,33 @@ ci-flow: $(BUILD)/routed.odb
 SIGNOFF_CHECKS := utilization slvt-share check-floorplan clock-tree-report rule7-report lef-tracks model-check equivalence \
 	scan-shift four-state decode-mutant-proof scan-enable-timing hold-buffers hold-step signoff-run
 
-signoff: final views
+# Sign off every level
+# Each level is built and checked in turn, and the views of both levels are then read side by side.
+.PHONY: signoff-level
+signoff:
+	@failed=""; \
+	for level in $(LEVELS); do \
+		echo "signoff: level $$level"; \
+		$(MAKE) --no-print-directory LEVEL=$$level signoff-level || failed="$$failed $$level"; \
+	done; \
+	$(MAKE) --no-print-directory view-names || failed="$$failed view-names"; \
+	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \
+	echo "signoff: PASS, every level and check passed"
+
+signoff-level: final views
 	@failed=""; \
 	for check in $(SIGNOFF_CHECKS); do \
-		echo "signoff: running $$check"; \
+		echo "signoff: $(LEVEL): running $$check"; \
 		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \
-	echo "signoff: PASS, every check passed"
+	if [ -n "$$failed" ]; then echo "signoff: $(LEVEL): FAIL in$$failed"; exit 1; fi; \
+	echo "signoff: $(LEVEL): PASS, every check passed"
 
-# A release run adds SIGNOFF_FLAGS=--release, which fails on any open item.
+# Whole sign-off run of one level
+# A release run adds SIGNOFF_FLAGS=--release, which fails on any open item. The 16-queue level runs with four
+# jobs, which kept its whole run within the machine's memory.
 SIGNOFF_FLAGS ?=
-SIGNOFF_THREADS ?= $(THREADS)
+SIGNOFF_THREADS ?= $(if $(filter qarb16,$(LEVEL)),4,$(THREADS))
 signoff-run: final views
 	signoff run signoff/$(LEVEL).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(LEVEL)
 
