@@ -1,0 +1,108 @@
+qarb16 first full pass
+======================
+
+The derivative ``qarb16`` was taken from synthesis to GDS and views with the flow of release 1.1, at 16 queues (two graphics and fourteen compute) and 24 SRAMs, on eight threads. Every stage of the flow at this size took 10 minutes. The RTL, testbench and scripts are those of ``qarb``, with the queue count set by the derivative's design description. The runs below are D1 to D6 of the run table.
+
+Synthesis
+---------
+
+Synthesis with the release 1.1 settings gave exactly the count of the run record Sizing. The counts come from ``scripts/cell_kinds.py`` and leave out the macros.
+
+==============  =======
+Kind            Cells
+==============  =======
+Flops           21,453
+Clock gates     184
+Inverters       20,096
+AO32            23,514
+Buffers         417
+Other logic     23,857
+Ties            2
+All             89,523
+==============  =======
+
+The 184 clock gates are the 16 per-queue gates and 168 inferred ones. The placed layout held 107,801 instances (97,816 cells, 24 macros and 9,961 taps and endcaps), and the final layout 113,425 with 103,440 cells, against the record's estimate of about 116,000 and the limits' ceiling of 232,000. The SLVT share is 2.3% of the final cells. The 8-queue netlist of the same commit is byte-identical to the one that release 1.1 signed off, and ``signoff run signoff/qarb.toml --only function`` gave that release's figures again: 1000 commands per kilocycle, 32-cycle context loads, 2 idle cycles, 99.4% of lines and 99.1% of branches, 29 of 30 mutants and 20 of 20 in control logic, with every run passing on both of its netlists.
+
+Outline and floorplan
+---------------------
+
+The first outline, 278.640 x 174.150 um, came from the synthesis tool's own area figure, and the utilization check measured 62.63% on its floorplan (D1), so the core was sized again from the measured cells: 14,661.1 um² of cells with scan flops and 15,730.2 um² of macros need 49,018 um² at 62%, which at 1.6:1 is 648 rows by 5,184 sites, 279.936 x 174.960 um and 62.05% (run record qarb16 RTL freeze).
+
+The eight state bank pairs with 14 um channels do not fit east of the 30 um west strip, so the macro script starts the south row at the core's west edge (31.705 um a pair) and places graphics queues 0 and 1 at the east end. Every channel is 13.992 um, because each bank is shifted by at most half an M5 track. The gaps between pairs are under 1 um, so the scan pins were moved into the centre gap, 129.1 to 140.2 um, beside ``core_clk`` and ``core_rst_n``. The retire pins stay on the south edge east of the row. The floorplan check passed every item at 16 queues, all 16 chains traced from pin to pin (1,375 or 1,376 core flops a chain, 825 fabric flops on chain 15).
+
+Placement and the rename unit
+-----------------------------
+
+On the placed layout each queue's head buffer lies above its state bank, the compute arbiter at x = 117 um (median of its cells) in the middle of the compute queues, and the band between the macro rows at 55.3% density. With rename free, the placer put it beside decode in the west strip, at x = 78, y = 134 um, as at 8 queues.
+
+Two global placements on the same floorplan (R1) compared rename free with rename held in a region by the retire pins, the east 60 um of the core from 34 to 56 um above its south edge. Both were timed with ideal clocks before any repair:
+
+===================================  ======================  =========================
+Path                                 Rename free             Rename by the retire pins
+===================================  ======================  =========================
+Worst placed path                    +6.9 ps                 +19.8 ps
+Worst retire input                   +6.9 ps, retire_token   +273.9 ps
+                                     [1] to ``token[1]``
+Worst path into rename               +6.9 ps (the same)      +62.3 ps, command FIFO to
+                                                             ``slot_mapped[13]``
+Worst path out of rename             +104.5 ps               +57.4 ps, token error to
+                                                             ``u_status.error_count[6]``
+===================================  ======================  =========================
+
+The retire input crossed the whole block to reach rename beside decode, 7 ps short of becoming the block's worst path, while the paths from decode into rename and from rename to status kept over 57 ps in the region. Rename is therefore held in that region at 16 queues (D3 and later), as the floorplan plans. ``qarb`` keeps its signed-off placement.
+
+Layouts
+-------
+
+===================================  =====================  =====================
+Figure                               D2, rename free        D3, rename region
+===================================  =====================  =====================
+Placed WNS, ideal clocks             +46.0 ps               +51.7 ps
+Global route, setup slow             -15.2 ps               +14.1 ps
+Global route, hold fast              +8.5 ps                +9.2 ps
+Gcell edges short of tracks          0                      0
+Router violations                    0                      0
+Final setup, slow (layout mode)      +4.2 ps                +15.2 ps
+Final hold, fast (layout mode)       +9.3 ps                +9.5 ps
+Hold buffers                         3,300                  4,102
+Core insertion, slow / fast          361.8 / 236.8 ps       375.6 / 208.4 ps
+Core skew, slow / fast               85.9 / 80.7 ps         128.2 / 62.5 ps
+Rule 7a trunk faults                 2                      1
+===================================  =====================  =====================
+
+Both layouts routed without a router violation anywhere, so none at the state bank pins, which was the condition for the RTL freeze. The placed and routed pictures of D3 are ``runs/qarb16-placed.png`` and ``runs/qarb16-routed.png``.
+
+The worst global-route path of D2 was the raw reset ``core_rst_n`` to its synchronizer's first stage, bounded to one core period with the 560 ps port budget counted from the mean clock arrival at the registers. That arrival is 319 ps at 16 queues, against about 270 at 8, which leaves about 8 ps for the port buffer, an inverter and the stage's setup. The routed repair of D2 recovered it to +4.2 ps in the flow. In D3 the median core clock arrival at the registers was 281 ps against 297 ps, and the same path kept +14.1 ps at global routing. Its budget inside the block follows the tree's insertion delay one for one.
+
+The clock trees miss the 60 ps skew in both layouts. In D2, 45 of 20,668 sinks arrive more than 60 ps after the earliest, all behind three inferred gates whose registers spread over about 85 um of the band (``u_status.g_port[0].waiting[2]`` up to 361.8 ps, ``u_context_store.g_port[1].stage[1]`` up to 355.4 ps and ``u_status.g_port[0].waiting[0]`` up to 351.2 ps), while the tree builder's own estimate had been 23 ps. In D3 all 1,268 sinks behind queue 5's per-queue gate arrive 357 to 376 ps, 80 to 95 ps after the median of 281 ps. That gate was placed at the top of the band, 25 um above its queue, and its subtree took one buffer level more than its neighbours'. The gate placement and the balance of gated subtrees are the first work of the derivative's closure. The SRAM clocks arrive 247 to 318 ps at the slow corner.
+
+The trunk faults are short pieces of clock trunk below M6: in D2 ``clknet_4_9__f_core_clk`` and ``clknet_leaf_35_core_clk`` with 0.54 and 0.56 um on M5, in D3 the net ``_023578_`` (a gate's output) with 0.67 um on M3. The routed repair reroutes such nets once and reported the one it left.
+
+Own checks
+----------
+
+On D3, the layout that the committed flow builds:
+
+===============================  ======  ==========================================================
+Check                            Result  Figure
+===============================  ======  ==========================================================
+Utilization                      pass    62.05% in the outline, 62.05% at its freeze
+SLVT share                       pass    2.3%
+Floorplan and chains             pass    every item, 16 chains traced
+Clock tree report                fail    core skew 128.2 / 62.5 ps at slow / fast (limit 60),
+                                         insertion 375.6 / 208.4 ps (limit 380)
+Rule 7 report                    fail    7a: one trunk net with 0.67 um on M3; 7b and 7c pass
+LEF tracks                       pass    701 of 701 M6 and 1,111 of 1,111 M7 reserved tracks free
+View names                       pass    two macros and two Liberty cells, ``qarb`` and ``qarb16``
+Model check                      pass    both corners
+Equivalence                      pass    final netlist equal to the RTL
+Scan shift                       pass    every bit of all 16 chains
+Four-state                       pass    no unknown control output after reset
+Scan enable timing               pass    least setup slack 8,715.5 ps, hold -199.4 ps against
+                                         zero input delay
+Hold buffers by class            pass    4,102: SRAM inputs 1,228, scan links 1,368, ports 62,
+                                         other 1,444, every one classified
+Hold step                        pass    no negative extracted hold slack at any endpoint
+===============================  ======  ==========================================================
+
+The scan shift run first failed on D3 although every chain shifted right: shifting drives the SRAMs' address and enable pins from the chains, and the SRAM models stopped the run on a row written and read in one cycle, a rule of functional operation. The shift bench now turns that check off. On D2 the same checks gave the same verdicts, with 3,300 hold buffers (SRAM inputs 1,274, scan links 843, ports 185, other 998).
