@@ -106,3 +106,28 @@ Hold step                        pass    no negative extracted hold slack at any
 ===============================  ======  ==========================================================
 
 The scan shift run first failed on D3 although every chain shifted right: shifting drives the SRAMs' address and enable pins from the chains, and the SRAM models stopped the run on a row written and read in one cycle, a rule of functional operation. The shift bench now turns that check off. On D2 the same checks gave the same verdicts, with 3,300 hold buffers (SRAM inputs 1,274, scan links 843, ports 185, other 998).
+
+Whole sign-off on D2
+--------------------
+
+D4 is ``signoff run signoff/qarb16.toml -j 4 --out build/signoff/qarb16`` on the layout D2, run from a clean work tree of commit ``e7a6d07`` beside the checkout, with the configuration's patience of 3. It took 1 h 28 min 35 s of wall time. Its largest process held 12.2 GB, and the machine's used memory, sampled during the run, stayed below 18 GB of 48 GB while other work ran beside it. It ended in SIGNOFF FAIL with 28 checks passed, slack and record failed, and frozen, antenna, levels and faults not applicable.
+
+::
+
+    FAIL  slack        35 of 36 items passed, 2017 s
+            fail setup/func/SS: -0.000782 ns (at least 0), core_rst_n to u_core_reset_sync.stage1$_DFF_P_/D; 1 of 45148 endpoints miss, by 0.000782 ns in all
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for qarb16: run once with --record, and commit it
+    SIGNOFF FAIL qarb16 (not signed off): 28 passed; failed: slack, record; not applicable: frozen, antenna, levels, faults
+
+==========================  ==========================================================================
+Class                       Failing items
+==========================  ==========================================================================
+Timing                      setup/func/SS: one endpoint, the raw ``core_rst_n`` to its synchronizer's
+                            first stage, -0.8 ps (section Layouts)
+Project                     record: the derivative had no row in ``runs/signoff.csv``
+==========================  ==========================================================================
+
+Everything else passed: the bench, gate-level runs on the synthesized and final netlists from three random starts and from all ones, coverage (99.4% of lines, 99.1% of branches), mutants (29 of 30 with three more proved equivalent, 20 of 20 in control logic), equivalence and the RTL comparison (567 of 567 outputs, 21,464 of 21,469 register next states proved and the five slot registers of rename matched over 64 random runs of 20,000 cycles), crossings, placement, routing, DRC with 258 rules, LVS by metal trace, the grid and static IR drop (1.83% on VDD and 1.39% on VSS, estimates), electrical rules, clocks (29.2 ps clock slew at typical, port register skew 17.3 ps), constraints and the three goals. Hold was +9.4 ps. Workload power was 144.4 mW, of which 129.6 mW is the 24 SRAMs as their Liberty and the limits' 3 and 6 mW state them, an estimate. The surviving mutant (22) sets ``kind == 3'd5`` to 0 in queue 11's head-kind logic, which turns an abort word's head kind from 2 to 0, and ``head_kind`` is only ever compared with 1, so it changes no output. The sign-off's own proof of it ran out of time at this size.
+
+``signoff run signoff/qarb.toml --only function`` ran beside it at the same commit, in 11 min 8 s, and passed design, bench, gate-level runs, coverage (99.4% and 99.1%) and mutants (29 of 30 with two more proved equivalent, 20 of 20), the figures of release 1.1.
