@@ -70,6 +70,8 @@ Core skew, slow / fast               85.9 / 80.7 ps         128.2 / 62.5 ps
 Rule 7a trunk faults                 2                      1
 ===================================  =====================  =====================
 
+No long path needed an RTL change. In the whole sign-off run D4 on D2 the five worst ``core_clk`` paths at the slow corner ended at decode's staged doorbell position (+19.5, +22.0 and +23.0 ps), queue 0's clock gate enable (+19.9 ps) and queue 0's head kind (+21.9 ps), and the decode room count, rename's slot count and the compute arbiter's registers were not among them. The placed slack with ideal clocks was +46.0 ps, within the 5% of the period that the plan allows for the step to propagated clocks.
+
 Both layouts routed without a router violation anywhere, so none at the state bank pins, which was the condition for the RTL freeze. The placed and routed pictures of D3 are ``runs/qarb16-placed.png`` and ``runs/qarb16-routed.png``.
 
 The worst global-route path of D2 was the raw reset ``core_rst_n`` to its synchronizer's first stage, bounded to one core period with the 560 ps port budget counted from the mean clock arrival at the registers. That arrival is 319 ps at 16 queues, against about 270 at 8, which leaves about 8 ps for the port buffer, an inverter and the stage's setup. The routed repair of D2 recovered it to +4.2 ps in the flow. In D3 the median core clock arrival at the registers was 281 ps against 297 ps, and the same path kept +14.1 ps at global routing. Its budget inside the block follows the tree's insertion delay one for one.
