@@ -133,3 +133,8 @@ Project                     record: the derivative had no row in ``runs/signoff.
 Everything else passed: the bench, gate-level runs on the synthesized and final netlists from three random starts and from all ones, coverage (99.4% of lines, 99.1% of branches), mutants (29 of 30 with three more proved equivalent, 20 of 20 in control logic), equivalence and the RTL comparison (567 of 567 outputs, 21,464 of 21,469 register next states proved and the five slot registers of rename matched over 64 random runs of 20,000 cycles), crossings, placement, routing, DRC with 258 rules, LVS by metal trace, the grid and static IR drop (1.83% on VDD and 1.39% on VSS, estimates), electrical rules, clocks (29.2 ps clock slew at typical, port register skew 17.3 ps), constraints and the three goals. Hold was +9.4 ps. Workload power was 144.4 mW, of which 129.6 mW is the 24 SRAMs as their Liberty and the limits' 3 and 6 mW state them, an estimate. The surviving mutant (22) sets ``kind == 3'd5`` to 0 in queue 11's head-kind logic, which turns an abort word's head kind from 2 to 0, and ``head_kind`` is only ever compared with 1, so it changes no output. The sign-off's own proof of it ran out of time at this size.
 
 ``signoff run signoff/qarb.toml --only function`` ran beside it at the same commit, in 11 min 8 s, and passed design, bench, gate-level runs, coverage (99.4% and 99.1%) and mutants (29 of 30 with two more proved equivalent, 20 of 20), the figures of release 1.1.
+
+Continuous integration
+----------------------
+
+CI now runs the two levels in two lanes side by side, each with its bench, its flow through detailed routing, the floorplan check, ``--early``, equivalence and its own checks, and coverage and mutants at ``qarb`` alone (DR-28). ``.ci/run`` on a fresh clone of commit ``0ae78de``, with an empty home folder, passed all 28 steps in 1,513 s, while the whole sign-off D4 was still running beside it. The ``qarb`` lane's bench with coverage and mutants took 260 s and its flow 380 s, and the ``qarb16`` lane's flow took 753 s and its ``--early`` run 395 s. The derivative's clock tree report and rule 7 report failed there as on D3 and passed CI as the two misses that ``signoff/pending`` lists. The CI log now names such a step as a listed miss with its row, where that run printed it as passed.
