@@ -10,15 +10,15 @@ Levels
 
 The same RTL and flow build two blocks. ``qarb`` is the block of the desktop GPU, with 8 queues and 16 SRAMs, and is the one signed off. ``qarb16`` is its derivative at 16 queues (two graphics and fourteen compute) with 24 SRAMs. It has the same ports, pin edges, clocks, budgets and rules, but it is not signed off, and its views are for trial placement only (run record qarb16 first full pass).
 
-=========  ======  ======  ========================  ==============================================
-Level      Queues  SRAMs   Die (um)                  Views
-=========  ======  ======  ========================  ==============================================
-``qarb``   8       16      252.936 x 159.840         ``views/qarb.lef``, ``views/qarb_slow.lib``,
-                                                     ``views/qarb_fast.lib``, ``make views``
-``qarb16`` 16      24      284.256 x 179.280         ``views/qarb16.lef``, ``views/qarb16_slow.lib``,
-                                                     ``views/qarb16_fast.lib``,
-                                                     ``make views LEVEL=qarb16``
-=========  ======  ======  ========================  ==============================================
+==========  ======  ======  ========================  ==============================================
+Level       Queues  SRAMs   Die (um)                  Views
+==========  ======  ======  ========================  ==============================================
+``qarb``    8       16      252.936 x 159.840         ``views/qarb.lef``, ``views/qarb_slow.lib``,
+                                                      ``views/qarb_fast.lib``, ``make views``
+``qarb16``  16      24      284.256 x 179.280         ``views/qarb16.lef``, ``views/qarb16_slow.lib``,
+                                                      ``views/qarb16_fast.lib``,
+                                                      ``make views LEVEL=qarb16``
+==========  ======  ======  ========================  ==============================================
 
 Both levels lay out the RTL top ``qarb``. The derivative's hand-off views (GDS top cell, LEF macro, Liberty library and cell, netlist module and SPEF design) are renamed ``qarb16`` when they are written, so a library that reads both levels finds two macros (``make view-names``). The rest of these notes describes ``qarb``.
 

@@ -3,36 +3,36 @@ Runs
 
 Each row is one run of the flow that decided something. The records beside this file give the paths, causes and fixes. Timing is setup and hold slack at the slow and fast corners in ``func``, with 5% derates, 10% on the SRAMs and the locked uncertainties. Rows before the clock tree use ideal clocks.
 
-===  ======  ==============  ==========  ===  =========  ========  ==========  ==========  ===================
-Run  Queues  Stage reached   WNS (ps)    TNS  Hold (ps)  Overflow  Router DRC  Core (um2)  Record
-===  ======  ==============  ==========  ===  =========  ========  ==========  ==========  ===================
-P1   16      placement       +61.1       0    not run    not run   not run     51,013      sizing
-P2   16      placement       +68.5       0    not run    not run   not run     51,015      sizing
-Q12  12      placement       +48.7       0    not run    not run   not run     44,732      sizing
-Q8   8       placement       +63.1       0    not run    not run   not run     38,657      sizing
-B2   8       detailed route  +30.1 (GR)  0    +8.2       0         1,169       38,656      state-bank-channels
-B3   8       detailed route  +7.9 (GR)   0    +5.0       0         807         38,656      state-bank-channels
-B4   8       detailed route  +40.8 (GR)  0    +7.0       0         804         38,656      state-bank-channels
-B6   8       GDS and views   +32.2       0    +3.0       0         0           38,656      first-full-pass
-B11  8       GDS and views   +25.4       0    +8.4       0         0           38,665      port-buffers-clock-slew
-S1   8       whole sign-off  +31.7       0    +7.6       0         0           38,665      whole-signoff-1
-S3   8       whole, clean    +31.7       0    +7.6       0         0           38,665      clean-signoff
-V10  8       release 1.0     +31.7       0    +7.6       0         0           38,665      release-1.0
-G1   8       GDS, gated      +22.9       0    +3.4       n/r        0           38,665      clock-gating
-G2   8       GDS, gated      +21.6       0    +3.6       n/r        0           38,665      clock-gating
-G3   8       GDS, gated      +32.1       0    +4.6       n/r        0           38,665      clock-gating
-G4   8       GDS, gated      +23.0       0    +7.3       0         0           38,665      clock-gating
-G5   8       GDS, gated      +38.1       0    +7.3       0         0           38,665      clock-gating
-G7   8       GDS, gated      +27.4       0    +9.4       0         0           38,665      clock-gating
-S4   8       whole sign-off  +30.1       0    +7.5       0         0           38,665      clock-gating
-S5   8       whole sign-off  +33.0       0    +8.0       0         0           38,665      release-1.1
-V11  8       release 1.1     +33.0       0    +8.0       0         0           38,665      release-1.1
-D1   16      placement       +56.5       0    not run    not run   not run     48,525      qarb16-first-pass
-R1   16      placement       +6.9        0    not run    not run   not run     48,978      qarb16-first-pass
-R1b  16      placement       +19.8       0    not run    not run   not run     48,978      qarb16-first-pass
-D2   16      GDS and views   +4.2        0    +9.3       0         0           48,978      qarb16-first-pass
-D3   16      GDS and views   +15.2       0    +9.5       0         0           48,978      qarb16-first-pass
-D4   16      whole sign-off  -0.8        -0.8 +9.4       0         0           48,978      qarb16-first-pass
-===  ======  ==============  ==========  ===  =========  ========  ==========  ==========  ===================
+===  ======  ==============  ==========  ====  =========  ========  ==========  ==========  ===================
+Run  Queues  Stage reached   WNS (ps)    TNS   Hold (ps)  Overflow  Router DRC  Core (um2)  Record
+===  ======  ==============  ==========  ====  =========  ========  ==========  ==========  ===================
+P1   16      placement       +61.1       0     not run    not run   not run     51,013      sizing
+P2   16      placement       +68.5       0     not run    not run   not run     51,015      sizing
+Q12  12      placement       +48.7       0     not run    not run   not run     44,732      sizing
+Q8   8       placement       +63.1       0     not run    not run   not run     38,657      sizing
+B2   8       detailed route  +30.1 (GR)  0     +8.2       0         1,169       38,656      state-bank-channels
+B3   8       detailed route  +7.9 (GR)   0     +5.0       0         807         38,656      state-bank-channels
+B4   8       detailed route  +40.8 (GR)  0     +7.0       0         804         38,656      state-bank-channels
+B6   8       GDS and views   +32.2       0     +3.0       0         0           38,656      first-full-pass
+B11  8       GDS and views   +25.4       0     +8.4       0         0           38,665      port-buffers-clock-slew
+S1   8       whole sign-off  +31.7       0     +7.6       0         0           38,665      whole-signoff-1
+S3   8       whole, clean    +31.7       0     +7.6       0         0           38,665      clean-signoff
+V10  8       release 1.0     +31.7       0     +7.6       0         0           38,665      release-1.0
+G1   8       GDS, gated      +22.9       0     +3.4       n/r        0           38,665      clock-gating
+G2   8       GDS, gated      +21.6       0     +3.6       n/r        0           38,665      clock-gating
+G3   8       GDS, gated      +32.1       0     +4.6       n/r        0           38,665      clock-gating
+G4   8       GDS, gated      +23.0       0     +7.3       0         0           38,665      clock-gating
+G5   8       GDS, gated      +38.1       0     +7.3       0         0           38,665      clock-gating
+G7   8       GDS, gated      +27.4       0     +9.4       0         0           38,665      clock-gating
+S4   8       whole sign-off  +30.1       0     +7.5       0         0           38,665      clock-gating
+S5   8       whole sign-off  +33.0       0     +8.0       0         0           38,665      release-1.1
+V11  8       release 1.1     +33.0       0     +8.0       0         0           38,665      release-1.1
+D1   16      placement       +56.5       0     not run    not run   not run     48,525      qarb16-first-pass
+R1   16      placement       +6.9        0     not run    not run   not run     48,978      qarb16-first-pass
+R1b  16      placement       +19.8       0     not run    not run   not run     48,978      qarb16-first-pass
+D2   16      GDS and views   +4.2        0     +9.3       0         0           48,978      qarb16-first-pass
+D3   16      GDS and views   +15.2       0     +9.5       0         0           48,978      qarb16-first-pass
+D4   16      whole sign-off  -0.8        -0.8  +9.4       0         0           48,978      qarb16-first-pass
+===  ======  ==============  ==========  ====  =========  ========  ==========  ==========  ===================
 
 GR marks slack read at global routing, before detailed routing stopped. The G rows give the layout's own timing in layout mode at the end of the flow, and G1, G2 and G5 missed the 60 ps core skew (record Register clock gating and hold recovery). Overflow counts gcell edges short of tracks at the end of global routing, and n/r marks a log that was not read before it was overwritten. S2, the run with ``--record`` on the layout of S1, is in the record of S1. S4 is the whole sign-off on G4, which failed the crossing check, and S5 the run with ``--record`` on G7. The D rows are the 16-queue derivative ``qarb16``: D1 placed the first outline, which was resized before any other run, R1 and R1b are the two placements of the rename comparison (free, and held beside the retire pins), D2 and D3 are the full layouts with rename free and held, and D4 is the whole sign-off on D2. D2 and D3 give the layout's own timing in layout mode at the end of the flow, like the G rows.
