@@ -59,7 +59,7 @@ $(BUILD)/stamps/scan: $(BUILD)/pins.odb FORCE
 $(BUILD)/stamps/pdn: $(BUILD)/scan.odb FORCE
 	$(call stamp,$(BUILD)/scan.odb flow/pdn.tcl $(FLOW_COMMON))
 $(BUILD)/stamps/global_place: $(BUILD)/pdn.odb FORCE
-	$(call stamp,$(BUILD)/pdn.odb flow/global_place.tcl flow/padding.tcl flow/outline.tcl $(FLOW_COMMON) $(SDC_FILES),LEVEL=$(LEVEL))
+	$(call stamp,$(BUILD)/pdn.odb flow/global_place.tcl flow/padding.tcl $(FLOW_COMMON) $(SDC_FILES))
 $(BUILD)/stamps/stitch: $(BUILD)/global_place.odb FORCE
 	$(call stamp,$(BUILD)/global_place.odb flow/stitch.tcl $(FLOW_COMMON))
 $(BUILD)/stamps/place: $(BUILD)/stitched.odb FORCE

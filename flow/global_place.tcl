@@ -20,38 +20,13 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFF* DHL* DLL* SDFL*}
 
 source flow/padding.tcl
 
-# Place rename beside the retire pins
-# Where the level's outline names a rename region, the rename unit is held in the band above the graphics state
-# banks at the east end, next to the retire pins. At 16 queues a placed comparison gave the retire inputs 274 ps of
-# slack there against 7 ps beside decode, where the placer puts rename when it is free. The released qarb keeps
-# the placement that it was signed off with.
-source flow/outline.tcl
-set block [ord::get_db_block]
-if {[dict exists $outline rename_region]} {
-    lassign [dict get $outline rename_region] width bottom top
-    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-    set core [$block getCoreArea]
-    set region [odb::dbRegion_create $block rename]
-    odb::dbBox_create $region [expr {[$core xMax] - round($width * $dbu)}] [expr {[$core yMin] + round($bottom * $dbu)}] \
-        [$core xMax] [expr {[$core yMin] + round($top * $dbu)}]
-    set group [odb::dbGroup_create $region rename]
-    set members 0
-    foreach inst [$block getInsts] {
-        if {[string match u_rename.* [$inst getName]]} {
-            $group addInst $inst
-            incr members
-        }
-    }
-    if {!$members} { error "global_place: no rename cells for the rename region" }
-    puts "global_place: $members rename cells held to the east $width um of the core, $bottom to $top um above its south edge"
-}
-
 # Place globally
 global_placement -timing_driven -routability_driven -density 0.72
 
 # Keep reset synchronizers at their pins
 # The raw reset reaches its first stage within one core period less the port budget, and the port budget counts
 # from the mean clock arrival, so the stage and the gates before it are moved to the pin.
+set block [ord::get_db_block]
 set core [$block getCoreArea]
 foreach port {core_rst_n fabric_rst_n} {
     set bterm [$block findBTerm $port]

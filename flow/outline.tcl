@@ -4,11 +4,9 @@
 # Each level's core was sized from its first full synthesis, with flops at the scan flop's area and every macro,
 # for 62% starting utilization at 1.6:1, and is frozen at that level's RTL freeze. The die adds eight rows on
 # every side for the pins.
-# A rename region gives the width of the core's east end that takes the rename unit and the heights above the
-# core's south edge between which it lies.
 set outlines {
     qarb   {core {248.616 155.520} utilization 62.00 frozen 1}
-    qarb16 {core {279.936 174.960} utilization 62.05 frozen 1 rename_region {60 34 56}}
+    qarb16 {core {279.936 174.960} utilization 62.05 frozen 1}
 }
 set level [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "qarb"}]
 if {![dict exists $outlines $level]} { error "outline: no outline for level $level" }

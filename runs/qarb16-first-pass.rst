@@ -1,7 +1,7 @@
 qarb16 first full pass
 ======================
 
-The derivative ``qarb16`` was taken from synthesis to GDS and views with the flow of release 1.1, at 16 queues (two graphics and fourteen compute) and 24 SRAMs, on eight threads. Every stage of the flow at this size took 10 minutes. The RTL, testbench and scripts are those of ``qarb``, with the queue count set by the derivative's design description. The runs below are D1 to D6 of the run table.
+The derivative ``qarb16`` was taken from synthesis to GDS and views with the flow of release 1.1, at 16 queues (two graphics and fourteen compute) and 24 SRAMs, on eight threads. Every stage of the flow at this size took 10 minutes. The RTL, testbench and scripts are those of ``qarb``, with the queue count set by the derivative's design description. The runs below are D1 to D5, R1 and R1b of the run table.
 
 Synthesis
 ---------
@@ -35,7 +35,7 @@ Placement and the rename unit
 
 On the placed layout each queue's head buffer lies above its state bank, the compute arbiter at x = 117 um (median of its cells) in the middle of the compute queues, and the band between the macro rows at 55.3% density. With rename free, the placer put it beside decode in the west strip, at x = 78, y = 134 um, as at 8 queues.
 
-Two global placements on the same floorplan (R1) compared rename free with rename held in a region by the retire pins, the east 60 um of the core from 34 to 56 um above its south edge. Both were timed with ideal clocks before any repair:
+Two global placements on the same floorplan (R1 and R1b) compared rename free with rename held in a region by the retire pins, the east 60 um of the core from 34 to 56 um above its south edge. Both were timed with ideal clocks before any repair:
 
 ===================================  ======================  =========================
 Path                                 Rename free             Rename by the retire pins
@@ -49,7 +49,7 @@ Worst path out of rename             +104.5 ps               +57.4 ps, token err
                                                              ``u_status.error_count[6]``
 ===================================  ======================  =========================
 
-The retire input crossed the whole block to reach rename beside decode, 7 ps short of becoming the block's worst path, while the paths from decode into rename and from rename to status kept over 57 ps in the region. Rename is therefore held in that region at 16 queues (D3 and later), as the floorplan plans. ``qarb`` keeps its signed-off placement.
+On those paths alone the region looked better, so the flow was given the region and run through to GDS (D3) beside the layout with rename free (D2). The full layout showed what the placement comparison had not looked at. Held to the south-east, rename pulled decode after it (median x from 90 to 136 um), and the fabric-clock logic followed decode out of the west strip: the command FIFO's median moved from 27 to 89 um, with storage flops as far as x = 213 um, the doorbell FIFO from 8 to 81 um and the reset handshake from 20 to 89 um. The fabric clock tree then spread over the block (insertion 210 ps against 143 ps at the slow corner, clock pins up to 64.3 ps of slew at typical against the 60 ps limit), and the long port nets of the command stream were buffered for slew past their port buffer. The whole sign-off of D3 (D5) failed those items, where D2's (D4) missed one endpoint by 0.8 ps. Rename is therefore left free, beside decode, as at 8 queues, and the region was taken out of the flow again. Holding decode and the ingress logic in the west strip as well, so that rename can sit by the retire pins, is left to the derivative's closure.
 
 Layouts
 -------
@@ -72,9 +72,9 @@ Rule 7a trunk faults                 2                      1
 
 No long path needed an RTL change. In the whole sign-off run D4 on D2 the five worst ``core_clk`` paths at the slow corner ended at decode's staged doorbell position (+19.5, +22.0 and +23.0 ps), queue 0's clock gate enable (+19.9 ps) and queue 0's head kind (+21.9 ps), and the decode room count, rename's slot count and the compute arbiter's registers were not among them. The placed slack with ideal clocks was +46.0 ps, within the 5% of the period that the plan allows for the step to propagated clocks.
 
-Both layouts routed without a router violation anywhere, so none at the state bank pins, which was the condition for the RTL freeze. The placed and routed pictures of D3 are ``runs/qarb16-placed.png`` and ``runs/qarb16-routed.png``.
+Both layouts routed without a router violation anywhere, so none at the state bank pins, which was the condition for the RTL freeze. The placed and routed pictures of D2 are ``runs/qarb16-placed.png`` and ``runs/qarb16-routed.png``.
 
-The worst global-route path of D2 was the raw reset ``core_rst_n`` to its synchronizer's first stage, bounded to one core period with the 560 ps port budget counted from the mean clock arrival at the registers. That arrival is 319 ps at 16 queues, against about 270 at 8, which leaves about 8 ps for the port buffer, an inverter and the stage's setup. The routed repair of D2 recovered it to +4.2 ps in the flow. In D3 the median core clock arrival at the registers was 281 ps against 297 ps, and the same path kept +14.1 ps at global routing. Its budget inside the block follows the tree's insertion delay one for one.
+The committed flow builds D2. The worst global-route path of D2 was the raw reset ``core_rst_n`` to its synchronizer's first stage, bounded to one core period with the 560 ps port budget counted from the mean clock arrival at the registers. That arrival is 319 ps at 16 queues, against about 270 at 8, which leaves about 8 ps for the port buffer, an inverter and the stage's setup. The routed repair of D2 recovered it to +4.2 ps in the flow. In D3 the median core clock arrival at the registers was 281 ps against 297 ps, and the same path kept +14.1 ps at global routing. Its budget inside the block follows the tree's insertion delay one for one.
 
 The clock trees miss the 60 ps skew in both layouts. In D2, 45 of 20,668 sinks arrive more than 60 ps after the earliest, all behind three inferred gates whose registers spread over about 85 um of the band (``u_status.g_port[0].waiting[2]`` up to 361.8 ps, ``u_context_store.g_port[1].stage[1]`` up to 355.4 ps and ``u_status.g_port[0].waiting[0]`` up to 351.2 ps), while the tree builder's own estimate had been 23 ps. In D3 all 1,268 sinks behind queue 5's per-queue gate arrive 357 to 376 ps, 80 to 95 ps after the median of 281 ps. That gate was placed at the top of the band, 25 um above its queue, and its subtree took one buffer level more than its neighbours'. The gate placement and the balance of gated subtrees are the first work of the derivative's closure. The SRAM clocks arrive 247 to 318 ps at the slow corner.
 
@@ -83,31 +83,32 @@ The trunk faults are short pieces of clock trunk below M6: in D2 ``clknet_4_9__f
 Own checks
 ----------
 
-On D3, the layout that the committed flow builds:
+On D2, the layout that the committed flow builds:
 
 ===============================  ======  ==========================================================
 Check                            Result  Figure
 ===============================  ======  ==========================================================
 Utilization                      pass    62.05% in the outline, 62.05% at its freeze
-SLVT share                       pass    2.3%
+SLVT share                       pass    3.9%
 Floorplan and chains             pass    every item, 16 chains traced
-Clock tree report                fail    core skew 128.2 / 62.5 ps at slow / fast (limit 60),
-                                         insertion 375.6 / 208.4 ps (limit 380)
-Rule 7 report                    fail    7a: one trunk net with 0.67 um on M3; 7b and 7c pass
+Clock tree report                fail    core skew 85.9 / 80.7 ps at slow / fast (limit 60),
+                                         insertion 361.8 / 236.8 ps (limit 380)
+Rule 7 report                    fail    7a: two trunk nets with 0.54 and 0.56 um on M5; 7b and
+                                         7c pass
 LEF tracks                       pass    701 of 701 M6 and 1,111 of 1,111 M7 reserved tracks free
 View names                       pass    two macros and two Liberty cells, ``qarb`` and ``qarb16``
 Model check                      pass    both corners
-Equivalence                      pass    final netlist equal to the RTL
+Equivalence                      pass    final netlist equal to the RTL, in 24 s
 Scan shift                       pass    every bit of all 16 chains
 Four-state                       pass    no unknown control output after reset
-Scan enable timing               pass    least setup slack 8,715.5 ps, hold -199.4 ps against
+Scan enable timing               pass    least setup slack 8,618.8 ps, hold -271.7 ps against
                                          zero input delay
-Hold buffers by class            pass    4,102: SRAM inputs 1,228, scan links 1,368, ports 62,
-                                         other 1,444, every one classified
+Hold buffers by class            pass    3,300: SRAM inputs 1,274, scan links 843, ports 185,
+                                         other 998, every one classified
 Hold step                        pass    no negative extracted hold slack at any endpoint
 ===============================  ======  ==========================================================
 
-The scan shift run first failed on D3 although every chain shifted right: shifting drives the SRAMs' address and enable pins from the chains, and the SRAM models stopped the run on a row written and read in one cycle, a rule of functional operation. The shift bench now turns that check off. On D2 the same checks gave the same verdicts, with 3,300 hold buffers (SRAM inputs 1,274, scan links 843, ports 185, other 998).
+On D3 the same checks gave the same verdicts, with 4,102 hold buffers, a core skew of 128.2 / 62.5 ps and one trunk net on M3. Its scan shift run first failed although every chain shifted right: shifting drives the SRAMs' address and enable pins from the chains, and the SRAM models stopped the run on a row written and read in one cycle, a rule of functional operation. The shift bench now turns that check off.
 
 Whole sign-off on D2
 --------------------
@@ -137,4 +138,4 @@ Everything else passed: the bench, gate-level runs on the synthesized and final 
 Continuous integration
 ----------------------
 
-CI now runs the two levels in two lanes side by side, each with its bench, its flow through detailed routing, the floorplan check, ``--early``, equivalence and its own checks, and coverage and mutants at ``qarb`` alone (DR-28). ``.ci/run`` on a fresh clone of commit ``0ae78de``, with an empty home folder, passed all 28 steps in 1,513 s, while the whole sign-off D4 was still running beside it. The ``qarb`` lane's bench with coverage and mutants took 260 s and its flow 380 s, and the ``qarb16`` lane's flow took 753 s and its ``--early`` run 395 s. The derivative's clock tree report and rule 7 report failed there as on D3 and passed CI as the two misses that ``signoff/pending`` lists. The CI log now names such a step as a listed miss with its row, where that run printed it as passed.
+CI now runs the two levels in two lanes side by side, each with its bench, its flow through detailed routing, the floorplan check, ``--early``, equivalence and its own checks, and coverage and mutants at ``qarb`` alone (DR-28). ``.ci/run`` on a fresh clone of commit ``0ae78de``, with an empty home folder, passed all 28 steps in 1,513 s, and on a fresh clone of ``65c4208`` in 1,363 s, both times while a whole sign-off of the derivative ran beside it. In the second run the ``qarb`` lane's bench with coverage and mutants took 215 s and its flow 308 s, and the ``qarb16`` lane's flow took 631 s and its ``--early`` run 382 s. The derivative's clock tree report and rule 7 report failed there as on D3 and passed CI as the two misses that ``signoff/pending`` lists. The first run printed those two steps as passed, and the CI log now names such a step as a listed miss with its row.
