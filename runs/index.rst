@@ -33,6 +33,7 @@ R1b  16      placement       +19.8       0     not run    not run   not run     
 D2   16      GDS and views   +4.2        0     +9.3       0         0           48,978      qarb16-first-pass
 D3   16      GDS and views   +15.2       0     +9.5       0         0           48,978      qarb16-first-pass
 D4   16      whole sign-off  -0.8        -0.8  +9.4       0         0           48,978      qarb16-first-pass
+D5   16      whole sign-off  +10.4       0     +6.6       0         0           48,978      qarb16-first-pass
 ===  ======  ==============  ==========  ====  =========  ========  ==========  ==========  ===================
 
 GR marks slack read at global routing, before detailed routing stopped. The G rows give the layout's own timing in layout mode at the end of the flow, and G1, G2 and G5 missed the 60 ps core skew (record Register clock gating and hold recovery). Overflow counts gcell edges short of tracks at the end of global routing, and n/r marks a log that was not read before it was overwritten. S2, the run with ``--record`` on the layout of S1, is in the record of S1. S4 is the whole sign-off on G4, which failed the crossing check, and S5 the run with ``--record`` on G7. The D rows are the 16-queue derivative ``qarb16``: D1 placed the first outline, which was resized before any other run, R1 and R1b are the two placements of the rename comparison (free, and held beside the retire pins), D2 and D3 are the full layouts with rename free and held, D4 is the whole sign-off on D2 and D5 the whole sign-off on D3. The flow builds D2: D3 pulled decode and the ingress logic out of the west strip, and its region was taken out of the flow again. D2 and D3 give the layout's own timing in layout mode at the end of the flow, like the G rows.

@@ -131,11 +131,40 @@ Timing                      setup/func/SS: one endpoint, the raw ``core_rst_n`` 
 Project                     record: the derivative had no row in ``runs/signoff.csv``
 ==========================  ==========================================================================
 
-Everything else passed: the bench, gate-level runs on the synthesized and final netlists from three random starts and from all ones, coverage (99.4% of lines, 99.1% of branches), mutants (29 of 30 with three more proved equivalent, 20 of 20 in control logic), equivalence and the RTL comparison (567 of 567 outputs, 21,464 of 21,469 register next states proved and the five slot registers of rename matched over 64 random runs of 20,000 cycles), crossings, placement, routing, DRC with 258 rules, LVS by metal trace, the grid and static IR drop (1.83% on VDD and 1.39% on VSS, estimates), electrical rules, clocks (29.2 ps clock slew at typical, port register skew 17.3 ps), constraints and the three goals. Hold was +9.4 ps. Workload power was 144.4 mW, of which 129.6 mW is the 24 SRAMs as their Liberty and the limits' 3 and 6 mW state them, an estimate. The surviving mutant (22) sets ``kind == 3'd5`` to 0 in queue 11's head-kind logic, which turns an abort word's head kind from 2 to 0, and ``head_kind`` is only ever compared with 1, so it changes no output. The sign-off's own proof of it ran out of time at this size.
+Everything else passed: the bench, gate-level runs on the synthesized and final netlists from three random starts and from all ones, coverage (99.4% of lines, 99.1% of branches), mutants (29 of 30 with three more proved equivalent, 20 of 20 in control logic), equivalence and the RTL comparison (567 of 567 outputs, 21,464 of 21,469 register next states proved and the five slot registers of rename matched over 64 random runs of 20,000 cycles), crossings, placement, routing, DRC (the deck's 258 rules on 105 of the die's 522 windows, which the command draws, with 71,881 markers in 14 rules that stock blocks break too and that it does not judge), LVS by metal trace, the grid and static IR drop (1.83% on VDD and 1.39% on VSS, estimates), electrical rules, clocks (29.2 ps clock slew at typical, port register skew 17.3 ps), constraints and the three goals. Hold was +9.4 ps. Workload power was 144.4 mW, of which 129.6 mW is the 24 SRAMs as their Liberty and the limits' 3 and 6 mW state them, an estimate. The surviving mutant (22) sets ``kind == 3'd5`` to 0 in queue 11's head-kind logic, which turns an abort word's head kind from 2 to 0, and ``head_kind`` is only ever compared with 1, so it changes no output. The sign-off's own proof of it ran out of time at this size.
 
 ``signoff run signoff/qarb.toml --only function`` ran beside it at the same commit, in 11 min 8 s, and passed design, bench, gate-level runs, coverage (99.4% and 99.1%) and mutants (29 of 30 with two more proved equivalent, 20 of 20), the figures of release 1.1.
 
 Continuous integration
 ----------------------
 
-CI now runs the two levels in two lanes side by side, each with its bench, its flow through detailed routing, the floorplan check, ``--early``, equivalence and its own checks, and coverage and mutants at ``qarb`` alone (DR-28). ``.ci/run`` on a fresh clone of commit ``0ae78de``, with an empty home folder, passed all 28 steps in 1,513 s, and on a fresh clone of ``65c4208`` in 1,363 s, both times while a whole sign-off of the derivative ran beside it. In the second run the ``qarb`` lane's bench with coverage and mutants took 215 s and its flow 308 s, and the ``qarb16`` lane's flow took 631 s and its ``--early`` run 382 s. The derivative's clock tree report and rule 7 report failed there as on D3 and passed CI as the two misses that ``signoff/pending`` lists. The first run printed those two steps as passed, and the CI log now names such a step as a listed miss with its row.
+CI now runs the two levels in two lanes side by side, each with its bench, its flow through detailed routing, the floorplan check, ``--early``, equivalence and its own checks, and coverage and mutants at ``qarb`` alone (DR-28). ``.ci/run`` on fresh clones with an empty home folder passed all 28 steps three times, each while a whole sign-off of the derivative ran beside it: in 1,513 s at commit ``0ae78de``, in 1,363 s at ``65c4208`` (both with the flow that built D3) and in 1,775 s at ``37c4748``, which builds D2. In that last run the ``qarb`` lane's bench with coverage and mutants took 252 s and its flow 369 s, and the ``qarb16`` lane's flow took 841 s and its ``--early`` run 486 s. Its final DEF of each level was identical to the one in the working build, release 1.1's for ``qarb`` and D2's for ``qarb16``. Its routed slack step found the derivative's reset path 1.6 ps short before the routed repair and passed it as the listed slack miss. The derivative's clock tree report and rule 7 report failed there as on D3 and passed CI as the two misses that ``signoff/pending`` lists. The first run printed those two steps as passed, and the CI log now names such a step as a listed miss with its row.
+
+Whole sign-off on D3
+--------------------
+
+D5 is the same run with ``--record`` on the layout D3, from a clean work tree of commit ``ce81dce``. It took 1 h 34 min 31 s, its largest process held 12.6 GB, and it ended in SIGNOFF FAIL with 27 checks passed and clocks and electrical failed. Setup slack was +10.4 ps and hold +6.6 ps, so the reset path that D4 missed passed here.
+
+::
+
+    FAIL  electrical   10 of 13 items passed, 1828 s
+            fail slew/func/SS: 3 pins over; worst _106759_/A 0.3534 ns (at most 0.32), u_decode.ring_write_data[40]$_DFF_P_/SI 0.3316 ns (at most 0.32)
+            fail port_buffers: 1 ports meet logic with no buffer or pad between: cmd_data[9]
+    FAIL  clocks       12 of 16 items passed, 3206 s
+            fail port_skew/func/SS/core_clk: 0.080309 ns (at most 0.04545), g_queue[5].u_queue.entry[3][38]$_DFFE_PP_/CLK at 0.3515, mean 0.2712; 2 of 621 port registers over
+            fail slew/func/TT: 64.336 ps (at most 60), u_command_fifo.storage[6][50]$_DFFE_PP_/CLK; 6 of 21453 pins over
+    SIGNOFF FAIL qarb16 (not signed off): 27 passed; failed: clocks, electrical; not applicable: frozen, antenna, levels, faults, record
+
+==========================  ==========================================================================
+Class                       Failing items
+==========================  ==========================================================================
+Electrical                  slew at the slow corner in both modes, 3 pins up to 353 ps against 320 ps,
+                            on a scan link from ``u_decode.decode_error_word[33]`` to an inverter 48 um
+                            away; the port ``cmd_data[9]`` meeting logic beside the slew buffer that
+                            repair put on its net
+Clocks                      port register skew at slow and typical, two registers of queue 5 behind its
+                            late gate, 80.3 ps against 45.5 ps; clock pin slew at typical in both
+                            modes, 6 command FIFO flops up to 64.3 ps against 60 ps
+==========================  ==========================================================================
+
+Each of these follows from D3's placement (section Placement and the rename unit). Mutants were 28 of 30 with three more proved equivalent and 20 of 20. The second survivor (32) is decode's header capture mutant, which ``make decode-mutant-proof`` proves equal at decode's outputs (ailanthus-qarb verification, section Mutants). Static IR drop was 1.83% and 1.39%, estimates. The figures that ``--record`` wrote belong to D3, which the flow no longer builds, so they were not kept, and the derivative has no recorded figures yet.
