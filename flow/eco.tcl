@@ -41,10 +41,9 @@ if {$setup < 0 || $hold < 0} {
     puts "eco: nothing to repair"
 }
 
-# Reroute clock nets that left their layers
+# Find clock nets off their layers
 # The router may climb to M6 to reach an SRAM's clock pin, or run a trunk along M5 for more than a pin's access.
-# Such a net loses its wire and is routed again under its layer range. A trunk may keep pieces under half a micron
-# below M6, at its pins and via stacks.
+# A trunk may keep pieces under half a micron below M6, at its pins and via stacks.
 proc low_pieces {net} {
     set wire [$net getWire]
     if {$wire eq "NULL"} { return 0 }
@@ -60,36 +59,178 @@ proc low_pieces {net} {
     }
     return $count
 }
+proc stray_clock_nets {} {
+    lassign [clock_nets] trunk leaf
+    set strays {}
+    foreach net $leaf {
+        set layers [wire_layers $net]
+        if {"M6" in $layers || "M7" in $layers} { lappend strays $net }
+    }
+    foreach net $trunk {
+        if {[low_pieces $net]} { lappend strays $net }
+    }
+    puts "eco: [llength $strays] clock nets off their layers [lmap net $strays { $net getName }]"
+    return $strays
+}
 
-lassign [clock_nets] trunk leaf
-set strays {}
-foreach net $leaf {
-    set layers [wire_layers $net]
-    if {"M6" in $layers || "M7" in $layers} { lappend strays $net }
-}
-puts "eco: [llength $strays] leaf nets above M5 [lmap net $strays { $net getName }]"
-set low_trunks {}
-foreach net $trunk {
-    if {[low_pieces $net]} { lappend low_trunks $net }
-}
-puts "eco: [llength $low_trunks] trunk nets below M6 [lmap net $low_trunks { $net getName }]"
-set strays [concat $strays $low_trunks]
-if {[llength $strays]} {
+# Route nets again among the finished routes
+proc reroute_nets {nets} {
     global_route -start_incremental
-    foreach net $strays { odb::dbWire_destroy [$net getWire] }
+    foreach net $nets {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
     apply_clock_rules
     global_route -end_incremental
     detailed_route -output_drc $::env(OUT_DIR)/eco_drc.rpt -droute_end_iter 64 -verbose 1
-    set left {}
-    foreach net $strays {
-        if {$net in $low_trunks} {
-            if {[low_pieces $net]} { lappend left [$net getName] }
-        } elseif {"M6" in [wire_layers $net] || "M7" in [wire_layers $net]} {
-            lappend left [$net getName]
+}
+
+# List the signal nets beside a trunk's low pieces
+# Every signal net of a cell within a micron and a half of such a piece is returned.
+proc nets_beside {net} {
+    set block [ord::get_db_block]
+    set limit [expr {round(0.5 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+    set margin [expr {3 * $limit}]
+    set boxes {}
+    set iterator [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    $iterator begin [$net getWire]
+    while {[$iterator next $shape]} {
+        if {[$shape isVia] || [[$shape getTechLayer] getName] in {M6 M7}} continue
+        if {max([$shape getDX], [$shape getDY]) < $limit} continue
+        lappend boxes [list [expr {[$shape xMin] - $margin}] [expr {[$shape yMin] - $margin}] \
+            [expr {[$shape xMax] + $margin}] [expr {[$shape yMax] + $margin}]]
+    }
+    set nets {}
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        foreach area $boxes {
+            lassign $area x0 y0 x1 y1
+            if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} continue
+            foreach iterm [$inst getITerms] {
+                set other [$iterm getNet]
+                if {$other ne "NULL" && [$other getSigType] eq "SIGNAL"} { dict set nets [$other getName] $other }
+            }
         }
     }
-    puts "eco: [llength $left] clock nets still off their layers $left"
+    return [dict values $nets]
 }
+
+# Reroute clock nets that left their layers
+# Each round checks every clock net again, because a reroute can push a neighbouring trunk off its layers. A trunk
+# that keeps its low piece through a round is routed again together with the signal nets beside that piece, which
+# may hold the tracks that its pin needs.
+proc settle_layers {} {
+    set seen {}
+    for {set round 0} {$round < 4} {incr round} {
+        set strays [stray_clock_nets]
+        if {![llength $strays] || $round == 3} break
+        set nets $strays
+        foreach net $strays {
+            if {[dict exists $seen [$net getName]] && [low_pieces $net]} {
+                set beside [nets_beside $net]
+                puts "eco: [$net getName] is routed again with [llength $beside] signal nets beside it"
+                lappend nets {*}$beside
+            }
+            dict set seen [$net getName] 1
+        }
+        reroute_nets $nets
+    }
+    return [llength $strays]
+}
+settle_layers
+
+# Reroute late gated subtrees
+# A gate whose registers spread over the crowded east of the band gets a subtree trunk that the first global route
+# takes far around on M6 and M7, at about 1.6 times the length that it takes once the rest is routed, and no estimate
+# before routing sees that. Its registers then arrive some 30 ps after every other sink. While a clock's extracted
+# skew at the slow corner exceeds skew_target, every net behind a gate in front of a sink that late is routed again.
+# A tree within the target stands as it was routed. The layer rounds move trunks, so they run before this step and
+# once more after it.
+set skew_target 55.0
+proc clock_sinks {port} {
+    set block [ord::get_db_block]
+    set sinks {}
+    set queue [list [list [[$block findBTerm $port] getNet] ""]]
+    while {[llength $queue]} {
+        set queue [lassign $queue entry]
+        lassign $entry net gate
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^ICG} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+                lappend queue [list [[$inst findITerm GCLK] getNet] $inst]
+            } elseif {[regexp {^BUF} $master]} {
+                lappend queue [list [[$inst findITerm Y] getNet] $gate]
+            } else {
+                lappend sinks [list [get_property [sta::db_to_sta_pin $iterm] arrival_max_rise] $gate]
+            }
+        }
+    }
+    return $sinks
+}
+
+set block [ord::get_db_block]
+set rerouted {}
+for {set round 0} {$round < 3} {incr round} {
+    # Find the gates in front of late sinks
+    set late {}
+    foreach port {core_clk fabric_clk} {
+        set sinks [clock_sinks $port]
+        set arrivals [lmap sink $sinks { lindex $sink 0 }]
+        set earliest [tcl::mathfunc::min {*}$arrivals]
+        set skew [expr {[tcl::mathfunc::max {*}$arrivals] - $earliest}]
+        puts [format "eco: %s skew %.1f ps over %d sinks at the slow corner" $port $skew [llength $sinks]]
+        if {$skew <= $skew_target} continue
+        foreach sink $sinks {
+            lassign $sink arrival gate
+            if {$arrival > $earliest + $skew_target && $gate ne "" && ![dict exists $rerouted [$gate getName]]} {
+                dict incr late [$gate getName]
+            }
+        }
+    }
+    if {![dict size $late]} break
+
+    # List the nets behind each gate
+    set nets {}
+    dict for {name count} $late {
+        dict set rerouted $name 1
+        set queue [list [[[$block findInst $name] findITerm GCLK] getNet]]
+        set found 0
+        while {[llength $queue]} {
+            set queue [lassign $queue net]
+            lappend nets $net
+            incr found
+            foreach iterm [$net getITerms] {
+                if {![$iterm isOutputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+                    lappend queue [[[$iterm getInst] findITerm Y] getNet]
+                }
+            }
+        }
+        puts "eco: $name has $count late sinks, $found nets routed again"
+    }
+    reroute_nets $nets
+    extract_parasitics -ext_model_file $rules
+    write_spef $::env(OUT_DIR)/routed.spef
+    read_spef -corner slow $::env(OUT_DIR)/routed.spef
+    read_spef -corner fast $::env(OUT_DIR)/routed.spef
+    puts [format "eco: rerouted setup %.1f ps, hold %.1f ps" [corner_slack slow max] [corner_slack fast min]]
+}
+
+# Settle the layers once more
+# The subtrees routed again can leave their layers in turn.
+if {[dict size $rerouted] && [settle_layers]} {
+    puts "eco: clock nets are left off their layers"
+}
+extract_parasitics -ext_model_file $rules
+write_spef $::env(OUT_DIR)/routed.spef
+read_spef -corner slow $::env(OUT_DIR)/routed.spef
+read_spef -corner fast $::env(OUT_DIR)/routed.spef
+foreach port {core_clk fabric_clk} {
+    set arrivals [lmap sink [clock_sinks $port] { lindex $sink 0 }]
+    puts [format "eco: %s skew %.1f ps at the end" $port [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]]
+}
+puts [format "eco: final setup %.1f ps, hold %.1f ps" [corner_slack slow max] [corner_slack fast min]]
 
 # Check the route again
 set violations [check_route $::env(OUT_DIR)/eco_drc.rpt]
