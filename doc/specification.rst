@@ -368,3 +368,5 @@ Clock tree and manufacturability rules
 --------------------------------------
 
 The ``core_clk`` pin is at the centre of the south edge. Its trunk, from the root to the last buffer above the leaf level, routes on M6 and M7 at double spacing, and leaf nets route on M2 to M5. Insertion delay must stay within 380 ps and skew within 60 ps in both modes at the slow and fast corners. Each SRAM's clock pins hang under the tree of the registers that drive its address and data pins, followed through their clock gates, and are planned to arrive 10 ps ahead of those registers' median arrival at the slow corner. Those 10 ps are the SRAMs' share of the 60 ps skew, paid from the setup slack into the SRAMs. Every fourth track on M6 and M7 is kept free of the block's wires over the whole outline by blockages made before any routing, and the block's LEF abstract shows those tracks as free. Every clock gate and every cell with five or more signal pins, scan flops included, gets one site of placement padding on each side. The layout scripts apply these rules at build time, and a script reports compliance with each rule on the final database.
+
+The tree is built on placement estimates, which cannot see how far round the router takes a trunk. After routing, the routed repair therefore routes again any clock net that has left its layers, and, while the extracted skew at the slow corner exceeds 55 ps, every net behind a gate in front of a late register. At 16 queues that brought three gated groups in the crowded east of the band back within the skew, and at 8 queues it changes nothing (run record qarb16 clock skew and trunk layers).

@@ -72,3 +72,5 @@ Setup, slow (layout mode)            +4.2 ps               +4.4 ps
 Hold, fast (layout mode)             +9.3 ps               +6.2 ps
 Router violations                    0                     0
 ===================================  ====================  ====================
+
+The routed picture of D6, drawn by ``make LEVEL=qarb16 routed-picture``, is ``runs/qarb16-routed-d6.png``.
