@@ -74,3 +74,46 @@ Router violations                    0                     0
 ===================================  ====================  ====================
 
 The routed picture of D6, drawn by ``make LEVEL=qarb16 routed-picture``, is ``runs/qarb16-routed-d6.png``.
+
+Whole sign-off on D6
+--------------------
+
+D7 is ``signoff run signoff/qarb16.toml -j 4 --record --out build/signoff/qarb16`` on D6, built from commit ``b73b0eb`` into an empty build folder on a newly set-up machine. The flow's final DEF had the same MD5 (``2eee0303…``) as the D6 build before it, and the built abstract and timing models equalled those in ``views/``. The run used the configuration's patience of 3 and took 54 min 28 s of wall time. Its largest process held 13.3 GB, and the machine's used memory, sampled every 30 s, stayed below 22.4 GB of 48 GB while the project's own checks ran beside it.
+
+.. code-block:: text
+
+   OPEN  slack        35 of 36 items passed, 1093 s
+   FAIL  record       0 of 1 items passed, 0 s
+   SIGNOFF FAIL qarb16 (not signed off): 28 passed; failed: record; open: slack;
+     not applicable: frozen, antenna, levels, faults
+
+The record check failed only on its pending row, which no longer had a miss under it once ``--record`` had written the derivative's figures into ``runs/signoff.csv``. The row was removed, and those figures were committed. The one open item is the reset path of the first full pass, now 1.5 ps short:
+
+.. code-block:: text
+
+    0.3040 ^ u_crossbar.final_data[43]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
+    0.8640 v input external delay
+    0.8834 v input9792/Y (BUFx3_ASAP7_75t_SL)
+    0.8892 ^ _094230_/Y (INVx2_ASAP7_75t_SL)
+    0.8892 ^ u_core_reset_sync.stage1$_DFF_P_/D (SDFHx2_ASAP7_75t_SL)
+    0.9090   max_delay
+   -0.0213   library setup time
+   -0.0015   slack (VIOLATED)
+
+The 560 ps port budget is counted from the clock arrival at a register of the tree (304.0 ps here), while the one-period bound on the synchronizer's input has no capture clock, so 24 ps are left inside the block for the 25 ps of input buffer, inverter and wire. The path passes at typical (+92.8 ps) and fast (+144.3 ps). It is left to the derivative's closure: a first synchronizer stage without scan, whose setup is about 10 ps shorter, or a tree with a lower insertion delay would close it, and either changes ``qarb`` too.
+
+=====================================  ======================  ======================
+Figure                                 D4, on D2               D7, on D6
+=====================================  ======================  ======================
+Verdict                                FAIL: slack, record     FAIL: record; open: slack
+Setup slack, func, slow                -0.8 ps                 -1.5 ps
+Hold slack, least                      +9.4 ps                 +5.2 ps
+Port register skew, core clock, slow   17.3 ps                 14.9 ps
+Clock-pin slew at typical              29.2 ps                 29.3 ps
+Static IR drop, VDD / VSS (estimate)   1.83% / 1.39%           1.83% / 1.39%
+Workload power (estimate)              144.4 mW                144.4 mW
+Mutants, all / control                 29 of 30 / 20 of 20     28 of 30 / 20 of 20
+Wall time                              1 h 28 min 35 s         54 min 28 s
+=====================================  ======================  ======================
+
+D4 ran on the earlier machine with other work beside it, so the wall times do not compare the layouts. The mutant draw differs between runs. D7's survivors are 22, queue 11's head-kind mutant that the first full pass describes, and 32, decode's header capture mutant, which ``make decode-mutant-proof`` proves equal at decode's outputs. Every other check passed, with coverage at 99.4% of lines and 99.1% of branches and the three bench figures at 1000, 32 and 2. The project's own checks were run at 16 queues on the same build and all passed with the figures of the table above: utilization 62.05%, SLVT share 3.9%, the floorplan check, the clock tree report in both modes, rule 7 with no fault, the LEF track check, the timing models within 2 ps at 85 arcs at each corner, equivalence, scan shift through 16 chains of 21,453 flops, the four-state run, the decode mutant proof, scan enable timing (least setup slack 8618.5 ps) and the hold buffer and hold step reports.
