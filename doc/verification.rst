@@ -184,7 +184,7 @@ all      29 of 30  26      27
 control  20 of 20  14      none
 =======  ========  ======  ==========
 
-At 16 queues the whole sign-off run of the derivative (run record qarb16 first full pass) caught 29 of 30 mutants, with three more proved equivalent by the sign-off command, and 20 of 20 in control logic, with 99.4% of lines and 99.1% of branches covered. Its survivor (22) sets ``kind == 3'd5`` to 0 in queue 11's head-kind logic. That turns the head kind of an abort word from 2 to 0, and the head kind is only ever compared with 1 (the port arbiter's draw-boundary test), so no output changes. The sign-off command's own proof of it ran out of time at that size, and no project proof was written for it. ``signoff run signoff/qarb.toml --only function`` on the same testbench gave the release figures above at 8 queues.
+At 16 queues the whole sign-off run of the derivative (run record qarb16 first full pass) caught 29 of 30 mutants, with three more proved equivalent by the sign-off command, and 20 of 20 in control logic, with 99.4% of lines and 99.1% of branches covered. Its survivor (22) sets ``kind == 3'd5`` to 0 in queue 11's head-kind logic. That turns the head kind of an abort word from 2 to 0, and the head kind is only ever compared with 1 (the port arbiter's draw-boundary test), so no output changes. The sign-off command's own proof of it ran out of time at that size, and no project proof was written for it. ``signoff run signoff/qarb.toml --only function`` on the same testbench gave the release figures above at 8 queues. The whole run on the derivative's rerouted layout (run record qarb16 clock skew and trunk layers) caught 28 of 30 with three more proved equivalent, and 20 of 20. Its draw holds mutant 22 again and decode's header capture mutant, which the decode proof below covers.
 
 Two of the 29 in the first draw end in a hang rather than a failed check. That draw differs from the one of the earlier whole sign-off run in one mutant: an inverted ``bell_take && bell_bad`` in decode's error queue has taken the place of an inverted bit of rename's ``table_slot``, so the mutants from 25 on carry numbers one higher than before. Because the numbers can move, each mutant is named below by its change as well.
 
