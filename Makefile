@@ -572,6 +572,40 @@ decode-mutant-proof-bad:
 		echo "decode-mutant-proof-bad: the proof failed as it must"; \
 	fi
 
+# Proof that the head kind mutant of queue 11 changes no output at 16 queues
+# The head kind leaves a queue only for the scheduler, so the proof compares one queue and the scheduler against a
+# copy with the mutated queue, with the other queues' head fields free. The clock gate takes a latch model there,
+# and both state banks return one free word in each step. Only a proof that ends in PASS counts.
+prove_head_kind = rm -rf $(2) && mkdir -p $(2) && \
+	cp rtl/qarb_queue.sv rtl/qarb_scheduler.sv rtl/qarb_port_arbiter.sv rtl/qarb_state_bank.sv rtl/qarb_clock_gate.sv $(2)/ && \
+	cp rtl/qarb_queue.sv $(2)/qarb_queue_mutant.sv && patch -s -d $(2) qarb_queue_mutant.sv < $(1) && \
+	cp tests/mutants/head_kind_miter.sv tests/mutants/clock_gate_proof_model.sv tests/mutants/state_bank_proof_model.sv \
+		tests/mutants/head_kind.sby $(2)/ && \
+	( cd $(2) && timeout 1500 sby -f head_kind.sby > sby.log 2>&1 )
+
+.PHONY: head-kind-mutant-proof head-kind-mutant-proof-bad
+head-kind-mutant-proof:
+	@echo "head-kind-mutant-proof: proving the head kind mutant of queue 11 equal to the RTL"
+	@if $(call prove_head_kind,tests/mutants/head_kind.patch,$(MUTANT_DIR)/head_kind) && \
+		grep -q "DONE (PASS" $(MUTANT_DIR)/head_kind/sby.log; then \
+		grep "summary: Elapsed clock time" $(MUTANT_DIR)/head_kind/sby.log; \
+		echo "head-kind-mutant-proof: PASS, no output of the queue but its head kind, and none of the scheduler, differs"; \
+	else \
+		tail -8 $(MUTANT_DIR)/head_kind/sby.log; echo "head-kind-mutant-proof: FAIL no proof"; exit 1; \
+	fi
+
+# Show that the proof fails on a queue that takes the abort word's head kind as a context load
+head-kind-mutant-proof-bad:
+	@echo "head-kind-mutant-proof-bad: proving a queue that gives the abort word the head kind of a load"
+	@if $(call prove_head_kind,tests/cases/head_kind_as_load.patch,$(MUTANT_DIR)/head_kind_as_load); then \
+		echo "head-kind-mutant-proof-bad: the proof passed a bad queue"; exit 1; \
+	else \
+		grep "failed assertion" $(MUTANT_DIR)/head_kind_as_load/sby.log; \
+		grep -q "DONE (FAIL" $(MUTANT_DIR)/head_kind_as_load/sby.log || \
+			{ tail -8 $(MUTANT_DIR)/head_kind_as_load/sby.log; echo "head-kind-mutant-proof-bad: the proof stopped for another reason"; exit 1; }; \
+		echo "head-kind-mutant-proof-bad: the proof failed as it must"; \
+	fi
+
 # Workload power by part
 # The run folder is the one that make signoff-run writes unless POWER_RUN names another.
 .PHONY: power-breakdown power-breakdown-bad
@@ -619,7 +653,7 @@ ci-flow: $(BUILD)/routed.odb
 # Builds the layout and its views, then runs the project's own checks and the whole sign-off. Every check runs
 # even when an earlier one fails, so that one run shows every failure, and the target fails if any did.
 SIGNOFF_CHECKS := utilization slvt-share check-floorplan clock-tree-report rule7-report lef-tracks model-check equivalence \
-	scan-shift four-state decode-mutant-proof scan-enable-timing hold-buffers hold-step signoff-run
+	scan-shift four-state decode-mutant-proof head-kind-mutant-proof scan-enable-timing hold-buffers hold-step signoff-run
 
 # Sign off every level
 # Each level is built and checked in turn, and the views of both levels are then read side by side.

@@ -151,7 +151,7 @@ The plan of ailanthus-qarb was reviewed against the requirements before design w
    * - DR-28
      - Bench, coverage, mutants and the flow at both levels on every landing came to about two hours, since the mutant check alone took over half an hour at 8 queues and the RTL is larger at 16.
      - medium
-     - Coverage and mutants run in CI at ``qarb`` alone, because both levels share the RTL and the testbench, and the derivative's run in ``make signoff``. The two levels run side by side in CI, each with its bench, its flow through detailed routing, ``--early``, the floorplan check, equivalence and its own checks.
+     - Coverage and mutants run in CI at ``qarb`` alone, because both levels share the RTL and the testbench, and the derivative's run in ``make signoff``. The two levels run side by side in CI, each with its bench, its flow through detailed routing, ``--early``, the floorplan check, equivalence and its own checks. The two mutant proofs run beside them.
      - The time of every step and of the whole run in the CI log.
 
 Suspected, not shown

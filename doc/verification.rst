@@ -184,7 +184,7 @@ all      29 of 30  26      27
 control  20 of 20  14      none
 =======  ========  ======  ==========
 
-At 16 queues the whole sign-off run of the derivative (run record qarb16 first full pass) caught 29 of 30 mutants, with three more proved equivalent by the sign-off command, and 20 of 20 in control logic, with 99.4% of lines and 99.1% of branches covered. Its survivor (22) sets ``kind == 3'd5`` to 0 in queue 11's head-kind logic. That turns the head kind of an abort word from 2 to 0, and the head kind is only ever compared with 1 (the port arbiter's draw-boundary test), so no output changes. The sign-off command's own proof of it ran out of time at that size, and no project proof was written for it. ``signoff run signoff/qarb.toml --only function`` on the same testbench gave the release figures above at 8 queues. The whole run on the derivative's rerouted layout (run record qarb16 clock skew and trunk layers) caught 28 of 30 with three more proved equivalent, and 20 of 20. Its draw holds mutant 22 again and decode's header capture mutant, which the decode proof below covers.
+At 16 queues the whole sign-off run of the derivative (run record qarb16 first full pass) caught 29 of 30 mutants, with three more proved equivalent by the sign-off command, and 20 of 20 in control logic, with 99.4% of lines and 99.1% of branches covered. Its survivor (22) sets ``kind == 3'd5`` to 0 in queue 11's head-kind logic. That turns the head kind of an abort word from 2 to 0, and the head kind is only ever compared with 1 (the port arbiter's test for a mapped context load), so no output changes. The sign-off command's own proof of it ran out of time at that size, and ``make head-kind-mutant-proof`` proves it (below). ``signoff run signoff/qarb.toml --only function`` on the same testbench gave the release figures above at 8 queues. The whole run on the derivative's rerouted layout (run record qarb16 clock skew and trunk layers) caught 28 of 30 with three more proved equivalent, and 20 of 20. Its draw holds mutant 22 again and decode's header capture mutant, which the decode proof below covers.
 
 Two of the 29 in the first draw end in a hang rather than a failed check. That draw differs from the one of the earlier whole sign-off run in one mutant: an inverted ``bell_take && bell_bad`` in decode's error queue has taken the place of an inverted bit of rename's ``table_slot``, so the mutants from 25 on carry numbers one higher than before. Because the numbers can move, each mutant is named below by its change as well.
 
@@ -198,6 +198,10 @@ Four mutants survived the earlier run. Three are now caught, and the fourth is p
 In mutant 27, ``consume`` is stuck at 1 in the ``consume && header`` enable of decode's packet capture. Yosys, with which the mutant check reads the RTL, gives the four registers of that block one enable, so the mutant captures all of ``packet_queue``, ``packet_boundary``, ``packet_start`` and ``context_slot`` in every cycle in which a header is due (``remaining`` is 0), not only when the header is taken. Each of the four is read only while a packet is in progress, through ``write_queue``, ``drop_queue``, the draw and disable update, the partial rollback and ``context_word_slot``, or else through the rollback queue and position, which the queues read only in cycles with ``ring_rollback_valid``. ``remaining`` leaves 0 only in a cycle in which a header is taken, where both designs capture the same values, and nothing is captured while it is not 0. The four registers therefore agree in every cycle in which they are read.
 
 ``make decode-mutant-proof`` proves this. It copies the decode RTL twice at run time, applies the mutant as a patch (``tests/mutants/header_capture.patch``) to one copy and runs a property check (``tests/mutants/decode_mutant.sby``, PDR) on a miter of the two (``tests/mutants/decode_miter.sv``). The miter compares every output of decode in every cycle, the rollback queue and position in the cycles with ``ring_rollback_valid``, from a start of zeros under any inputs. The proof ended in PASS in three runs, after 196 s, 247 s and 204 s. ``make decode-mutant-proof-bad`` runs the same proof on a decode that captures in every cycle (``tests/cases/decode_capture_every_cycle.patch``), and it fails on ``context_word_slot`` at step 4 after 9 s. A proof that times out after 20 minutes fails the target. The project's equivalence checker was tried first on the same pair, with the rollback outputs masked by their valid, and gave no answer after 6 and 10 minutes in its two sequential modes, because the captured registers of the two copies differ in states in which nothing reads them.
+
+In mutant 22, the queue's head kind register takes 0 where the RTL gives 2, for an abort word at the head of queue 11. The queue never reads its own head kind, and in the top module ``head_kind`` joins only the queues' outputs to the scheduler's input, which was read in the RTL and is not checked by a tool. The scheduler passes each head kind to its port arbiter, which reads it only in ``head_kind[i] == KIND_LOAD`` (1). Both 0 and 2 differ from 1, so every output of the scheduler is the same.
+
+``make head-kind-mutant-proof`` proves this at 16 queues. It copies the queue RTL twice, applies the mutant as a patch (``tests/mutants/head_kind.patch``) to one copy and runs a property check (``tests/mutants/head_kind.sby``, k-induction over three steps) on a miter (``tests/mutants/head_kind_miter.sv``). Each side of the miter is queue 11 and a scheduler, with the other fifteen queues' head fields as free inputs shared by both sides, so the proof holds for anything that the rest of the block does. The miter compares every output of the queue but its head kind, and every output of the scheduler, in every step. For the induction it also requires every other register of the queue, both schedulers' registers and the clock gate's latch to agree, and the mutant's head kind to be the original's with 2 read as 0. The clock is modelled, and the queue's clock gate takes a latch model (``tests/mutants/clock_gate_proof_model.sv``), so the gated registers take only the edges of enabled cycles. Each side's state bank returns one free word, the same for both, in each step (``tests/mutants/state_bank_proof_model.sv``), and the miter requires both queues to drive their banks alike. Real banks driven alike return the same words, so this covers them. Both sides start from zeros. The proof ended in PASS in three runs, after 48 s, 46 s and 45 s. ``make head-kind-mutant-proof-bad`` runs the same proof on a queue that gives an abort word the head kind of a context load (``tests/cases/head_kind_as_load.patch``), and it fails at step 1 on the head kind comparison after 4 s. A proof that times out after 20 minutes fails the target. A first form of the miter, without the state comparisons and with both banks modelled in full, timed out in PDR after 20 minutes.
 
 What is not checked
 -------------------

@@ -1,0 +1,20 @@
+// Clock gate cell for the proofs
+// The enable is latched while the clock is low, so the gated registers take only the edges of enabled cycles.
+module ICGx1_ASAP7_75t_L (
+    output logic GCLK,
+    input  logic ENA,
+    input  logic SE,
+    input  logic CLK
+);
+
+    logic enable_latched;
+
+    always_latch begin
+        if (!CLK) begin
+            enable_latched = ENA | SE;
+        end
+    end
+
+    assign GCLK = CLK & enable_latched;
+
+endmodule
