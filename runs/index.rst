@@ -41,8 +41,10 @@ E4   16      GDS             +4.1        0     +9.3       0         0           
 E5   16      GDS             +4.1        0     +6.9       0         0           48,978      qarb16-clock-reroute
 D6   16      GDS and views   +4.4        0     +6.2       0         0           48,978      qarb16-clock-reroute
 D7   16      whole sign-off  -1.5        -1.5  +5.2       0         0           48,978      qarb16-clock-reroute
+D8   16      whole sign-off  -1.5        -1.5  +5.2       0         0           48,978      qarb16-clock-reroute
 T1   16      GDS             +37.5       0     +3.3       0         0           48,978      qarb16-reset-trial
 T2   8       GDS and views   +15.6       0     +5.1       0         0           38,665      qarb16-reset-trial
+T3   16      SDC on D6       +19.5       0     +5.2       0         0           48,978      qarb16-reset-trial
 ===  ======  ==============  ==========  ====  =========  ========  ==========  ==========  ===================
 
-GR marks slack read at global routing, before detailed routing stopped. The G rows give the layout's own timing in layout mode at the end of the flow, and G1, G2 and G5 missed the 60 ps core skew (record Register clock gating and hold recovery). Overflow counts gcell edges short of tracks at the end of global routing, and n/r marks a log that was not read before it was overwritten. S2, the run with ``--record`` on the layout of S1, is in the record of S1. S4 is the whole sign-off on G4, which failed the crossing check, and S5 the run with ``--record`` on G7. The D rows are the 16-queue derivative ``qarb16``: D1 placed the first outline, which was resized before any other run, R1 and R1b are the two placements of the rename comparison (free, and held beside the retire pins), D2 and D3 are the full layouts with rename free and held, D4 is the whole sign-off on D2 and D5 the whole sign-off on D3. The flow builds D2: D3 pulled decode and the ingress logic out of the west strip, and its region was taken out of the flow again. D2 and D3 give the layout's own timing in layout mode at the end of the flow, like the G rows. E1 to E5 are trials of the routed repair on the routed layout of D2, and D6 is the layout that the flow builds with the repair that was kept (record qarb16 clock skew and trunk layers). Their timing is the routed repair's own in layout mode, and E1 and E3 were stopped in the repair, with the figures of their last round. D7 is the whole sign-off on D6, with ``--record``. T1 and T2 are trial layouts of an RTL change that was not committed, at 16 and 8 queues. T1's timing is the sign-off's, from ``--only slack,electrical``, and T2's the flow's own in layout mode (record qarb16 reset path trial).
+GR marks slack read at global routing, before detailed routing stopped. The G rows give the layout's own timing in layout mode at the end of the flow, and G1, G2 and G5 missed the 60 ps core skew (record Register clock gating and hold recovery). Overflow counts gcell edges short of tracks at the end of global routing, and n/r marks a log that was not read before it was overwritten. S2, the run with ``--record`` on the layout of S1, is in the record of S1. S4 is the whole sign-off on G4, which failed the crossing check, and S5 the run with ``--record`` on G7. The D rows are the 16-queue derivative ``qarb16``: D1 placed the first outline, which was resized before any other run, R1 and R1b are the two placements of the rename comparison (free, and held beside the retire pins), D2 and D3 are the full layouts with rename free and held, D4 is the whole sign-off on D2 and D5 the whole sign-off on D3. The flow builds D2: D3 pulled decode and the ingress logic out of the west strip, and its region was taken out of the flow again. D2 and D3 give the layout's own timing in layout mode at the end of the flow, like the G rows. E1 to E5 are trials of the routed repair on the routed layout of D2, and D6 is the layout that the flow builds with the repair that was kept (record qarb16 clock skew and trunk layers). Their timing is the routed repair's own in layout mode, and E1 and E3 were stopped in the repair, with the figures of their last round. D7 is the whole sign-off on D6, with ``--record``, and D8 the next whole sign-off on D6, without it. T1 and T2 are trial layouts of an RTL change that was not committed, at 16 and 8 queues. T1's timing is the sign-off's, from ``--only slack,electrical``, and T2's the flow's own in layout mode. T3 is the sign-off's timing of D6 with the reset pins' input delays taken out of the constraints, which were not committed (record qarb16 reset path trial).

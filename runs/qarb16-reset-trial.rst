@@ -44,3 +44,14 @@ Outcome
 -------
 
 The inversion alone closes the reset path, but it also changes the 8-queue netlist, so ``qarb`` would need a whole sign-off at the new commit, and at 16 queues its new layout misses the skew and loses port buffers. The RTL is left as frozen. Before a change of this kind is taken, the flow needs two fixes that T1 shows: the routed repair must also treat early SRAM clock pins, not only late gates, and the flow's repair steps must keep the port buffers.
+
+Constraint trial (T3)
+---------------------
+
+The constraints give the reset pins the 560 ps input delay of every other functional input, counted from the mean clock arrival, beside the one-period bound (``set_max_delay 909 -ignore_clock_latency``) from each pin to its synchronizer's first stage. The specification gives the reset pins no budget: the integration notes say that they may be asserted and released at any time, and list no budget for them (ailanthus-qarb integration notes, sections Resets and Port budgets). The bound's own reason is the wire inside the block. T3 took the two ``set_input_delay`` pairs of the reset pins out of the functional mode, in a scratch copy of this commit, and kept the bound and the hold false path. ``signoff run signoff/qarb16.toml --only sdc,constrained,slack`` on D6 then gave:
+
+- ``sdc``: 23 of 23 items passed, so the sign-off holds the reset pins to no port budget of the limits.
+- ``constrained``: 19 of 19 items passed, with the note that both reset pins are timed by the maximum delay alone, as in D7.
+- ``slack``: 36 of 37 items passed. The one failure is the pending row, which no longer matches a failing path. Setup slack is +19.5 ps (a path between registers) and hold slack +5.2 ps, as in D7.
+
+T3 needs no new layout. It was not committed, because the same constraints serve ``qarb``, whose recorded setup figure comes from the same kind of path, and the closure of the derivative is a later step that signs both levels off again.
