@@ -116,6 +116,18 @@ Mutants, all / control                 29 of 30 / 20 of 20     28 of 30 / 20 of 
 Wall time                              1 h 28 min 35 s         54 min 28 s
 =====================================  ======================  ======================
 
-D4 ran on the earlier machine with other work beside it, so the wall times do not compare the layouts. The mutant draw differs between runs. D7's survivors are 22, queue 11's head-kind mutant that the first full pass describes, and 32, decode's header capture mutant, which ``make decode-mutant-proof`` proves equal at decode's outputs. Every other check passed, with coverage at 99.4% of lines and 99.1% of branches and the three bench figures at 1000, 32 and 2. The project's own checks were run at 16 queues on the same build and all passed with the figures of the table above: utilization 62.05%, SLVT share 3.9%, the floorplan check, the clock tree report in both modes, rule 7 with no fault, the LEF track check, the timing models within 2 ps at 85 arcs at each corner, equivalence, scan shift through 16 chains of 21,453 flops, the four-state run, the decode mutant proof, scan enable timing (least setup slack 8618.5 ps) and the hold buffer and hold step reports.
+D4 ran on the earlier machine with other work beside it, so the wall times do not compare the layouts. The mutant draw differs between runs. D7's survivors are 22, queue 11's head-kind mutant that the first full pass describes, which ``make head-kind-mutant-proof`` (added later) proves equal at the outputs of the queue and the scheduler, and 32, decode's header capture mutant, which ``make decode-mutant-proof`` proves equal at decode's outputs. Every other check passed, with coverage at 99.4% of lines and 99.1% of branches and the three bench figures at 1000, 32 and 2. The project's own checks were run at 16 queues on the same build and all passed with the figures of the table above: utilization 62.05%, SLVT share 3.9%, the floorplan check, the clock tree report in both modes, rule 7 with no fault, the LEF track check, the timing models within 2 ps at 85 arcs at each corner, equivalence, scan shift through 16 chains of 21,453 flops, the four-state run, the decode mutant proof, scan enable timing (least setup slack 8618.5 ps) and the hold buffer and hold step reports.
 
 ``.ci/run`` on a fresh clone of commit ``6cf8a74``, with an empty home folder and no other work beside it, passed all 28 steps in 872 s. Its final DEFs had the MD5 of release 1.1 for ``qarb`` and of D6 for ``qarb16``, and its routed slack step found the reset path 1.6 ps short before the routed repair and passed it as the listed miss.
+
+Whole run without record (D8)
+-----------------------------
+
+D8 is ``signoff run signoff/qarb16.toml -j 4`` (patience 3, no ``--record``) on the build of commit ``9d46a4f``, whose final DEF is D6's (MD5 ``2eee0303…``), with a test run of the sign-off's constraint checks on a scratch copy beside it for part of the time. It took 52 min 1 s. Its peak memory was not sampled. Its last line:
+
+.. code-block:: text
+
+   SIGNOFF OPEN qarb16 (not signed off): 29 passed; open: slack; not applicable: frozen, antenna, levels, faults
+
+The record check passed 18 of 18 items, so every figure that D7 recorded came out the same, and the one open item is the reset path above, at -1.5 ps. Hold was +5.2 ps, coverage 99.4% of lines and 99.1% of branches, mutants 28 of 30 with the same two survivors as D7 and 20 of 20 in control logic, static IR drop 1.83% and workload power 144.4 mW (both estimates), and the deck found no DRC violation.
+

@@ -131,7 +131,7 @@ Timing                      setup/func/SS: one endpoint, the raw ``core_rst_n`` 
 Project                     record: the derivative had no row in ``runs/signoff.csv``
 ==========================  ==========================================================================
 
-Everything else passed: the bench, gate-level runs on the synthesized and final netlists from three random starts and from all ones, coverage (99.4% of lines, 99.1% of branches), mutants (29 of 30 with three more proved equivalent, 20 of 20 in control logic), equivalence and the RTL comparison (567 of 567 outputs, 21,464 of 21,469 register next states proved and the five slot registers of rename matched over 64 random runs of 20,000 cycles), crossings, placement, routing, DRC (the deck's 258 rules on 105 of the die's 522 windows, which the command draws, with 71,881 markers in 14 rules that stock blocks break too and that it does not judge), LVS by metal trace, the grid and static IR drop (1.83% on VDD and 1.39% on VSS, estimates), electrical rules, clocks (29.2 ps clock slew at typical, port register skew 17.3 ps), constraints and the three goals. Hold was +9.4 ps. Workload power was 144.4 mW, of which 129.6 mW is the 24 SRAMs as their Liberty and the limits' 3 and 6 mW state them, an estimate. The surviving mutant (22) sets ``kind == 3'd5`` to 0 in queue 11's head-kind logic, which turns an abort word's head kind from 2 to 0, and ``head_kind`` is only ever compared with 1, so it changes no output. The sign-off's own proof of it ran out of time at this size.
+Everything else passed: the bench, gate-level runs on the synthesized and final netlists from three random starts and from all ones, coverage (99.4% of lines, 99.1% of branches), mutants (29 of 30 with three more proved equivalent, 20 of 20 in control logic), equivalence and the RTL comparison (567 of 567 outputs, 21,464 of 21,469 register next states proved and the five slot registers of rename matched over 64 random runs of 20,000 cycles), crossings, placement, routing, DRC (the deck's 258 rules on 105 of the die's 522 windows, which the command draws, with 71,881 markers in 14 rules that stock blocks break too and that it does not judge), LVS by metal trace, the grid and static IR drop (1.83% on VDD and 1.39% on VSS, estimates), electrical rules, clocks (29.2 ps clock slew at typical, port register skew 17.3 ps), constraints and the three goals. Hold was +9.4 ps. Workload power was 144.4 mW, of which 129.6 mW is the 24 SRAMs as their Liberty and the limits' 3 and 6 mW state them, an estimate. The surviving mutant (22) sets ``kind == 3'd5`` to 0 in queue 11's head-kind logic, which turns an abort word's head kind from 2 to 0, and ``head_kind`` is only ever compared with 1, so it changes no output. The sign-off's own proof of it ran out of time at this size. A later commit adds ``make head-kind-mutant-proof``, which proves it equal to the RTL at the outputs of the queue and the scheduler (ailanthus-qarb verification, section Mutants).
 
 ``signoff run signoff/qarb.toml --only function`` ran beside it with the same RTL and testbench, in 11 min 8 s, and passed design, bench, gate-level runs, coverage (99.4% and 99.1%) and mutants (29 of 30 with two more proved equivalent, 20 of 20), the figures of release 1.1.
 
