@@ -131,3 +131,4 @@ D8 is ``signoff run signoff/qarb16.toml -j 4`` (patience 3, no ``--record``) on 
 
 The record check passed 18 of 18 items, so every figure that D7 recorded came out the same, and the one open item is the reset path above, at -1.5 ps. Hold was +5.2 ps, coverage 99.4% of lines and 99.1% of branches, mutants 28 of 30 with the same two survivors as D7 and 20 of 20 in control logic, static IR drop 1.83% and workload power 144.4 mW (both estimates), and the deck found no DRC violation.
 
+``.ci/run`` on a fresh clone of commit ``ea711a0``, with an empty home folder and no other work beside it, passed all 30 steps in 1002 s, the two mutant proofs among them (158 s and 66 s). Its final DEFs had the MD5 of release 1.1 for ``qarb`` and of D6 for ``qarb16``.
