@@ -54,4 +54,6 @@ The constraints give the reset pins the 560 ps input delay of every other functi
 - ``constrained``: 19 of 19 items passed, with the note that both reset pins are timed by the maximum delay alone, as in D7.
 - ``slack``: 36 of 37 items passed. The one failure is the pending row, which no longer matches a failing path. Setup slack is +19.5 ps (a path between registers) and hold slack +5.2 ps, as in D7.
 
-T3 needs no new layout. It was not committed, because the same constraints serve ``qarb``, whose recorded setup figure comes from the same kind of path, and the closure of the derivative is a later step that signs both levels off again.
+The same change cannot yet be built. In a scratch copy of commit ``12c19b0``, ``make final`` stopped at the floorplan stage of both levels, where the flow reads its constraints strictly (``check_setup``): it found the two reset pins without an input delay, and the first stages of their synchronizers as endpoints that no clocked path reaches, since a bound from an unclocked pin alone does not count there. The flow's check would have to accept an input that only a maximum delay bounds, and name those two pins, before the change can be taken.
+
+It was not committed, because the same constraints serve ``qarb``, whose recorded setup figure comes from the same kind of path, because the flow's check stops on it, and because the closure of the derivative is a later step that signs both levels off again.
