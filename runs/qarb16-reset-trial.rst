@@ -56,4 +56,4 @@ The constraints give the reset pins the 560 ps input delay of every other functi
 
 The same change cannot yet be built. In a scratch copy of commit ``12c19b0``, ``make final`` stopped at the floorplan stage of both levels, where the flow reads its constraints strictly (``check_setup``): it found the two reset pins without an input delay, and the first stages of their synchronizers as endpoints that no clocked path reaches, since a bound from an unclocked pin alone does not count there. The flow's check would have to accept an input that only a maximum delay bounds, and name those two pins, before the change can be taken.
 
-It was not committed, because the same constraints serve ``qarb``, whose recorded setup figure comes from the same kind of path, because the flow's check stops on it, and because the closure of the derivative is a later step that signs both levels off again.
+It was not committed, because the same constraints serve ``qarb``, which would then need its whole sign-off again (its layout's own least setup slack was on the same path in release 1.1), because the flow's check stops on it, and because the closure of the derivative is a later step that signs both levels off again.
