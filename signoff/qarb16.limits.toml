@@ -109,3 +109,20 @@ max = 32
 [[goal]]
 figure = "bench_max_switch_idle_cycles"
 max = 2
+
+# Outline fixed at RTL freeze: a 1.6:1 core sized for 62% starting
+# utilization at 16 queues, inside a die of 284.256 x 179.280 um.
+[[goal]]
+figure = "die_area_um2"
+min = 50961.1
+max = 50961.7
+
+[[goal]]
+figure = "die_width_um"
+min = 284.251
+max = 284.261
+
+[[goal]]
+figure = "die_height_um"
+min = 179.275
+max = 179.285
