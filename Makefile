@@ -248,6 +248,24 @@ check-floorplan: $(BUILD)/placed.def
 	DEF_FILE=$(BUILD)/placed.def $(call run_layout,scripts/check_floorplan.tcl,$(BUILD)/check_floorplan.log)
 	@grep "^check_floorplan:" $(BUILD)/check_floorplan.log
 
+# Show that the flow's constraint check fails on bad inputs
+# An input with no delay and no bound, and an input bounded to one of the endpoints that it reaches, must each stop
+# the check that every layout stage runs. The functional constraints must pass it.
+.PHONY: constraints-check-bad
+constraints-check-bad: $(NETLIST)
+	@mkdir -p $(BUILD)/bad
+	SDC_UNDER_TEST=constraints/func.sdc $(call run_layout,scripts/read_constraints.tcl,$(BUILD)/bad/constraints_good.log)
+	@grep -h "^checks: asynchronous\|^read_constraints:" $(BUILD)/bad/constraints_good.log
+	@for case in unbounded stray; do \
+		if SDC_UNDER_TEST=tests/cases/bad_constraints_$$case.sdc \
+			$(call layout_command,scripts/read_constraints.tcl,$(BUILD)/bad/constraints_$$case.log); then \
+			echo "constraints-check-bad: the check passed $$case constraints"; exit 1; \
+		fi; \
+		grep -h "constraints: .*\(gaps\|also reaches\)" $(BUILD)/bad/constraints_$$case.log || \
+			{ tail -5 $(BUILD)/bad/constraints_$$case.log; echo "constraints-check-bad: the check stopped without a verdict"; exit 1; }; \
+		echo "constraints-check-bad: the check failed on $$case constraints as it must"; \
+	done
+
 # Show that the check fails on a bad floorplan
 check-floorplan-bad: $(BUILD)/placed.def
 	@mkdir -p $(BUILD)/bad

@@ -1,14 +1,13 @@
 # Reset inputs
-
+# The reset pins are asynchronous and have no port budget: they may change at any time, and each is bounded only by
+# its one-period maximum delay to its synchronizer's first stage below. In shift mode both pins are held inactive by
+# case analysis, and the shift budget stands only so that the mode's inputs all carry one.
 if {$qarb_mode eq "shift"} {
-    set reset_budget 2500
-} else {
-    set reset_budget 560
+    set_input_delay {*}$core -max 2500 [get_ports core_rst_n]
+    set_input_delay {*}$core -min 0 [get_ports core_rst_n]
+    set_input_delay {*}$fabric -max 2500 [get_ports fabric_rst_n]
+    set_input_delay {*}$fabric -min 0 [get_ports fabric_rst_n]
 }
-set_input_delay {*}$core -max $reset_budget [get_ports core_rst_n]
-set_input_delay {*}$core -min 0 [get_ports core_rst_n]
-set_input_delay {*}$fabric -max $reset_budget [get_ports fabric_rst_n]
-set_input_delay {*}$fabric -min 0 [get_ports fabric_rst_n]
 
 # Raw core reset
 # core_rst_n is asynchronous and feeds only the first stage of its synchronizer. One core period bounds its wire.
