@@ -7,6 +7,23 @@ source flow/clock_rules.tcl
 set_routing_layers -signal M2-M7 -clock M6-M7
 apply_clock_rules
 
+# Signal nets named in a violation report
+# Each marker's sources line names nets and instances. Supply nets are left out, since they are not routed here.
+proc violation_nets {report} {
+    set file [open $report]
+    set nets {}
+    foreach line [split [read $file] \n] {
+        if {![regexp {^\s*srcs:} $line]} continue
+        foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+            if {$name ni {VDD VSS}} { lappend nets $name }
+        }
+    }
+    close $file
+    set nets [lsort -unique $nets]
+    if {![llength $nets]} { error "violation_nets: no signal net named in $report" }
+    return $nets
+}
+
 # Route in detail
 detailed_route -output_drc $::env(OUT_DIR)/route_drc.rpt -droute_end_iter 64 -verbose 1
 
@@ -21,6 +38,25 @@ if {$antennas} {
 
 # Count what is left
 set violations [count_route_violations]
+
+# Reroute nets with violations left
+# The router's own rounds can leave a marker where a wire reaches a block's pin at the block's edge beside the
+# block's supply shapes (seen at the state banks' M4 pins at 16 queues). Each signal net named in a marker loses its
+# wire and is routed again once, so that the router picks its pin access afresh. A route that is still dirty stops.
+if {$violations} {
+    set marked [violation_nets $::env(OUT_DIR)/route_drc.rpt]
+    puts "detailed_route: rerouting [llength $marked] nets named in $violations violations: $marked"
+    global_route -start_incremental
+    foreach name $marked {
+        set net [[ord::get_db_block] findNet $name]
+        if {$net eq "NULL"} { error "detailed_route: no net $name from the violation report" }
+        odb::dbWire_destroy [$net getWire]
+    }
+    apply_clock_rules
+    global_route -end_incremental
+    detailed_route -output_drc $::env(OUT_DIR)/route_drc.rpt -droute_end_iter 64 -verbose 1
+    set violations [count_route_violations]
+}
 
 # Reroute nets with wiring faults
 # The router can leave a ring of wire that its own cleanup does not open (once on a scan enable net). Such a net
