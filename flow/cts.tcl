@@ -302,6 +302,49 @@ for {set round 0} {$round < 16} {incr round} {
     if {!$moved} break
     estimate_parasitics -placement
 }
+
+# Take back steps that overshoot
+# The steps above only speed an SRAM up, and one step can land it well ahead of its plan (a BUFx6f 14 ps early where
+# the BUFx4 was 8 ps late). An SRAM ahead of its plan by more than the tolerance is the earliest sink of the block
+# and sets the skew, so it goes back one size at a time while that brings it nearer to its plan.
+set settled {}
+for {set round 0} {$round < 4} {incr round} {
+    set trials {}
+    foreach entry $sram_buffers {
+        lassign $entry inst buffer nets
+        if {[dict exists $settled [$inst getName]]} continue
+        set size [lsearch $sram_sizes [[$buffer getMaster] getName]]
+        if {$size <= 0} continue
+        set target [expr {[median [lmap register [dict get $sram_drivers [$inst getName]] {
+            pin_arrival [$register findITerm CLK] }]] - $sram_lead}]
+        set arrivals {}
+        foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+            if {![$iterm isOutputSignal]} { lappend arrivals [pin_arrival $iterm] }
+        }
+        set arrival [tcl::mathfunc::max {*}$arrivals]
+        if {$arrival >= $target - $sram_tolerance} continue
+        lappend trials [list $inst $buffer $size $target $arrival]
+        $buffer swapMaster [$db findMaster [lindex $sram_sizes [expr {$size - 1}]]]
+    }
+    if {![llength $trials]} break
+    estimate_parasitics -placement
+    foreach trial $trials {
+        lassign $trial inst buffer size target before
+        set arrivals {}
+        foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+            if {![$iterm isOutputSignal]} { lappend arrivals [pin_arrival $iterm] }
+        }
+        set after [tcl::mathfunc::max {*}$arrivals]
+        if {abs($after - $target) < abs($before - $target)} {
+            puts [format "cts: %s goes back to %s, %.1f ps for %.1f, planned %.1f ps" [$inst getName] \
+                [regsub {_ASAP7.*} [lindex $sram_sizes [expr {$size - 1}]] ""] $after $before $target]
+        } else {
+            $buffer swapMaster [$db findMaster [lindex $sram_sizes $size]]
+            dict set settled [$inst getName] 1
+        }
+    }
+    estimate_parasitics -placement
+}
 report_clock_skew -setup
 report_clock_latency
 

@@ -207,8 +207,23 @@ for {set round 0} {$round < 3} {incr round} {
                 }
             }
         }
+        # Take the trunk above the gate too
+        # The nets from the clock's root buffer down to the gate's clock pin are the gate's share of the tree.
+        set pin [[$block findInst $name] findITerm CLK]
+        for {set depth 0} {$depth < 32} {incr depth} {
+            set net [$pin getNet]
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+            }
+            if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} break
+            lappend nets $net
+            incr found
+            set pin [$driver findITerm A]
+        }
         puts "eco: $name has $count late sinks, $found nets routed again"
     }
+    set nets [lsort -unique $nets]
     reroute_nets $nets
     extract_parasitics -ext_model_file $rules
     write_spef $::env(OUT_DIR)/routed.spef
