@@ -86,10 +86,10 @@ proc reroute_nets {nets} {
 
 # List the signal nets beside a trunk's low pieces
 # Every signal net of a cell within a micron and a half of such a piece is returned.
-proc nets_beside {net} {
+proc nets_beside {net {scale 1}} {
     set block [ord::get_db_block]
     set limit [expr {round(0.5 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
-    set margin [expr {3 * $limit}]
+    set margin [expr {3 * $limit * $scale}]
     set boxes {}
     set iterator [odb::dbWireShapeItr]
     set shape [odb::dbShape]
@@ -118,22 +118,24 @@ proc nets_beside {net} {
 # Reroute clock nets that left their layers
 # Each round checks every clock net again, because a reroute can push a neighbouring trunk off its layers. A trunk
 # that keeps its low piece through a round is routed again together with the signal nets beside that piece, which
-# may hold the tracks that its pin needs.
+# may hold the tracks that its pin needs: those within 1.5 um the first time, and a band 1.5 um wider each time the
+# same trunk is found off its layers again, since the tracks that it needs can be held by nets further out.
 proc settle_layers {} {
     set seen {}
-    for {set round 0} {$round < 4} {incr round} {
+    for {set round 0} {$round < 8} {incr round} {
         set strays [stray_clock_nets]
-        if {![llength $strays] || $round == 3} break
+        if {![llength $strays] || $round == 7} break
         set nets $strays
         foreach net $strays {
             if {[dict exists $seen [$net getName]] && [low_pieces $net]} {
-                set beside [nets_beside $net]
-                puts "eco: [$net getName] is routed again with [llength $beside] signal nets beside it"
+                set scale [dict get $seen [$net getName]]
+                set beside [nets_beside $net $scale]
+                puts "eco: [$net getName] is routed again with [llength $beside] signal nets within [expr {1.5 * $scale}] um"
                 lappend nets {*}$beside
             }
-            dict set seen [$net getName] 1
+            dict incr seen [$net getName]
         }
-        reroute_nets $nets
+        reroute_nets [lsort -unique $nets]
     }
     return [llength $strays]
 }
@@ -234,7 +236,22 @@ for {set round 0} {$round < 3} {incr round} {
 
 # Settle the layers once more
 # The subtrees routed again can leave their layers in turn.
-if {[dict size $rerouted] && [settle_layers]} {
+if {[dict size $rerouted]} { settle_layers }
+
+# Repair what the clock reroutes moved
+# Routing a clock net again moves its sinks' arrivals, and hold on short paths can fail by a few picoseconds. The
+# routed repair runs once more then, and the layers are settled again after it.
+extract_parasitics -ext_model_file $rules
+write_spef $::env(OUT_DIR)/routed.spef
+read_spef -corner slow $::env(OUT_DIR)/routed.spef
+read_spef -corner fast $::env(OUT_DIR)/routed.spef
+if {[dict size $rerouted] && ([corner_slack slow max] < 0 || [corner_slack fast min] < 0)} {
+    puts [format "eco: after the clock reroutes setup %.1f ps, hold %.1f ps" [corner_slack slow max] [corner_slack fast min]]
+    repair_routed $rules
+    apply_clock_rules
+    settle_layers
+}
+if {[llength [stray_clock_nets]]} {
     puts "eco: clock nets are left off their layers"
 }
 extract_parasitics -ext_model_file $rules
