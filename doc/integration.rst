@@ -148,7 +148,7 @@ Port                Clock           Arc    Slow, model  Slow, block  Fast, model
 Resets
 ------
 
-``core_rst_n`` and ``fabric_rst_n`` are active low and may be asserted and released at any time. Each feeds only its own two-stage synchronizer, and every register resets synchronously, so the clocks must run while a reset is asserted. A reset pulse must last at least one period of its own clock.
+``core_rst_n`` and ``fabric_rst_n`` are active low and may be asserted and released at any time. Each feeds only its own two-stage synchronizer, and every register resets synchronously, so the clocks must run while a reset is asserted. A reset pulse must last at least three periods of its own clock: 2.73 ns for ``core_rst_n`` and 3.75 ns for ``fabric_rst_n``. The block's wire from each pin to its synchronizer is bounded to 909 ps, so a pulse reaches the synchronizer shortened by less than one period, and what is left spans a whole clock edge with the first stage's setup and hold window. The reasoning is in the specification (ailanthus-qarb specification, section Clocks, resets and modes).
 
 =====================  ==================================================================
 Case                   What you must do
@@ -175,7 +175,7 @@ A fabric reset alone drops ``cmd_ready`` and ``doorbell_ready`` within three fab
 Port budgets
 ------------
 
-Each interface's budget is the external delay that the block's constraints allow, counted from the mean clock arrival at the port registers. It applies to every signal of the interface in both directions, with a minimum external delay of 0.
+Each interface's budget is the external delay that the block's constraints allow, counted from the mean clock arrival at the port registers. It applies to every signal of the interface in both directions, with a minimum external delay of 0. The reset pins have no budget, since they are asynchronous: the block's constraints bound only the path inside the block from each reset pin to the first stage of its synchronizer, to 909 ps without clock latency, with no hold check on it. The chip may drive them with any delay.
 
 =======================  ================  =========  =======================================
 Interface                Clock             Budget     Ports

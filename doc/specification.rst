@@ -262,7 +262,7 @@ shift         mode                    scan shift, ``scan_en`` held at 1, both re
                                       inactive
 ============  ======================  ================================================
 
-Only the ingress FIFOs' write sides, the packet-length tracker and the fabric half of the reset control run on ``fabric_clk``. Every register resets synchronously from its own domain's synchronized reset, because the kit's scan flop has no asynchronous reset. The raw reset pins feed only the reset synchronizers. A reset pulse must last at least one period of its own clock. Every crossing goes through a ``qarb_sync`` of two stages, or is FIFO data qualified by a synchronized Gray pointer.
+Only the ingress FIFOs' write sides, the packet-length tracker and the fabric half of the reset control run on ``fabric_clk``. Every register resets synchronously from its own domain's synchronized reset, because the kit's scan flop has no asynchronous reset. The raw reset pins feed only the reset synchronizers. They are asynchronous inputs with no port budget: the block bounds only its own wire from each pin to the first stage of its synchronizer, to one core period (909 ps, counted without clock latency), and that stage has no hold check. A reset pulse must last at least three periods of its own clock (2.73 ns for ``core_rst_n``, 3.75 ns for ``fabric_rst_n``). The pulse reaches the first stage shortened by at most the spread of the wire's delays, which the bound keeps under 909 ps, so under one period of either clock. A pulse of more than one period at the first stage spans a whole clock edge together with the stage's setup and hold window, which is some tens of picoseconds, and is sampled cleanly at that edge even where the edge before it falls in the window and the stage resolves either way. One period at the pin can fall between two edges, or put its only edge in that window, and so can be missed. Every crossing goes through a ``qarb_sync`` of two stages, or is FIFO data qualified by a synchronized Gray pointer.
 
 Power-up
 --------
