@@ -654,8 +654,9 @@ $(BUILD)/routed.png: $(FINAL)/qarb.def scripts/picture.tcl
 
 # Small picture for the README, cells coloured by unit
 # It is committed, so it is remade only on request.
+DOC_PICTURE := $(if $(filter qarb16,$(LEVEL)),doc/layout_qarb16.png,doc/layout.png)
 doc-picture: $(FINAL)/qarb.def scripts/unit_picture.py
-	DEF_FILE=$< IMAGE_FILE=doc/layout.png $${PYTHON_EXE:-python3} scripts/unit_picture.py > $(BUILD)/doc_picture.log 2>&1 \
+	DEF_FILE=$< IMAGE_FILE=$(DOC_PICTURE) $${PYTHON_EXE:-python3} scripts/unit_picture.py > $(BUILD)/doc_picture.log 2>&1 \
 	    || { tail -5 $(BUILD)/doc_picture.log; exit 1; }
 	@grep "^unit_picture: \(group\|grey\|wrote\)" $(BUILD)/doc_picture.log
 
