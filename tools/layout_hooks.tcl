@@ -59,8 +59,8 @@ proc check_route {report} {
 }
 
 # Repair a routed design
-# Each round reroutes and extracts only what it changed.
-proc repair_routed {rules} {
-    repair_routed_timing -rounds 3 -extract_args [list -ext_model_file $rules] \
+# Each round reroutes and extracts only what it changed. Hold is repaired up to the margin given, in ps.
+proc repair_routed {rules {hold_margin 0}} {
+    repair_routed_timing -rounds 3 -extract_args [list -ext_model_file $rules] -hold_margin $hold_margin \
         -repair_args {-skip_pin_swap} -hold_args {-skip_pin_swap}
 }
