@@ -28,9 +28,12 @@ set hold [corner_slack fast min]
 puts [format "eco: routed setup %.1f ps, hold %.1f ps" $setup $hold]
 
 # Repair what misses
-# Each round reroutes only the nets that it changed and extracts them again.
-if {$setup < 0 || $hold < 0} {
-    repair_routed $rules
+# Each round reroutes only the nets that it changed and extracts them again. Hold is repaired to a margin of 5 ps,
+# as at global routing: sign-off read one scan input's hold 3.4 ps below this step's figure, with its own extraction
+# and derates, and failed it at -2.2 ps where this step saw +1.2 ps.
+set hold_margin 5.0
+if {$setup < 0 || $hold < $hold_margin} {
+    repair_routed $rules $hold_margin
     apply_clock_rules
     extract_parasitics -ext_model_file $rules
     write_spef $::env(OUT_DIR)/routed.spef
@@ -245,9 +248,9 @@ extract_parasitics -ext_model_file $rules
 write_spef $::env(OUT_DIR)/routed.spef
 read_spef -corner slow $::env(OUT_DIR)/routed.spef
 read_spef -corner fast $::env(OUT_DIR)/routed.spef
-if {[dict size $rerouted] && ([corner_slack slow max] < 0 || [corner_slack fast min] < 0)} {
+if {[dict size $rerouted] && ([corner_slack slow max] < 0 || [corner_slack fast min] < $hold_margin)} {
     puts [format "eco: after the clock reroutes setup %.1f ps, hold %.1f ps" [corner_slack slow max] [corner_slack fast min]]
-    repair_routed $rules
+    repair_routed $rules $hold_margin
     apply_clock_rules
     settle_layers
 }
