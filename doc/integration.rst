@@ -3,12 +3,12 @@ ailanthus-qarb integration notes
 
 ``qarb`` is a hard block of 252.936 x 159.840 um on ASAP7 that you place once in the GPU's front end, between command fetch and its two consumers. It takes the command and doorbell streams on ``fabric_clk`` at its west edge, returns retire tokens on ``core_clk`` at its south edge, and drives the graphics and compute ports on ``core_clk`` at its east edge. Signals use M1 to M7, and the block's supplies enter on M9. This guide gives what you need to place, power, clock, reset, time and test it. The port list and the behaviour at the ports are in the interface description (ailanthus-qarb interface), and the formats in the specification (ailanthus-qarb specification, section Packets).
 
-Unless a section names another run, the figures here come from the whole sign-off run and the project's own checks on the layout of release 1.1 (run record Release 1.1).
+Unless a section names another run, the figures here come from the whole sign-off run and the project's own checks on the layout of release 1.2 (run record Release 1.2).
 
 Levels
 ------
 
-The same RTL and flow build two blocks. ``qarb`` is the block of the desktop GPU, with 8 queues and 16 SRAMs, and is the one signed off. ``qarb16`` is its derivative at 16 queues (two graphics and fourteen compute) with 24 SRAMs. It has the same ports, pin edges, clocks, budgets and rules, but it is not signed off, and its views are for trial placement only (run record qarb16 first full pass).
+The same RTL and flow build two blocks. ``qarb`` is the block of the desktop GPU, with 8 queues and 16 SRAMs, and is the one signed off. ``qarb16`` is its derivative at 16 queues (two graphics and fourteen compute) with 24 SRAMs. It has the same ports, pin edges, clocks, budgets and rules, and is signed off in release 1.2 beside ``qarb``. Its own figures are in section The derivative qarb16.
 
 ==========  ======  ======  ========================  ==============================================
 Level       Queues  SRAMs   Die (um)                  Views
@@ -20,7 +20,7 @@ Level       Queues  SRAMs   Die (um)                  Views
                                                       ``make views LEVEL=qarb16``
 ==========  ======  ======  ========================  ==============================================
 
-Both levels lay out the RTL top ``qarb``. The derivative's hand-off views (GDS top cell, LEF macro, Liberty library and cell, netlist module and SPEF design) are renamed ``qarb16`` when they are written, so a library that reads both levels finds two macros (``make view-names``). The rest of these notes describes ``qarb``.
+Both levels lay out the RTL top ``qarb``. The derivative's hand-off views (GDS top cell, LEF macro, Liberty library and cell, netlist module and SPEF design) are renamed ``qarb16`` when they are written, so a library that reads both levels finds two macros (``make view-names``). The rest of these notes describes ``qarb``, and section The derivative qarb16 gives the figures that differ.
 
 Views
 -----
@@ -96,14 +96,14 @@ Insertion delay and skew inside the block, from the clock port to the register a
 ==============  =====  ======  =====  ==============  =========
 Clock           Mode   Corner  Sinks  Insertion (ps)  Skew (ps)
 ==============  =====  ======  =====  ==============  =========
-``core_clk``    func   slow    14245  290.0           51.0
-``core_clk``    func   fast    14245  178.4           36.7
-``core_clk``    shift  slow    14245  290.0           51.0
-``core_clk``    shift  fast    14245  178.4           36.7
-``fabric_clk``  func   slow    825    141.8           10.0
-``fabric_clk``  func   fast    825    85.2            7.3
-``fabric_clk``  shift  slow    825    141.8           10.0
-``fabric_clk``  shift  fast    825    85.2            7.3
+``core_clk``    func   slow    14245  273.5           43.7
+``core_clk``    func   fast    14245  164.3           28.0
+``core_clk``    shift  slow    14245  273.5           43.7
+``core_clk``    shift  fast    14245  164.3           28.0
+``fabric_clk``  func   slow    825    143.4           14.5
+``fabric_clk``  func   fast    825    84.6            8.8
+``fabric_clk``  shift  slow    825    143.4           14.5
+``fabric_clk``  shift  fast    825    84.6            8.8
 ==============  =====  ======  =====  ==============  =========
 
 The ``core_clk`` sinks are 14,221 registers and the 24 clock pins of the 16 SRAMs, and the ``fabric_clk`` sinks are 825 registers. They include every sink behind a clock gate: the eight per-queue gates and the 151 gates that synthesis infers for groups of 16 to 64 registers, each one level deep. Insertion delay is the latest arrival at a sink, and skew is the latest less the earliest, both taken late with the 5% derate. Each SRAM's clock is planned 10 ps ahead of the registers that drive it, and that lead is counted in the skew. The specification caps the core insertion delay at 380 ps and the skew of both trees at 60 ps. The fabric tree has no cap.
@@ -113,11 +113,11 @@ Use the insertion delay to balance the block on the spine with the geometry fron
 ==============  ===============  ===============  ===============
 Clock           Slow (ps)        Typical (ps)     Fast (ps)
 ==============  ===============  ===============  ===============
-``core_clk``    248.4            185.1            150.0
-``fabric_clk``  126.0            93.5             75.2
+``core_clk``    233.1            173.0            139.6
+``fabric_clk``  127.5            94.3             75.6
 ==============  ===============  ===============  ===============
 
-Deliver each clock to the block's clock pin earlier by these figures than to the registers on the other side of each interface, and the budgets hold as stated. In the timing models the clock trees are folded into every arc, so you time the block with its clock pins as the reference and need no latency of your own for it. Each clock pin also carries the tree's least and greatest latency (for ``core_clk`` at the slow corner 199.9 and 256.6 ps without derates), which an ideal-clock top uses to move the pin's edge. No port driving cell is counted into any arc. The setup and hold arcs carry the block's 5% derates, while the clock-to-output arcs and the clock-tree figures are written without them. Derate the block's instance like any cell at your level (``set_timing_derate -cell_delay``), and put no ``-cell_check`` derate on it, and the model gives the block's own figures within 2 ps (run record Timing model check).
+Deliver each clock to the block's clock pin earlier by these figures than to the registers on the other side of each interface, and the budgets hold as stated. In the timing models the clock trees are folded into every arc, so you time the block with its clock pins as the reference and need no latency of your own for it. Each clock pin also carries the tree's least and greatest latency (for ``core_clk`` at the slow corner 190.5 and 241.4 ps without derates, at the sharpest edge), which an ideal-clock top uses to move the pin's edge. No port driving cell is counted into any arc. The setup and hold arcs carry the block's 5% derates, while the clock-to-output arcs and the clock-tree figures are written without them. Derate the block's instance like any cell at your level (``set_timing_derate -cell_delay``), and put no ``-cell_check`` derate on it, and the model gives the block's own figures within 2 ps (run record Timing model check).
 
 Timing models
 -------------
@@ -127,22 +127,22 @@ The timing models were held against the routed block's own timing on the same pa
 ==================  ==============  =====  ===========  ===========  ===========  ===========
 Port                Clock           Arc    Slow, model  Slow, block  Fast, model  Fast, block
 ==================  ==============  =====  ===========  ===========  ===========  ===========
-``cmd_valid``       ``fabric_clk``  setup  244.9        244.9        122.6        122.6
-``cmd_valid``       ``fabric_clk``  hold   25.9         25.9         21.1         21.1
-``cmd_ready``       ``fabric_clk``  late   286.1        286.0        154.4        154.3
-``doorbell_valid``  ``fabric_clk``  setup  247.9        247.9        126.9        126.9
-``doorbell_ready``  ``fabric_clk``  late   289.7        289.5        156.6        156.5
-``retire_valid``    ``core_clk``    setup  47.8         47.8         20.4         20.4
-``retire_valid``    ``core_clk``    hold   113.2        113.2        76.9         76.9
-``retire_ready``    ``core_clk``    late   408.1        407.9        229.7        229.7
-``gfx_valid``       ``core_clk``    late   668.0        667.0        380.8        380.2
-``gfx_data[0]``     ``core_clk``    late   396.1        395.6        222.4        222.3
-``gfx_ready``       ``core_clk``    setup  161.1        161.1        63.3         63.3
-``cmp_valid``       ``core_clk``    late   645.5        644.8        374.0        373.6
-``cmp_data[0]``     ``core_clk``    early  375.2        375.5        209.7        209.8
-``cmp_ready``       ``core_clk``    hold   117.5        117.3        83.6         83.6
-``scan_in[0]``      ``core_clk``    setup  -89.1        -89.1        -66.6        -66.6
-``scan_out[15]``    ``fabric_clk``  late   306.9        306.7        167.7        167.6
+``cmd_valid``       ``fabric_clk``  setup  162.4        162.4        90.8         90.8
+``cmd_valid``       ``fabric_clk``  hold   30.3         30.3         22.5         22.5
+``cmd_ready``       ``fabric_clk``  late   262.9        262.7        146.8        146.6
+``doorbell_valid``  ``fabric_clk``  setup  161.8        161.8        90.4         90.4
+``doorbell_ready``  ``fabric_clk``  late   289.4        289.2        157.1        157.0
+``retire_valid``    ``core_clk``    setup  47.6         47.6         20.8         20.8
+``retire_valid``    ``core_clk``    hold   96.8         96.8         65.2         65.2
+``retire_ready``    ``core_clk``    late   448.6        448.5        245.8        245.7
+``gfx_valid``       ``core_clk``    late   552.6        552.0        325.3        324.8
+``gfx_data[0]``     ``core_clk``    late   391.9        391.5        219.8        219.7
+``gfx_ready``       ``core_clk``    setup  160.7        160.7        65.5         65.5
+``cmp_valid``       ``core_clk``    late   568.2        567.7        333.8        333.4
+``cmp_data[0]``     ``core_clk``    early  420.2        420.5        235.3        235.4
+``cmp_ready``       ``core_clk``    hold   118.8        118.7        80.7         80.7
+``scan_in[0]``      ``core_clk``    setup  -58.1        -58.1        -50.3        -50.3
+``scan_out[15]``    ``fabric_clk``  late   267.9        267.7        151.9        151.7
 ==================  ==============  =====  ===========  ===========  ===========  ===========
 
 Resets
@@ -191,7 +191,7 @@ The block assumes that every input is driven by ``BUFx2_ASAP7_75t_L`` (the clock
 Scan
 ----
 
-The block has 16 scan chains of mux-D scan flops. They are stitched by location after placement and again in leaf-buffer order after the clock tree, so that neighbours on a chain mostly share a clock leaf: 876 of the 15,030 links join flops on different leaves. Each scan flop has only an inverted output, so every chain inverts at each flop, and a chain of odd length returns its input inverted.
+The block has 16 scan chains of mux-D scan flops. They are stitched by location after placement and again in leaf-buffer order after the clock tree, so that neighbours on a chain mostly share a clock leaf: 833 of the 15,030 links join flops on different leaves. Each scan flop has only an inverted output, so every chain inverts at each flop, and a chain of odd length returns its input inverted.
 
 ======  =====  ==============  ======================================================
 Chain   Flops  Clock           Contents
@@ -209,13 +209,13 @@ Neither sign-off mode times ``scan_en``, because each holds it constant, so you 
 ======  ===========  ======  ===========  =============  ================  ===============
 Corner  Group        Pins    Latest (ps)  Earliest (ps)  Setup slack (ps)  Hold slack (ps)
 ======  ===========  ======  ===========  =============  ================  ===============
-Slow    Scan flops   15046   1185.4       222.8          8953.4            -62.9
-Slow    Clock gates  159     1190.9       283.7          8853.8            162.9
-Fast    Scan flops   15046   613.9        118.4          9457.1            -49.7
-Fast    Clock gates  159     618.9        156.0          9406.9            76.0
+Slow    Scan flops   15046   1778.2       91.9           8358.3            -180.8
+Slow    Clock gates  159     1608.5       167.2          8458.1            64.3
+Fast    Scan flops   15046   949.3        53.2           9123.2            -109.9
+Fast    Clock gates  159     853.2        95.1           9187.4            26.8
 ======  ===========  ======  ===========  =============  ================  ===============
 
-Slack is against the 10 ns shift period, with the capturing cell's own SE setup or hold, its clock arrival, the 5% derate and the uncertainties of the constraints. The tree reaches every SE pin through buffers and delay cells only. Change ``scan_en`` no earlier than 62.9 ps after a shift clock edge at the block's clock ports and no later than 8,853.8 ps after it. The negative hold slack means that ``scan_en`` must not change at the clock edge itself: give it a minimum input delay of at least 62.9 ps against the shift clock.
+Slack is against the 10 ns shift period, with the capturing cell's own SE setup or hold, its clock arrival, the 5% derate and the uncertainties of the constraints. The tree reaches every SE pin through buffers and delay cells only. Change ``scan_en`` no earlier than 180.8 ps after a shift clock edge at the block's clock ports and no later than 8,358.3 ps after it. The negative hold slack means that ``scan_en`` must not change at the clock edge itself: give it a minimum input delay of at least 180.8 ps against the shift clock. The earliest pin, the SE pin of ``g_queue[5].u_queue.entry[1][61]``, lies near the port and takes ``scan_en`` 91.9 ps after the port at the slow corner, while its clock arrives at 255.3 ps.
 
 Power
 -----
@@ -229,7 +229,38 @@ Macro power assumed       3 mW per state bank (8), 6 mW per context bank (8), 72
 Workload power            116.0 mW at the typical corner in the ``workload`` run (estimate): 44.0 mW timed from the run's activity and the 72 mW assumed for the macros
 ========================  =============================================================
 
-Of the 44.0 mW timed from the activity, the SRAMs take 32.4 mW (the context banks 24.7 mW on the ungated core clock, the state banks 7.7 mW), the logic of the units 6.6 mW, the clock trees 3.9 mW and the cells added by layout 1.1 mW (``make power-breakdown``, run record Release 1.1). The SRAM views charge 1.345 pJ on every clock edge whatever the enables, so SRAM power falls only where a macro's clock is gated. The drop was computed with the supplies ideal at the block's M9 pins. The chip's own drop in its grid down to those pins adds to the block's, and the two together must stay within the 3% of the supply that the specification allows per rail.
+Of the 44.0 mW timed from the activity, the SRAMs take 32.4 mW (the context banks 24.7 mW on the ungated core clock, the state banks 7.7 mW), the logic of the units 6.7 mW, the clock trees 3.9 mW and the cells added by layout 1.0 mW (``make power-breakdown``, run record Release 1.2). The SRAM views charge 1.345 pJ on every clock edge whatever the enables, so SRAM power falls only where a macro's clock is gated. The drop was computed with the supplies ideal at the block's M9 pins. The chip's own drop in its grid down to those pins adds to the block's, and the two together must stay within the 3% of the supply that the specification allows per rail.
+
+The derivative qarb16
+---------------------
+
+``qarb16`` has the same ports, pin edges and layers, clocks, budgets, reset and scan scheme and rules as ``qarb``, and its views are read the same way. These figures are its own, from the layout and the whole sign-off run of release 1.2.
+
+================================  =====================================  =====================================
+Figure                            ``qarb``                               ``qarb16``
+================================  =====================================  =====================================
+Die                               252.936 x 159.840 um (40,429.3 um²)    284.256 x 179.280 um (50,961.4 um²)
+Core inset                        2.16 um on every side                  2.16 um on every side
+SRAMs                             16 (8 state banks, 8 context banks)    24 (16 state banks, 8 context banks)
+Pins                              721 signal pins: west 102, east 566,   721 signal pins on the same edges and
+                                  south 53                               layers; see below
+Supply straps on M9               12 ``VDD``, 12 ``VSS``                 13 ``VDD``, 14 ``VSS`` shapes
+Reserved tracks                   625 on M6, 988 on M7                   701 on M6, 1,111 on M7
+Core insertion, slow / fast       273.5 / 164.3 ps                       314.0 / 199.9 ps
+Core skew, slow / fast            43.7 / 28.0 ps                         53.9 / 46.3 ps
+Fabric insertion, slow / fast     143.4 / 84.6 ps                        145.9 / 86.7 ps
+Mean core arrival, slow/typ/fast  233.1 / 173.0 / 139.6 ps               260.8 / 194.3 / 157.4 ps
+Mean fabric arrival               127.5 / 94.3 / 75.6 ps                 129.9 / 96.0 / 76.9 ps
+Core latency in the slow model    190.5 to 241.4 ps                      211.2 to 276.7 ps
+Scan chains                       0-14 of 948 or 949 flops, 15 of 825    0-14 of 1,375 or 1,376 flops, 15 of
+                                                                         825
+``scan_en`` window after the      180.8 to 8,358.3 ps                    -49.2 to 9,118.1 ps
+shift clock edge (slow)
+Workload power (estimate)         116.0 mW                               144.3 mW
+Static IR drop (estimate)         1.43% / 1.41%                          1.83% / 1.39%
+================================  =====================================  =====================================
+
+Balance ``qarb16`` on the spine by its own insertion delay, 314.0 ps at the slow corner against 273.5 ps for ``qarb``: the port budgets count from its mean arrivals in the table, as for ``qarb``. Its pins keep their edges, layers and order, and the die is larger, so their positions move with it. The east and west pins spread over the taller edges. On the south edge the state bank row at 16 queues leaves only gaps under 1 um between bank pairs, so ``scan_en``, ``scan_in`` and ``scan_out`` stand in the centre gap beside ``core_clk`` and ``core_rst_n``, and the retire pins stay east of the row (ailanthus-qarb specification, section Floorplan). The pin positions are in ``views/qarb16.lef``. At 16 queues ``scan_en`` reaches its earliest SE pin at 348.8 ps, after that flop's clock, so it may change from 49.2 ps before a shift clock edge to 9,118.1 ps after it at the slow corner (37.0 ps before and 9,466.2 ps after at the fast corner). Its timing models were held against the routed block like ``qarb``'s, within 0.6 ps at both corners.
 
 Estimates and open items
 ------------------------
