@@ -49,7 +49,7 @@ Trials, each a full layout from the clock tree stage on, at eight threads, with 
 
 The fixes that the flow keeps:
 
-- The late gated groups could be neither kept together nor split. Their registers are 64-bit slices of the context store's pipeline stages, which the placer lays bit by bit across the east, so a group kept together would stretch the data paths between stages, whose setup slack is some 10 ps; splitting the gates (C4, C5) made the tree far worse. The routed repair therefore routes, once the rest of the layout is routed, the whole clock path of each gate in front of a late sink: the trunk nets from the root buffer to the gate as well as the subtree behind it (C6). That took the registers' spread to 56.1 ps.
+- The late gated groups were not kept together, and splitting their gates (C4, C5) made the tree far worse. Keeping a group together was not tried, by reasoning alone: the registers of a group are 64-bit slices of the context store's pipeline stages, which the placer interleaves bit by bit across the same area of the east (the groups of both ports' stages share some 38 x 84 um), so a group held to its own small area would stretch the data paths between stages, and setup slack there was some 10 ps in layout mode. The routed repair therefore routes, once the rest of the layout is routed, the whole clock path of each gate in front of a late sink: the trunk nets from the root buffer to the gate as well as the subtree behind it (C6). That took the registers' spread to 56.1 ps.
 - The SRAMs then set the skew as the earliest sinks, ahead of every register. The tree stage plans each SRAM to arrive 10 ps ahead of the median of its driving registers, within a 5 ps tolerance, and steps its buffer up in size until it is no later than that. One step could overshoot: the context bank of port 4 went from a BUFx4, 8 ps late, to a BUFx6f, 14 ps early, and stayed there; queue 10's state bank stood 11.6 ps early on a BUFx12f. An SRAM more than the tolerance ahead of its plan now goes back one size at a time while that brings it nearer to its plan. In C7 eight SRAMs went back, and the earliest sink rose from 252.2 to 258.7 ps.
 - Each reroute of a clock net can push a neighbouring trunk off M6 and M7, and routing clock nets again moves their sinks' arrivals. A trunk found off its layers again is now routed again with the signal nets of a band 1.5 um wider each time, in up to eight rounds, and a layout that misses setup, or hold by the 5 ps margin, after the clock reroutes gets one more routed repair (C8).
 
