@@ -676,13 +676,15 @@ SIGNOFF_CHECKS := utilization slvt-share check-floorplan clock-tree-report rule7
 	constraints-check-bad signoff-run
 
 # Sign off every level
-# Each level is built and checked in turn, and the views of both levels are then read side by side.
+# Each level is built and checked in turn, and the views of both levels are then read side by side. The queue count
+# that this make exports is taken out of each level's environment, so that every level reads its own from its
+# design description.
 .PHONY: signoff-level
 signoff:
 	@failed=""; \
 	for level in $(LEVELS); do \
 		echo "signoff: level $$level"; \
-		$(MAKE) --no-print-directory LEVEL=$$level signoff-level || failed="$$failed $$level"; \
+		env -u NUM_QUEUES $(MAKE) --no-print-directory LEVEL=$$level signoff-level || failed="$$failed $$level"; \
 	done; \
 	$(MAKE) --no-print-directory view-names || failed="$$failed view-names"; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \
