@@ -80,3 +80,8 @@ qarb16: whole sign-off
 S8, ``signoff run signoff/qarb16.toml -j 4 --record`` (patience 3, from the configuration) on C9 at commit ``bca966b``, took 56 minutes of wall time, and the summed resident memory of all processes, sampled every 20 s, peaked at 22.4 GB. It gave SIGNOFF FAIL with 28 checks passed, and one failure: the pending row of the reset path, under which nothing failed any more (N/A: frozen, antenna, levels, faults, record). Setup slack is +32.3 ps and hold slack +9.3 ps over 91,460 timed endpoints, the die goals of 284.256 x 179.280 um and 50,961.4 um² pass, 29 of 30 mutants are caught (20 of 20 control), coverage is 99.4% of lines and 99.1% of branches, static IR drop is 1.83% on ``VDD`` and 1.39% on ``VSS`` and workload power 144.3 mW (both estimates). The row was removed from ``signoff/pending`` after the run, which leaves that file empty, and it was deleted.
 
 Every check of the project's own at 16 queues passed on C9, run in the working checkout beside S8 at four threads: utilization (62.05% in the outline, as sized), SLVT share (4.0%), floorplan, clock tree report in both modes at slow and fast, rule 7, LEF tracks (701 of 701 and 1,111 of 1,111 reserved tracks free), model check (within 0.6 ps), scan shift through 16 chains, four-state simulation, equivalence (17 s), scan enable timing, hold buffers, hold step, the constraint check's bad cases, and both mutant proofs. Hold cells at 16 queues by the endpoint they serve: 1,331 at SRAM inputs, 928 on scan links, 184 at port inputs and 1,619 others, 4,062 in all.
+
+First release attempt
+---------------------
+
+The first release run, ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` in a fresh clone of commit ``d5fe70c`` beside the working checkout, signed ``qarb`` off (SIGNOFF PASS, 30 passed, with the lock and record checks passing, and the final DEF byte-identical to Q2's) and then built ``qarb16`` with 8 queues. The top make exports the queue count, and the level's make took the exported 8 instead of reading its own design description, so the derivative's netlist had 14,245 clock sinks in the 16-queue outline, its core skew was 74.8 ps, and its whole run failed the rebuilt check (0 of 3) at once. The run was stopped there. Each level's make now runs without the exported count (commit ``8a27bbb``), and the release was run again from a fresh clone.
