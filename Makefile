@@ -661,11 +661,12 @@ doc-picture: $(FINAL)/qarb.def scripts/unit_picture.py
 	@grep "^unit_picture: \(group\|grey\|wrote\)" $(BUILD)/doc_picture.log
 
 # Flow in CI
-# The flow runs at full size through detailed routing, which fails on any router violation, and then its slack
-# is held against signoff/pending.
-ci-flow: $(BUILD)/routed.odb
+# The flow runs at full size through detailed routing, which fails on any router violation, and through the routed
+# repair, and then the final layout's slack is held against signoff/pending. The routed database before the repair
+# may still miss hold by a few picoseconds, which the repair mends.
+ci-flow: $(FINAL)/qarb.odb
 	@mkdir -p $(BUILD)/reports
-	ODB_FILE=$(BUILD)/routed.odb $(call run_layout,scripts/routed_slack.tcl,$(BUILD)/reports/routed_slack.log)
+	ODB_FILE=$(FINAL)/qarb.odb $(call run_layout,scripts/routed_slack.tcl,$(BUILD)/reports/routed_slack.log)
 	@grep -h "^routed_slack:" $(BUILD)/reports/routed_slack.log
 
 # Sign-off
