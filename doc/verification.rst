@@ -175,7 +175,7 @@ No check fails on the current RTL. A check that fails is kept in its run, and is
 Mutants
 -------
 
-The mutant check of the sign-off command draws 30 mutants over all modules and 20 more in control logic, and needs 26 and 14 of them caught. A mutant counts only against runs that pass without it, so every run must pass before the check is made. The figures below come from the whole sign-off run of Release 1.0 at commit ``1e6b139`` (run record Release 1.0), at ``NUM_QUEUES`` = 8, and equal those of an earlier run of the bench, coverage and mutant checks alone on the testbench of commit ``53f2a6e``. The sign-off runs of release 1.1 (run record Release 1.1), with the same RTL and testbench, caught the same counts. The decode survivor carries the number 26 in the run with ``--record`` and 27 in the release run, because the draw can change between runs. The testbench passed on the gated netlists of release 1.1 too, synthesized and final, from three random starts and from all ones. Coverage reached 99.4% of lines and 99.1% of branches. The sign-off command also proved two further mutants of the first draw equivalent by itself, which the table does not count.
+The mutant check of the sign-off command draws 30 mutants over all modules and 20 more in control logic, and needs 26 and 14 of them caught. A mutant counts only against runs that pass without it, so every run must pass before the check is made. The figures below come from the whole sign-off run of Release 1.0 at commit ``1e6b139`` (run record Release 1.0), at ``NUM_QUEUES`` = 8, and equal those of an earlier run of the bench, coverage and mutant checks alone on the testbench of commit ``53f2a6e``. The sign-off runs of release 1.1 (run record Release 1.1), with the same RTL and testbench, caught the same counts. The decode survivor carries the number 26 in the run with ``--record`` and 27 in the release run, because the draw can change between runs. The testbench passed on the gated netlists of release 1.1 too, synthesized and final, from three random starts and from all ones. Coverage reached 99.4% of lines and 99.1% of branches. In the release run of release 1.2 the mutant check passed at both levels, catching 29 of 30 mutants at 8 queues (survivor: the decode mutant) and 28 of 30 at 16 queues (survivors: the decode and head-kind mutants, both proved to change no output), and 20 of 20 in control logic at each; coverage stood at the same figures (run record Release 1.2). The sign-off command also proved two further mutants of the first draw equivalent by itself, which the table does not count.
 
 =======  ========  ======  ==========
 Draw     Caught    Needed  Survivors

@@ -40,7 +40,7 @@ Both levels::
     view_names: PASS 2 distinct macros and Liberty cells: qarb, qarb16
     signoff: PASS, every level and check passed
 
-Every other check of both runs passed too (size, structure, design, bench, coverage, placement, crossings, grid, lvs, equiv, rtl, macros, parasitics, electrical, corners, power, exceptions, constrained, clocks, sdc, ir, gatesim, routing, drc). The lock check ran, because the locked folder lies beside the clone, and passed. Neither configuration freezes anything, the kit has no antenna rules, neither level has a hardened partition and no fault of the project's own is listed, so ``frozen``, ``antenna``, ``levels`` and ``faults`` had nothing to judge. The survivors are proved to change no output (``make decode-mutant-proof`` and ``make head-kind-mutant-proof``, which passed in this run); the survivors' numbers change between draws.
+At 8 queues the mutant check caught 29 of 30 mutants and at 16 queues 28 of 30, with 20 of 20 in control logic at each; the draw differs between runs, and S8 had caught 29 of 30 at 16 queues. Every other check of both runs passed too (size, structure, design, bench, coverage, placement, crossings, grid, lvs, equiv, rtl, macros, parasitics, electrical, corners, power, exceptions, constrained, clocks, sdc, ir, gatesim, routing, drc). The lock check ran, because the locked folder lies beside the clone, and passed. Neither configuration freezes anything, the kit has no antenna rules, neither level has a hardened partition and no fault of the project's own is listed, so ``frozen``, ``antenna``, ``levels`` and ``faults`` had nothing to judge. The survivors are proved to change no output (``make decode-mutant-proof`` and ``make head-kind-mutant-proof``, which passed in this run); the survivors' numbers change between draws.
 
 Own checks
 ----------
