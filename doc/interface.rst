@@ -105,6 +105,11 @@ A disabled queue                       The disable takes effect at the first rin
                                        their words counted. An enable acts at once.
                                        Packets already written are still sent, so the queue keeps its
                                        port until its boundary packet has left
+A disable waiting at a fabric reset    The disable takes effect at the abort word that the flush writes
+                                       for the queue, since that word carries the boundary flag and
+                                       ends the draw or dispatch. It holds for the new stream: ring
+                                       packets for the queue after the reset are dropped and counted
+                                       until you enable the queue, which acts at once
 The no-interleaving rule               A ring packet for another queue while a queue's draw or
                                        dispatch is open is written and sent as usual and reported
                                        with error code 1. The full-ring hold may then deadlock, which

@@ -287,7 +287,7 @@ Fabric reset alone
 
 1. ``fabric_rst_n`` is sampled by a two-stage synchronizer in the fabric domain, whose output drops ``cmd_ready`` and ``doorbell_ready`` one fabric cycle before the fabric logic is reset. The write pointers are frozen, not cleared. Command fetch, which is reset with the fabric domain, offers nothing while ``fabric_rst_n`` is low, and a word accepted before the readies fall belongs to the old stream.
 2. The core sees the fabric reset after a three-stage synchronizer, decodes every complete packet and every doorbell already in the FIFOs, and then discards a packet that was only partly received. It rolls that queue's write pointer back to the packet's start, and also its read pointer and head buffer wherever they had passed the start, cancelling refills in flight. A partial context write returns its slot and leaves the old mapping in place.
-3. If a queue had an open draw or dispatch (its last complete ring packet had no boundary flag), decode writes a one-word abort packet with the boundary flag into that queue's ring. It is sent as an error beat with code 9 and releases the port.
+3. If a queue had an open draw or dispatch (its last complete ring packet had no boundary flag), decode writes a one-word abort packet with the boundary flag into that queue's ring. It is sent as an error beat with code 9 and releases the port. A disable of that queue that is still waiting for its boundary takes effect at the abort word, because the abort word carries the boundary flag and ends the draw or dispatch. The disable then holds for the new stream, so the queue's ring packets after the reset are dropped and counted until an enable, which acts at once.
 4. Every queue's doorbell base and doorbell pointer are set to its write pointer, so every complete packet becomes eligible and command fetch, which was reset with the fabric domain, numbers its positions from 0 again. The core then signals that the flush is done.
 
 Decode works through the flush in this order: it drains the doorbells, rebases, drains the command words (each complete packet then covered by its own doorbell), rolls back or cancels the partial packet, writes the abort words (lowest queue first, each waiting for room), rebases again and signals the flush done. While a core reset is in progress, the fabric side stays in reset, and the FIFO pointers are cleared only by a handshake that the core starts when both domains are down.
