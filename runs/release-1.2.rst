@@ -1,7 +1,7 @@
 Release 1.2
 ===========
 
-Release 1.2 is commit ``8a27bbb`` (tag ``v1.2``). It signs off both levels, ``qarb`` at 8 queues and ``qarb16`` at 16 queues, at one commit, with the RTL, testbench, reference model, outlines, pins and every limit as they were; ``qarb16``'s locked limits now hold its frozen outline as goals. The reset pins carry no functional input delay, only their one-period bound to their synchronizers, and the flow was mended where the derivative's layout missed (run record Closure of qarb16 and the layouts of release 1.2).
+Release 1.2 is commit ``8a27bbb``. It signs off both levels, ``qarb`` at 8 queues and ``qarb16`` at 16 queues, at one commit, with the RTL, testbench, reference model, outlines, pins and every limit as they were; ``qarb16``'s locked limits now hold its frozen outline as goals. The reset pins carry no functional input delay, only their one-period bound to their synchronizers, and the flow was mended where the derivative's layout missed (run record Closure of qarb16 and the layouts of release 1.2).
 
 It was built in a fresh clone of that commit beside the working checkout, with ``build/`` linked to an empty folder, by ``make signoff THREADS=8 SIGNOFF_FLAGS=--release``. The run synthesized, laid out and wrote the views of each level in turn, ran every check of the project's own at that level and the whole sign-off command in release mode, which fails on any open item, and then read both levels' views side by side. It took 5,018 s (83 minutes 38 seconds) of wall time and ended with ``signoff: PASS, every level and check passed``. The summed resident memory of all processes, sampled every 20 s, peaked at 20.9 GB during ``qarb``'s sign-off at eight jobs. From 21:53 on, while ``qarb16``'s sign-off ran at four jobs, CI ran beside it on the same machine, and the sum reached 25.9 GB with both together, so the release alone was not sampled in that part.
 
