@@ -104,7 +104,10 @@ A disabled queue                       The disable takes effect at the first rin
                                        or dispatch. Later ring packets for the queue are dropped and
                                        their words counted. An enable acts at once.
                                        Packets already written are still sent, so the queue keeps its
-                                       port until its boundary packet has left
+                                       port until its boundary packet has left. The enable bit in
+                                       status reads 1 until the disable takes effect. A dropped packet
+                                       neither opens nor ends a draw or dispatch, and its header is
+                                       judged by the no-interleaving rule like any other
 A disable waiting at a fabric reset    The disable takes effect at the abort word that the flush writes
                                        for the queue, since that word carries the boundary flag and
                                        ends the draw or dispatch. It holds for the new stream: ring

@@ -209,7 +209,7 @@ Ingress and decode
 
 Each FIFO's write side runs on ``fabric_clk`` and its read side on ``core_clk``. The command FIFO's write side also follows the packet lengths from the headers, so that it can drop the rest of a packet after a core reset. Decode takes at most one word a cycle from each FIFO. Command words go to the target queue's ring through a write bus with two register stages, doorbells go to the queue after the base is added, and configuration goes straight to the queue's registers.
 
-A command or context load header whose ring has fewer free rows than the packet has words holds the command stream until the ring has room. The doorbell stream is never held. Command fetch must ring doorbells for the words that it sends, because a ring filled with words that no doorbell covers holds the stream until one arrives. Every queue is enabled after a core reset. Ring packets for a disabled queue are dropped and their words counted in its status, while configuration, status requests, context writes and doorbells for it are still carried out. An enable takes effect at once and cancels a pending disable. The no-interleaving check runs on every ring packet's header, a dropped one included, and a doorbell for a queue out of range is reported with code 6. A disable takes effect at the first ring packet with the boundary flag for that queue in the stream after the configuration packet, or at once if the queue has no open draw or dispatch. Words up to and including that packet are written and sent as usual, and the queue keeps being granted until its ring is empty.
+A command or context load header whose ring has fewer free rows than the packet has words holds the command stream until the ring has room. The doorbell stream is never held. Command fetch must ring doorbells for the words that it sends, because a ring filled with words that no doorbell covers holds the stream until one arrives. Every queue is enabled after a core reset. Ring packets for a disabled queue are dropped and their words counted in its status, while configuration, status requests, context writes and doorbells for it are still carried out. An enable takes effect at once and cancels a pending disable. The no-interleaving check runs on every ring packet's header, a dropped one included, and a doorbell for a queue out of range is reported with code 6. A disable takes effect at the first ring packet with the boundary flag for that queue in the stream after the configuration packet, or at once if the queue has no open draw or dispatch. Until it takes effect, the queue's enable bit in status reads 1. A dropped packet neither opens nor ends a draw or dispatch of its queue. Words up to and including that packet are written and sent as usual, and the queue keeps being granted until its ring is empty.
 
 Queue
 -----
