@@ -691,6 +691,12 @@ package qarb_model_pkg;
           aborts++;
           add_packet(q, items, 1, 0, 1, t);
           open[q] = 0;
+
+          // Apply a waiting disable at the abort word
+          if (disable_pending[q]) begin
+            accepting[q] = 0;
+            disable_pending[q] = 0;
+          end
         end
         base[q] = written[q];
         doorbell_sent[q] = 0;
