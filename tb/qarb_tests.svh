@@ -1152,6 +1152,9 @@
     wait_core(1);
   endtask
 
+  // Holds that end before the flush and outlast it
+  int abort_holds[2] = '{2, 40};
+
   // Abort that waits behind a held header
   task automatic run_fabric_abort();
     int holds[3] = '{2, 20, 40};
@@ -1242,6 +1245,166 @@
     end
     end_check(model.aborts == aborts_before + NUM_QUEUES,
               $sformatf("%0d aborts in the model, %0d expected", model.aborts - aborts_before, NUM_QUEUES));
+
+    // Disable waiting at the reset, with and without the port owned
+    foreach (abort_holds[h]) begin
+      disable_at_abort(1, 0, 1, abort_holds[h]);
+      disable_at_abort(0, 1, 0, abort_holds[h]);
+      disable_at_abort(NUM_QUEUES - 1, 2, 1, abort_holds[h]);
+      disable_at_abort(2, NUM_QUEUES - 1, 0, abort_holds[h]);
+    end
+  endtask
+
+  function automatic bit port_transfer(int port, output beat_t beat);
+    if (port == PORT_GFX) begin
+      beat = gfx_beat();
+      return gfx_valid === 1'b1 && gfx_ready === 1'b1;
+    end
+    beat = cmp_beat();
+    return cmp_valid === 1'b1 && cmp_ready === 1'b1;
+  endfunction
+
+  // Disable waiting for its boundary at a fabric reset
+  // The queue either owns its port at the reset or waits behind a closed draw
+  // of the other queue on a stalled port, so it has sent nothing yet.
+  task automatic disable_at_abort(int qid, int other, bit owned, int hold);
+    int port;
+    bit done;
+    bit reset_started;
+    bit enabled_again;
+    bit abort_boundary;
+    int beats_before_reset;
+    int aborts_seen;
+    int other_after_abort;
+    int status_seen;
+    int status_dropped;
+    int dropped_words;
+    logic [63:0] expected_headers[$];
+    logic [63:0] seen_headers[$];
+    realtime deadline;
+    bit in_order;
+    string draw;
+    string place;
+    port = port_of(qid);
+    draw = (port == PORT_GFX) ? "draw" : "dispatch";
+    place = owned ? "queue owning its port" : $sformatf("port busy with queue %0d", other);
+
+    clean_slate();
+    begin_check($sformatf("a disable waiting in the open %s of queue %0d at a fabric reset low for %0d fabric cycles, %s, takes effect at the abort word and holds until an enable",
+                          draw, qid, hold, place));
+    done = 0;
+    reset_started = 0;
+    enabled_again = 0;
+    abort_boundary = 0;
+    beats_before_reset = 0;
+    aborts_seen = 0;
+    other_after_abort = 0;
+    status_seen = 0;
+    status_dropped = -1;
+    fork
+      begin
+        // Open the draw and ask for a disable inside it
+        if (owned) begin
+          set_ready(0, 0);
+          send_command(qid, 1, 0);
+          ring(qid);
+          wait_sent();
+          wait_queue_out(qid);
+        end else begin
+          if (port == PORT_GFX)
+            set_ready(2, 0);
+          else
+            set_ready(0, 2);
+          send_dispatch(other, 3);
+          wait_sent();
+          wait_core(30);
+          send_command(qid, 1, 0);
+        end
+        send_config(qid, 0, 0, 64);
+        send_command(qid, 2, 0);
+        ring(qid);
+        wait_sent();
+        if (owned)
+          wait_queue_out(qid);
+        else
+          wait_core(30);
+
+        // Reset the fabric side and send packets that must be dropped
+        start_fabric_reset();
+        reset_started = 1;
+        send_command(qid, 1, 0);
+        send_command(qid, 2, 1);
+        ring(qid);
+        dropped_words = stim.planned[qid];
+        if (owned)
+          send_dispatch(other, 2);
+        finish_fabric_reset(hold);
+
+        // Let the stalled port drain, then give the other queue new work
+        if (!owned) begin
+          set_ready(0, 0);
+          deadline = $realtime + 5000.0;
+          while (aborts_seen == 0 && $realtime < deadline)
+            @(posedge core_clk);
+          send_dispatch(other, 2);
+        end
+        drain($sformatf("after the abort of disabled queue %0d", qid));
+        quiet_status(qid);
+
+        // Enable the queue, whose next packets must be written and sent
+        enabled_again = 1;
+        send_config(qid, 1, 0, 64);
+        for (int p = 0; p < 3; p++) begin
+          expected_headers.push_back(header(qid, TYPE_COMMAND, p, p == 2));
+          expected_headers[p][63:24] = random_word();
+          push_word(expected_headers[p], 0, 1);
+          for (int w = 0; w < p; w++)
+            push_word(random_word());
+          stim.planned[qid] += p + 1;
+        end
+        ring(qid);
+        drain($sformatf("after the enable of queue %0d", qid));
+        done = 1;
+      end
+
+      // Watch the port
+      begin
+        beat_t beat;
+        while (!done) begin
+          @(posedge core_clk);
+          if (!port_transfer(port, beat))
+            continue;
+          if (beat.qid == qid && !reset_started)
+            beats_before_reset++;
+          if (beat.qid == qid && beat.kind == KIND_ERROR && beat.data[15:8] == ERROR_ABORT) begin
+            aborts_seen++;
+            abort_boundary = beat.boundary;
+          end
+          if (beat.qid == other && aborts_seen != 0)
+            other_after_abort++;
+          if (beat.qid == qid && beat.kind == KIND_STATUS && !enabled_again) begin
+            status_seen++;
+            status_dropped = beat.data[128 +: 16];
+          end
+          if (beat.qid == qid && beat.kind == KIND_COMMAND && enabled_again)
+            seen_headers.push_back(beat.data[63:0]);
+        end
+      end
+    join
+
+    in_order = seen_headers.size() == expected_headers.size();
+    foreach (seen_headers[i])
+      if (in_order && seen_headers[i] !== expected_headers[i])
+        in_order = 0;
+    $display("qarb_tb: %0t ns: queue %0d: %0d beats before the reset, %0d abort beats, %0d dropped words in status, %0d of %0d packets after the enable, %0d beats of queue %0d after the abort",
+             $realtime, qid, beats_before_reset, aborts_seen, status_dropped, seen_headers.size(), expected_headers.size(),
+             other_after_abort, other);
+    end_check(aborts_seen == 1 && abort_boundary && (owned ? beats_before_reset > 0 : beats_before_reset == 0) &&
+              status_seen == 1 && status_dropped == dropped_words && other_after_abort == 2 &&
+              in_order,
+              $sformatf("%0d abort beats (boundary %0d), %0d beats before the reset, %0d status packets with %0d dropped words (%0d sent), %0d beats of queue %0d after the abort (2 sent), %0d of %0d packets after the enable in order",
+                        aborts_seen, abort_boundary, beats_before_reset, status_seen, status_dropped, dropped_words,
+                        other_after_abort, other, seen_headers.size(), expected_headers.size()));
   endtask
 
   task automatic abort_during_refill(int delay);
