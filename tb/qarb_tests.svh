@@ -12,35 +12,59 @@
       fail($sformatf("only %0d of %0d command words accepted", words_accepted, count));
   endtask
 
-  // Wait until every word is taken or the stream is held
+  // Wait until every word is taken or the stream is held, or fail
   task automatic wait_sent_or_held(int cycles, realtime limit = 20000.0);
     realtime deadline;
     deadline = $realtime + limit;
     while (stim.command_items.size() != 0 && command_stall_run < cycles && $realtime < deadline)
       @(posedge fabric_clk);
+    if (stim.command_items.size() != 0 && command_stall_run < cycles)
+      fail($sformatf("%0d command words neither taken nor held for %0d fabric cycles in %0.1f ns",
+                     stim.command_items.size(), cycles, limit));
   endtask
 
-  // Wait until the stream has been held for a number of fabric cycles
+  // Wait until the stream has been held for a number of fabric cycles, or fail
   task automatic wait_hold(int cycles, realtime limit = 20000.0);
     realtime deadline;
     deadline = $realtime + limit;
     while (command_stall_run < cycles && $realtime < deadline)
       @(posedge fabric_clk);
+    if (command_stall_run < cycles)
+      fail($sformatf("command stream not held for %0d fabric cycles in %0.1f ns (longest hold %0d)",
+                     cycles, limit, longest_command_stall));
   endtask
 
-  task automatic wait_queue_out(int qid, realtime limit = 20000.0);
+  // Wait until a queue has no more than a number of beats left, or fail
+  task automatic wait_queue_out(int qid, realtime limit = 20000.0, int beats_left = 0);
     realtime deadline;
     deadline = $realtime + limit;
-    while (model.ring[qid].items.size() != 0 && $realtime < deadline)
+    while (model.ring[qid].items.size() > beats_left && $realtime < deadline)
       @(posedge core_clk);
+    if (model.ring[qid].items.size() > beats_left)
+      fail($sformatf("queue %0d still has %0d beats to send after %0.1f ns, %0d expected",
+                     qid, model.ring[qid].items.size(), limit, beats_left));
+  endtask
+
+  // Wait until the stimulus backlog is down to a number of words, or fail
+  task automatic wait_backlog(int words, int ring_words = RING_POSITIONS, realtime limit = 20000.0);
+    realtime deadline;
+    deadline = $realtime + limit;
+    while ((stim.command_items.size() > words || model.max_pending_words() > ring_words) && $realtime < deadline)
+      @(posedge fabric_clk);
+    if (stim.command_items.size() > words || model.max_pending_words() > ring_words)
+      fail($sformatf("backlog of %0d command words and up to %0d words in a queue after %0.1f ns, %0d and %0d expected",
+                     stim.command_items.size(), model.max_pending_words(), limit, words, ring_words));
   endtask
 
   // Start a core reset and return once the fabric side has stopped
   task automatic start_core_reset(int low_cycles, bit stale_token = 0);
     command_item_t keep[$];
     realtime deadline;
-    while (stim.doorbell_items.size() != 0 || doorbell_presented)
+    deadline = $realtime + 5000.0;
+    while ((stim.doorbell_items.size() != 0 || doorbell_presented) && $realtime < deadline)
       @(posedge fabric_clk);
+    if (stim.doorbell_items.size() != 0 || doorbell_presented)
+      fail($sformatf("%0d doorbells not accepted in 5000 ns before a core reset", stim.doorbell_items.size()));
     @(negedge core_clk);
     core_rst_n = 0;
     core_reset_time = $realtime;
@@ -157,8 +181,7 @@
           order[other] = swap;
         end
       end
-      while (stim.command_items.size() >= 16)
-        @(posedge fabric_clk);
+      wait_backlog(15);
       qid = order[dispatches % NUM_QUEUES];
       for (int i = 0; i < 8; i++)
         send_command(qid, 0, i == 7);
@@ -256,8 +279,7 @@
         $display("qarb_tb: %0t ns: step %0d, ready modes %0d and %0d", $realtime, step,
                  ready_mode[PORT_GFX], ready_mode[PORT_CMP]);
       end
-      while (stim.command_items.size() > 40 || model.max_pending_words() > 90)
-        @(posedge fabric_clk);
+      wait_backlog(40, 90);
       action = pick(0, 99);
       qid = pick(0, NUM_QUEUES - 1);
       if (action < 66)
@@ -348,8 +370,7 @@
         drain("token returned twice");
         $display("qarb_tb: %0t ns: %0d rewrites done", $realtime, i + 1);
       end
-      while (stim.command_items.size() > 300)
-        @(posedge fabric_clk);
+      wait_backlog(300);
     end
     token_delay_min = 0;
     token_delay_max = 20;
@@ -460,6 +481,12 @@
   localparam int FULL_RING_WORDS = 157;
   localparam int ROW_SHORT_WORDS = 154;
 
+  // A packet without a doorbell is watched for at least 200 core cycles. Once
+  // covered it must leave within 35: the 30 cycles that the rule checks allow
+  // a doorbell to take effect, the grant and the four registers to the port.
+  localparam int UNCOVERED_CYCLES = 200;
+  localparam int COVERED_CYCLES = 35;
+
   // Error packets
   task automatic run_errors();
     logic [15:0] token;
@@ -468,6 +495,9 @@
     int generation;
     int merged_before;
     int interleaves_before;
+    realtime uncovered_from;
+    realtime covered_at;
+    int uncovered_cycles;
 
     begin_check("reserved type and queue out of range give error code 7");
     push_word(header(3, 5, 3, 1), 0, 1);
@@ -562,24 +592,49 @@
     end_check(model.written[4] % RING_POSITIONS >= RING_ROWS,
               $sformatf("queue 4 only reached position %0d", model.written[4] % RING_POSITIONS));
 
+    // Queue 3 owns the compute port in an open dispatch whose boundary packet
+    // has no doorbell, so the ring of queue 7 fills behind it
     begin_check("DR-3 a full ring holds the stream until the owner's boundary packet leaves");
     send_command(3, 0, 0);
     ring(3);
     send_command(3, 1, 1);
     wait_sent();
-    wait_queue_out(3);
-    wait_core(20);
+    wait_queue_out(3, 2000.0, 1);
+    uncovered_from = $realtime;
     start_words = words_accepted;
     for (int i = 0; i < 40; i++)
       send_command(7, 3, i % 4 == 3);
     ring(7);
-    wait_hold(40);
+    wait_hold(40, 2000.0);
     held_words = words_accepted - start_words;
     $display("qarb_tb: %0t ns: stream held after %0d words for queue 7", $realtime, held_words);
+
+    // Check that the uncovered packet waited through the hold
+    uncovered_cycles = int'(($realtime - uncovered_from) / core_period);
+    if (model.ring[3].items.size() != 1)
+      fail("queue 3 sent its boundary packet while no doorbell covered it");
+    else
+      $display("qarb_tb: %0t ns: boundary packet of queue 3 still waiting %0d core cycles after its first packet left",
+               $realtime, uncovered_cycles);
+    if (uncovered_cycles < UNCOVERED_CYCLES)
+      fail($sformatf("queue 3 was watched without a doorbell for only %0d core cycles", uncovered_cycles));
+
+    // Cover it, and require it to leave soon after its doorbell
     ring(3);
     wait_fabric(4);
     if (stim.doorbell_items.size() != 0)
       fail("doorbell held while the command stream was held");
+    else if (model.packets[3].items.size() != 0) begin
+      covered_at = model.packets[3].items[0].t_covered;
+      while (model.ring[3].items.size() != 0 && $realtime < covered_at + COVERED_CYCLES * core_period)
+        @(posedge core_clk);
+      if (model.ring[3].items.size() != 0)
+        fail($sformatf("queue 3 did not send its boundary packet within %0d core cycles of the doorbell that covers it",
+                       COVERED_CYCLES));
+      else
+        $display("qarb_tb: %0t ns: boundary packet of queue 3 sent %0d core cycles after its doorbell",
+                 $realtime, int'((cmp_check.last_left[3] - covered_at) / core_period));
+    end
     drain("full ring");
     end_check(longest_command_stall >= 40 && held_words >= 124 && held_words <= 150,
               $sformatf("stream hold not seen as expected (%0d words, longest stall %0d)", held_words, longest_command_stall));
@@ -864,8 +919,7 @@
     send_load(6, 2, 1);
     ring(6);
     wait_sent();
-    while (model.ring[6].items.size() > 20)
-      @(posedge core_clk);
+    wait_queue_out(6, 5000.0, 20);
     start_core_reset(2);
     send_dispatch(6, 2);
     send_dispatch(1, 1);
@@ -1141,7 +1195,10 @@
       judged = 1;
       return;
     end
-    wait (fabric_reset_phase == 0);
+    seen = fabric_cycle;
+    wait (fabric_reset_phase == 0 || fabric_cycle >= seen + 8);
+    if (fabric_reset_phase != 0)
+      fail($sformatf("fabric reset low for %0d fabric cycles: cmd_ready fell again after it rose", low_cycles));
     if (coincident)
       $display("qarb_tb: %0t ns: reset low for %0d fabric cycles met coincident edges, run again", $realtime, low_cycles);
     else if (high_edge != expected)
@@ -1282,6 +1339,7 @@
     int switches_before;
     int repeats;
     int previous;
+    realtime deadline;
 
     begin_check("DR-4 an owner with nothing eligible hands the port on within two idle cycles");
     send_config(2, 1, 0, 255);
@@ -1365,7 +1423,8 @@
     repeats = 0;
     previous = -1;
     set_ready(0, 0);
-    while (model.ring[4].items.size() + model.ring[5].items.size() != 0 && repeats < 100) begin
+    deadline = $realtime + 5000.0;
+    while (model.ring[4].items.size() + model.ring[5].items.size() != 0 && repeats < 100 && $realtime < deadline) begin
       @(posedge core_clk);
       if (cmp_valid === 1'b1 && cmp_ready === 1'b1 && cmp_kind == KIND_COMMAND) begin
         if (cmp_queue == previous && model.ring[(cmp_queue == 4) ? 5 : 4].items.size() >= 2)
@@ -1373,6 +1432,9 @@
         previous = cmp_queue;
       end
     end
+    if (model.ring[4].items.size() + model.ring[5].items.size() != 0 && repeats < 100)
+      fail($sformatf("queues 4 and 5 still had %0d beats to send after 5000 ns",
+                     model.ring[4].items.size() + model.ring[5].items.size()));
     drain("zero slice, one-word dispatches");
     end_check(repeats == 0, $sformatf("a queue with a slice of 0 kept the port %0d times", repeats));
 
