@@ -590,6 +590,35 @@ decode-mutant-proof-bad:
 		echo "decode-mutant-proof-bad: the proof failed as it must"; \
 	fi
 
+# Testbench on a patched copy of the RTL: patch, folder, run
+# The copy, its file list and the build stay in the case's folder. The run's log is folder/run.log.
+bench_on_patch = rm -rf $(2) && mkdir -p $(2)/rtl && cp $(RTL_FILES) $(2)/rtl/ && patch -s -d $(2)/rtl -p1 < $(1) && \
+	sed 's\#^rtl/\#$(2)/rtl/\#' tb/qarb_tb.f > $(2)/qarb_tb.f && \
+	verilator --binary --timing -Wno-fatal -j $(CHECK_THREADS) -f $(2)/qarb_tb.f --top qarb_tb \
+		+define+QARB_NUM_QUEUES=$(NUM_QUEUES) -Mdir $(2)/obj -o qarb_sim > $(2)/build.log 2>&1 && \
+	{ timeout 300 $(2)/obj/qarb_sim +test=$(3) +period_ns=0.909 > $(2)/$(3).log 2>&1; true; }
+
+# Bad case verdict: folder, run, check name, expected message
+# The case passes only when the run ends by itself with BENCH FAIL, the named check fails and the message is printed.
+bench_must_fail = if grep -q "^BENCH PASS" $(1)/$(2).log; then \
+		echo "$@: the bench passed a bad design"; exit 1; \
+	fi; \
+	grep "^CHECK $(3): FAIL" $(1)/$(2).log; grep -m 1 "$(4)" $(1)/$(2).log; \
+	if ! grep -q "^BENCH FAIL" $(1)/$(2).log || grep -q "^ERROR watchdog" $(1)/$(2).log || \
+		! grep -q "^CHECK $(3): FAIL" $(1)/$(2).log || ! grep -q "$(4)" $(1)/$(2).log; then \
+		tail -5 $(1)/$(2).log; echo "$@: the bench stopped for another reason"; exit 1; \
+	fi
+
+# Show that the full-ring case fails on a queue that sends a packet that no doorbell covers
+BENCH_CASE_DIR = $(CHECK_DIR)/bench_cases
+.PHONY: bench-wait-bad
+bench-wait-bad:
+	@echo "bench-wait-bad: errors run on a queue 3 that takes a packet as eligible without its doorbell"
+	@$(call bench_on_patch,tests/cases/send_uncovered_packet.patch,$(BENCH_CASE_DIR)/uncovered,errors) || \
+		{ tail -5 $(BENCH_CASE_DIR)/uncovered/build.log; echo "bench-wait-bad: the bench did not build"; exit 1; }
+	@$(call bench_must_fail,$(BENCH_CASE_DIR)/uncovered,errors,DR-3 a full ring holds the stream until the owner's boundary packet leaves,queue 3 sent its boundary packet while no doorbell covered it)
+	@echo "bench-wait-bad: the check failed as it must"
+
 # Proof that the head kind mutant of queue 11 changes no output at 16 queues
 # The head kind leaves a queue only for the scheduler, so the proof compares one queue and the scheduler against a
 # copy with the mutated queue, with the other queues' head fields free. The clock gate takes a latch model there,
