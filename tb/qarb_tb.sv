@@ -771,19 +771,54 @@ module qarb_tb;
     $finish;
   end
 
-  // Queue clock gates
-  // The gate-level netlist holds no instance of the cell model, so its record
-  // stays empty there and the check is left out with a note.
+  // Clock gates
+  // A queue's gate is found by its place under g_queue[N] of the design. The
+  // mutant check's flattened copy names the same instance by one escaped
+  // identifier, such as \g_queue[4].u_queue.u_clock_gate.u_cell , so the name
+  // is read as text. The gate-level netlist holds no instance of the cell
+  // model, so the record stays empty there and the check is left out.
   localparam int GATE_CLOSED_CYCLES = 1000;
 
+  // Find the queue whose g_queue scope holds a gate, or -1
+  function automatic int gate_queue(string name);
+    string scope;
+    int start;
+    int number;
+    start = -1;
+    for (int i = 0; i + 4 <= name.len() && start < 0; i++)
+      if (name.substr(i, i + 3) == "dut." && (i == 0 || name[i - 1] == "."))
+        start = i + 4;
+    if (start < 0)
+      return -1;
+    if (name[start] == "\\")
+      start++;
+    scope = "g_queue[";
+    if (name.len() < start + scope.len() + 3 || name.substr(start, start + scope.len() - 1) != scope)
+      return -1;
+    number = 0;
+    for (int i = start + scope.len(); i < name.len(); i++) begin
+      if (name[i] == "]")
+        return (i > start + scope.len() && i + 1 < name.len() && name[i + 1] == ".") ? number : -1;
+      if (name[i] < "0" || name[i] > "9")
+        return -1;
+      number = number * 10 + (name[i] - "0");
+    end
+    return -1;
+  endfunction
+
   task automatic check_clock_gates();
+    int queue_gates[NUM_QUEUES];
+    int other_gates;
     longint fewest;
     longint leaked;
     if (clock_gate_record_pkg::gates == 0) begin
       $display("qarb_tb: no instance of the clock gate model, gate check not made");
       return;
     end
-    begin_check("every queue clock gate passes no edge while its enable is low");
+
+    // Judge every gate alike
+    begin_check($sformatf("every clock gate passes no edge while its enable is low and is closed for %0d core cycles",
+                          GATE_CLOSED_CYCLES));
     fewest = -1;
     leaked = 0;
     for (int g = 0; g < clock_gate_record_pkg::gates; g++) begin
@@ -800,8 +835,30 @@ module qarb_tb;
     end
     $display("qarb_tb: %0d clock gates, each closed for at least %0d core cycles, %0d edges passed while closed",
              clock_gate_record_pkg::gates, fewest, leaked);
-    end_check(clock_gate_record_pkg::gates == NUM_QUEUES,
-              $sformatf("%0d clock gates found, %0d expected", clock_gate_record_pkg::gates, NUM_QUEUES));
+    end_check();
+
+    // Count the queue gates by their place
+    begin_check($sformatf("exactly one clock gate under each of g_queue[0] to g_queue[%0d]", NUM_QUEUES - 1));
+    foreach (queue_gates[q])
+      queue_gates[q] = 0;
+    other_gates = 0;
+    for (int g = 0; g < clock_gate_record_pkg::gates; g++) begin
+      int qid;
+      qid = gate_queue(clock_gate_record_pkg::names[g]);
+      if (qid >= 0 && qid < NUM_QUEUES)
+        queue_gates[qid]++;
+      else begin
+        other_gates++;
+        $display("qarb_tb: clock gate %s is not a queue gate", clock_gate_record_pkg::names[g]);
+      end
+    end
+    foreach (queue_gates[q])
+      if (queue_gates[q] == 0)
+        fail($sformatf("no clock gate under g_queue[%0d]", q));
+      else if (queue_gates[q] > 1)
+        fail($sformatf("%0d clock gates under g_queue[%0d], one expected", queue_gates[q], q));
+    $display("qarb_tb: %0d clock gates under the queues and %0d elsewhere", clock_gate_record_pkg::gates - other_gates, other_gates);
+    end_check();
   endtask
 
   task automatic report_figures();

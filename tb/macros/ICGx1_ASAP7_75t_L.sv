@@ -1,8 +1,8 @@
 // Clock gate cell model
 
 // Record of every gate instance
-// The testbench judges the gates through this record, because the instance
-// names differ between the RTL and a flattened design.
+// The testbench judges the gates through this record and their names, because
+// it may not reach inside the design.
 package clock_gate_record_pkg;
 
   int gates = 0;
