@@ -603,9 +603,9 @@ bench_on_patch = rm -rf $(2) && mkdir -p $(2)/rtl && cp $(RTL_FILES) $(2)/rtl/ &
 bench_must_fail = if grep -q "^BENCH PASS" $(1)/$(2).log; then \
 		echo "$@: the bench passed a bad design"; exit 1; \
 	fi; \
-	grep "^CHECK $(3): FAIL" $(1)/$(2).log; grep -m 1 "$(4)" $(1)/$(2).log; \
+	grep -F "CHECK $(3): FAIL" $(1)/$(2).log; grep -F -m 1 "$(4)" $(1)/$(2).log; \
 	if ! grep -q "^BENCH FAIL" $(1)/$(2).log || grep -q "^ERROR watchdog" $(1)/$(2).log || \
-		! grep -q "^CHECK $(3): FAIL" $(1)/$(2).log || ! grep -q "$(4)" $(1)/$(2).log; then \
+		! grep -q -F "CHECK $(3): FAIL" $(1)/$(2).log || ! grep -q -F "$(4)" $(1)/$(2).log; then \
 		tail -5 $(1)/$(2).log; echo "$@: the bench stopped for another reason"; exit 1; \
 	fi
 
@@ -618,6 +618,29 @@ bench-wait-bad:
 		{ tail -5 $(BENCH_CASE_DIR)/uncovered/build.log; echo "bench-wait-bad: the bench did not build"; exit 1; }
 	@$(call bench_must_fail,$(BENCH_CASE_DIR)/uncovered,errors,DR-3 a full ring holds the stream until the owner's boundary packet leaves,queue 3 sent its boundary packet while no doorbell covered it)
 	@echo "bench-wait-bad: the check failed as it must"
+
+# Show that the clock gate check fails on a queue without a gate and on a gate that stays open, and that it names a
+# gate elsewhere without counting it as a queue gate
+GATE_CHECK = every clock gate passes no edge while its enable is low and is closed for 1000 core cycles
+QUEUE_GATE_CHECK = exactly one clock gate under each of g_queue[0] to g_queue[$$(($(NUM_QUEUES) - 1))]
+.PHONY: clock-gate-check-bad
+clock-gate-check-bad:
+	@echo "clock-gate-check-bad: core_reset run with queue 3 clocked straight from the core clock"
+	@$(call bench_on_patch,tests/cases/ungated_queue.patch,$(BENCH_CASE_DIR)/ungated,core_reset) || \
+		{ tail -5 $(BENCH_CASE_DIR)/ungated/build.log; echo "clock-gate-check-bad: the bench did not build"; exit 1; }
+	@$(call bench_must_fail,$(BENCH_CASE_DIR)/ungated,core_reset,$(QUEUE_GATE_CHECK),no clock gate under g_queue[3])
+	@echo "clock-gate-check-bad: core_reset run with the test enable of queue 4's gate stuck at 1"
+	@$(call bench_on_patch,tests/cases/open_queue_gate.patch,$(BENCH_CASE_DIR)/open_gate,core_reset) || \
+		{ tail -5 $(BENCH_CASE_DIR)/open_gate/build.log; echo "clock-gate-check-bad: the bench did not build"; exit 1; }
+	@$(call bench_must_fail,$(BENCH_CASE_DIR)/open_gate,core_reset,$(GATE_CHECK),g_queue[4].u_queue.u_clock_gate.u_cell passed)
+	@echo "clock-gate-check-bad: core_reset run with a spare gate beside the status unit, which must pass"
+	@$(call bench_on_patch,tests/cases/spare_clock_gate.patch,$(BENCH_CASE_DIR)/spare_gate,core_reset) || \
+		{ tail -5 $(BENCH_CASE_DIR)/spare_gate/build.log; echo "clock-gate-check-bad: the bench did not build"; exit 1; }
+	@grep -F "u_spare_gate.u_cell is not a queue gate" $(BENCH_CASE_DIR)/spare_gate/core_reset.log && \
+		grep -F "$(NUM_QUEUES) clock gates under the queues and 1 elsewhere" $(BENCH_CASE_DIR)/spare_gate/core_reset.log && \
+		grep -q "^BENCH PASS" $(BENCH_CASE_DIR)/spare_gate/core_reset.log || \
+		{ tail -5 $(BENCH_CASE_DIR)/spare_gate/core_reset.log; echo "clock-gate-check-bad: the spare gate was not named apart"; exit 1; }
+	@echo "clock-gate-check-bad: the check failed on both bad designs and named the spare gate as it must"
 
 # Proof that the head kind mutant of queue 11 changes no output at 16 queues
 # The head kind leaves a queue only for the scheduler, so the proof compares one queue and the scheduler against a
