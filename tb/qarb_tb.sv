@@ -626,7 +626,7 @@ module qarb_tb;
     fabric_rst_n <= 1;
     for (int i = 0; i < 3000 && !(cmd_ready === 1'b1 && doorbell_ready === 1'b1 && retire_ready === 1'b1); i++)
       @(posedge core_clk);
-    if (cmd_ready !== 1'b1 || retire_ready !== 1'b1)
+    if (cmd_ready !== 1'b1 || doorbell_ready !== 1'b1 || retire_ready !== 1'b1)
       fail("readies never rose after power-up");
     wait_core(2);
     gfx_check.enabled = 1;
