@@ -688,7 +688,7 @@
         for (int i = 0; i < 48; i++)
           send_command(q, (short_packet && i == 7) ? 0 : 3, i % 4 == 3);
         ring(q);
-        wait_hold(40);
+        wait_hold(40, 2000.0);
         held_words = words_accepted - start_words;
         expected = short_packet ? ROW_SHORT_WORDS : FULL_RING_WORDS;
         $display("qarb_tb: %0t ns: stream held after %0d words for queue %0d", $realtime, held_words, q);
