@@ -726,7 +726,7 @@ ci-flow: $(FINAL)/qarb.odb
 # even when an earlier one fails, so that one run shows every failure, and the target fails if any did.
 SIGNOFF_CHECKS := utilization slvt-share check-floorplan clock-tree-report rule7-report lef-tracks model-check equivalence \
 	scan-shift four-state decode-mutant-proof head-kind-mutant-proof scan-enable-timing hold-buffers hold-step \
-	constraints-check-bad signoff-run
+	constraints-check-bad bench-wait-bad clock-gate-check-bad signoff-run
 
 # Sign off every level
 # Each level is built and checked in turn, and the views of both levels are then read side by side. The queue count
