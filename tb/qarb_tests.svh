@@ -1152,6 +1152,13 @@
     wait_core(1);
   endtask
 
+  // Release delays of the refill sweep on queues other than queue 1
+  // Releases 7 to 9 core cycles into the reset put the refill's read, its
+  // read in flight and its returned word in the cycle of the rollback, with
+  // a cycle to spare either way as the clocks drift. At 3 the rollback cuts
+  // only head-buffer entries, and at 20 the port goes after the rollback.
+  int refill_delays[$] = '{3, 7, 8, 9, 20};
+
   // Abort that waits behind a held header
   task automatic run_fabric_abort();
     int holds[3] = '{2, 20, 40};
@@ -1223,7 +1230,15 @@
     clean_slate();
     begin_check("fabric reset while queue 1 refills its head buffer from a partial packet, port released 0 to 31 core cycles later");
     for (int delay = 0; delay < 32; delay++)
-      abort_during_refill(delay);
+      abort_during_refill(1, delay);
+    end_check();
+
+    // Sweep every other queue over fewer delays only
+    begin_check("fabric reset while every other queue refills its head buffer from a partial packet");
+    for (int q = 0; q < NUM_QUEUES; q++)
+      if (q != 1)
+        foreach (refill_delays[i])
+          abort_during_refill(q, refill_delays[i]);
     end_check();
 
     // Each queue keeps its own draw state, so every queue gets an abort
@@ -1244,20 +1259,23 @@
               $sformatf("%0d aborts in the model, %0d expected", model.aborts - aborts_before, NUM_QUEUES));
   endtask
 
-  task automatic abort_during_refill(int delay);
+  task automatic abort_during_refill(int qid, int delay);
     longint start_words;
 
-    // Fill the port pipeline and the head buffer of queue 1
-    set_ready(2, 0);
+    // Fill the port pipeline and the head buffer
+    if (port_of(qid) == PORT_GFX)
+      set_ready(2, 0);
+    else
+      set_ready(0, 2);
     for (int p = 0; p < 7; p++)
-      send_command(1, 3, 0);
-    ring(1);
+      send_command(qid, 3, 0);
+    ring(qid);
     wait_sent();
     wait_core(30);
 
     // Leave a partial packet in the ring behind a full head buffer
     start_words = words_accepted;
-    push_word(header(1, TYPE_COMMAND, 3, 0), 0, 1);
+    push_word(header(qid, TYPE_COMMAND, 3, 0), 0, 1);
     push_word(random_word());
     push_word(random_word());
     push_word(random_word(), 400);
@@ -1268,11 +1286,18 @@
     start_fabric_reset();
     wait_core(delay);
     set_ready(0, 0);
-    send_dispatch(1, 2);
-    send_dispatch(0, 1);
+    send_dispatch(qid, 2);
+    send_dispatch(same_port_neighbour(qid), 1);
     finish_fabric_reset(2);
-    drain($sformatf("after a release %0d core cycles into the reset", delay));
+    drain($sformatf("after a release of queue %0d %0d core cycles into the reset", qid, delay));
   endtask
+
+  // Next queue on the same port, wrapping among the compute queues
+  function automatic int same_port_neighbour(int qid);
+    if (qid < 2)
+      return 1 - qid;
+    return (qid == NUM_QUEUES - 1) ? 2 : qid + 1;
+  endfunction
 
   // Bits of a queue number below NUM_QUEUES
   localparam int QUEUE_BITS = $clog2(NUM_QUEUES);
