@@ -644,6 +644,78 @@
         drain("full ring");
       end
     end_check();
+
+    errors_on_every_queue();
+  endtask
+
+  // Merged status requests and the full error list on every queue
+  task automatic errors_on_every_queue();
+    int status_before[NUM_QUEUES];
+    int wrong_counts;
+
+    // Requests wait while the port is owned mid-dispatch, one port at a time
+    // because an open draw and an open dispatch together would interleave
+    begin_check("two status requests for every queue waiting for its busy port give one packet for each queue");
+    for (int q = 0; q < NUM_QUEUES; q++)
+      status_before[q] = (port_of(q) == PORT_GFX) ? gfx_check.status_seen[q] : cmp_check.status_seen[q];
+    for (int port = 0; port < 2; port++) begin
+      int owner;
+      owner = (port == PORT_GFX) ? 1 : NUM_QUEUES - 1;
+      send_command(owner, 0, 0);
+      ring(owner);
+      wait_sent();
+      wait_queue_out(owner);
+      for (int round = 0; round < 2; round++)
+        for (int q = 0; q < NUM_QUEUES; q++)
+          if (port_of(q) == port)
+            send_status(q);
+      wait_sent();
+      wait_core(40);
+      send_command(owner, 1, 1);
+      ring(owner);
+      drain("status requests on every queue");
+    end
+    wrong_counts = 0;
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      int packets;
+      packets = ((port_of(q) == PORT_GFX) ? gfx_check.status_seen[q] : cmp_check.status_seen[q]) - status_before[q];
+      if (packets != 1) begin
+        wrong_counts++;
+        $display("qarb_tb: %0t ns: queue %0d sent %0d status packets for two requests", $realtime, q, packets);
+      end
+    end
+    end_check(wrong_counts == 0, $sformatf("%0d queues did not get exactly one status packet", wrong_counts));
+
+    // Six bad doorbells for each queue while another queue owns its port
+    begin_check("four error packets of every queue wait for its busy port and later ones are only counted");
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      int owner;
+      owner = same_port_neighbour(q);
+      send_command(owner, 0, 0);
+      ring(owner);
+      wait_sent();
+      wait_queue_out(owner);
+      for (int i = 0; i < 6; i++)
+        ring_at(q, 0, 0, 121 + (q + i) % 7);
+      wait_sent();
+      wait_core(40);
+      model.keep_oob(port_of(q), SOURCE_DOORBELL, 4);
+      send_command(owner, 0, 1);
+      ring(owner);
+      drain($sformatf("error list of queue %0d", q));
+    end
+
+    // Read every error count back at one quiet point
+    drain("before the error counts");
+    settle_tokens();
+    drain("tokens before the error counts");
+    model.status_full = 1;
+    for (int q = 0; q < NUM_QUEUES; q++)
+      send_status(q);
+    wait_sent();
+    model.status_full = 0;
+    drain("error counts of every queue");
+    end_check();
   endtask
 
   // Disable rule
