@@ -1558,4 +1558,180 @@
     send_dispatch(5, 2);
     drain("configuration mid-draw");
     end_check();
+
+    slices_on_every_queue();
+  endtask
+
+  // Command beats seen on each port while the bench follows them
+  int port_tenures[2];
+  int port_repeats[2];
+  int port_previous[2];
+  int tenure_beats[2];
+  int first_tenure[NUM_QUEUES];
+  realtime first_beat[NUM_QUEUES];
+  realtime last_beat[NUM_QUEUES];
+
+  // Count a tenure at every change of queue, and a repeat where a queue
+  // sends again while another queue of the port still has packets waiting
+  function automatic void note_beat(int port, int qid);
+    if (qid >= NUM_QUEUES)
+      return;
+    if (first_beat[qid] < 0)
+      first_beat[qid] = $realtime;
+    last_beat[qid] = $realtime;
+    if (qid != port_previous[port]) begin
+      end_tenure(port);
+      port_tenures[port]++;
+    end else
+      for (int r = 0; r < NUM_QUEUES; r++)
+        if (r != qid && port_of(r) == port && model.ring[r].items.size() >= 2) begin
+          port_repeats[port]++;
+          break;
+        end
+    port_previous[port] = qid;
+    tenure_beats[port]++;
+  endfunction
+
+  function automatic void end_tenure(int port);
+    if (port_previous[port] >= 0 && first_tenure[port_previous[port]] < 0)
+      first_tenure[port_previous[port]] = tenure_beats[port];
+    tenure_beats[port] = 0;
+  endfunction
+
+  // Follow the command beats of both ports until every expected beat has left
+  task automatic follow_ports(string what, realtime limit = 20000.0);
+    realtime deadline;
+    port_previous = '{-1, -1};
+    port_tenures = '{0, 0};
+    port_repeats = '{0, 0};
+    tenure_beats = '{0, 0};
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      first_tenure[q] = -1;
+      first_beat[q] = -1;
+      last_beat[q] = -1;
+    end
+    deadline = $realtime + limit;
+    while ((model.pending_beats() != 0 || stim.command_items.size() != 0) && $realtime < deadline) begin
+      @(posedge core_clk);
+      if (gfx_valid === 1'b1 && gfx_ready === 1'b1 && gfx_kind == KIND_COMMAND)
+        note_beat(PORT_GFX, gfx_queue);
+      if (cmp_valid === 1'b1 && cmp_ready === 1'b1 && cmp_kind == KIND_COMMAND)
+        note_beat(PORT_CMP, cmp_queue);
+    end
+    end_tenure(PORT_GFX);
+    end_tenure(PORT_CMP);
+    drain(what);
+  endtask
+
+  // Slice cases with every queue as owner
+  task automatic slices_on_every_queue();
+    int compute_queues;
+    int late_wins;
+    int wrong_tenures;
+    int shortest;
+    int longest;
+    compute_queues = NUM_QUEUES - 2;
+
+    // Six one-word packets fit the head buffer, so every queue still has an
+    // eligible packet at its first boundary and keeps its port to the end
+    begin_check("a long slice keeps the port at equal priority, on every queue");
+    for (int q = 0; q < NUM_QUEUES; q++)
+      send_config(q, 1, 2, 255);
+    wait_sent();
+    wait_core(80);
+    set_ready(2, 2);
+    for (int q = 0; q < NUM_QUEUES; q++)
+      for (int i = 0; i < 2; i++)
+        send_dispatch(q, 3, 1, 0);
+    wait_sent();
+    wait_core(60);
+    set_ready(0, 0);
+    follow_ports("long slices on every queue");
+    $display("qarb_tb: %0t ns: %0d tenures on the graphics port, %0d on the compute port",
+             $realtime, port_tenures[PORT_GFX], port_tenures[PORT_CMP]);
+    end_check(port_tenures[PORT_GFX] == 2 && port_tenures[PORT_CMP] == compute_queues,
+              $sformatf("%0d and %0d tenures, 2 and %0d expected", port_tenures[PORT_GFX], port_tenures[PORT_CMP],
+                        compute_queues));
+
+    begin_check("a slice of 0 passes the port on at every one-word dispatch, on every queue");
+    for (int q = 0; q < NUM_QUEUES; q++)
+      send_config(q, 1, 1, 0);
+    wait_sent();
+    wait_core(80);
+    set_ready(2, 2);
+    for (int i = 0; i < 8; i++)
+      for (int q = 0; q < NUM_QUEUES; q++)
+        send_dispatch(q, 1, 1, 0);
+    wait_sent();
+    wait_core(60);
+    set_ready(0, 0);
+    follow_ports("zero slices on every queue");
+    end_check(port_repeats[PORT_GFX] == 0 && port_repeats[PORT_CMP] == 0,
+              $sformatf("a queue with a slice of 0 kept the port %0d times", port_repeats[PORT_GFX] + port_repeats[PORT_CMP]));
+
+    // Each compute queue owns its port in turn, the graphics queues in the first two rounds
+    begin_check("a higher priority arriving during a slice wins at the next boundary, on every queue");
+    late_wins = 0;
+    for (int round = 0; round < compute_queues; round++) begin
+      int owner[2];
+      int arriving[2];
+      int ports;
+      owner[PORT_CMP] = 2 + round;
+      owner[PORT_GFX] = round % 2;
+      ports = (round < 2) ? 2 : 1;
+      for (int p = 2 - ports; p < 2; p++) begin
+        arriving[p] = same_port_neighbour(owner[p]);
+        send_config(owner[p], 1, 1, 255);
+        send_config(arriving[p], 1, 2, 64);
+      end
+      wait_sent();
+      wait_core(80);
+      set_ready(ports == 2 ? 2 : 0, 2);
+      for (int i = 0; i < 14; i++)
+        for (int p = 2 - ports; p < 2; p++)
+          send_dispatch(owner[p], 5, 1, 0);
+      wait_sent();
+      wait_core(40);
+      set_ready(0, 0);
+      wait_core(20);
+      for (int p = 2 - ports; p < 2; p++)
+        send_dispatch(arriving[p], 2);
+      follow_ports("late higher priority on every queue");
+      for (int p = 2 - ports; p < 2; p++)
+        if (first_beat[arriving[p]] < 0 || first_beat[arriving[p]] > last_beat[owner[p]]) begin
+          late_wins++;
+          $display("qarb_tb: %0t ns: queue %0d waited for all of queue %0d", $realtime, arriving[p], owner[p]);
+        end
+    end
+    end_check(late_wins == 0, $sformatf("%0d arriving queues waited for the owner to finish", late_wins));
+
+    // Every queue holds 22 dispatches of five one-word packets behind its
+    // doorbell, so each first tenure ends at the boundary after 100 cycles.
+    // The bounds allow one dispatch and the 8 cycles that the slice rule allows.
+    begin_check("a slice of 100 cycles ends at the next boundary, on every queue");
+    for (int q = 0; q < NUM_QUEUES; q++)
+      send_config(q, 1, 1, 100);
+    wait_sent();
+    wait_core(80);
+    for (int i = 0; i < 22; i++)
+      for (int q = 0; q < NUM_QUEUES; q++)
+        send_dispatch(q, 5, 0, 0);
+    wait_sent();
+    wait_core(40);
+    for (int q = 0; q < NUM_QUEUES; q++)
+      ring(q);
+    follow_ports("slices of 100 cycles on every queue");
+    wrong_tenures = 0;
+    shortest = first_tenure[0];
+    longest = first_tenure[0];
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      if (first_tenure[q] < 100 - 8 || first_tenure[q] > 100 + 5 + 8)
+        wrong_tenures++;
+      if (first_tenure[q] < shortest)
+        shortest = first_tenure[q];
+      if (first_tenure[q] > longest)
+        longest = first_tenure[q];
+    end
+    $display("qarb_tb: %0t ns: first tenures of %0d to %0d beats", $realtime, shortest, longest);
+    end_check(wrong_tenures == 0, $sformatf("%0d queues kept the port outside 92 to 113 beats", wrong_tenures));
   endtask
