@@ -699,6 +699,78 @@
         drain("full ring");
       end
     end_check();
+
+    errors_on_every_queue();
+  endtask
+
+  // Merged status requests and the full error list on every queue
+  task automatic errors_on_every_queue();
+    int status_before[NUM_QUEUES];
+    int wrong_counts;
+
+    // Requests wait while the port is owned mid-dispatch, one port at a time
+    // because an open draw and an open dispatch together would interleave
+    begin_check("two status requests for every queue waiting for its busy port give one packet for each queue");
+    for (int q = 0; q < NUM_QUEUES; q++)
+      status_before[q] = (port_of(q) == PORT_GFX) ? gfx_check.status_seen[q] : cmp_check.status_seen[q];
+    for (int port = 0; port < 2; port++) begin
+      int owner;
+      owner = (port == PORT_GFX) ? 1 : NUM_QUEUES - 1;
+      send_command(owner, 0, 0);
+      ring(owner);
+      wait_sent();
+      wait_queue_out(owner);
+      for (int round = 0; round < 2; round++)
+        for (int q = 0; q < NUM_QUEUES; q++)
+          if (port_of(q) == port)
+            send_status(q);
+      wait_sent();
+      wait_core(40);
+      send_command(owner, 1, 1);
+      ring(owner);
+      drain("status requests on every queue");
+    end
+    wrong_counts = 0;
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      int packets;
+      packets = ((port_of(q) == PORT_GFX) ? gfx_check.status_seen[q] : cmp_check.status_seen[q]) - status_before[q];
+      if (packets != 1) begin
+        wrong_counts++;
+        $display("qarb_tb: %0t ns: queue %0d sent %0d status packets for two requests", $realtime, q, packets);
+      end
+    end
+    end_check(wrong_counts == 0, $sformatf("%0d queues did not get exactly one status packet", wrong_counts));
+
+    // Six bad doorbells for each queue while another queue owns its port
+    begin_check("four error packets of every queue wait for its busy port and later ones are only counted");
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      int owner;
+      owner = same_port_neighbour(q);
+      send_command(owner, 0, 0);
+      ring(owner);
+      wait_sent();
+      wait_queue_out(owner);
+      for (int i = 0; i < 6; i++)
+        ring_at(q, 0, 0, 121 + (q + i) % 7);
+      wait_sent();
+      wait_core(40);
+      model.keep_oob(port_of(q), SOURCE_DOORBELL, 4);
+      send_command(owner, 0, 1);
+      ring(owner);
+      drain($sformatf("error list of queue %0d", q));
+    end
+
+    // Read every error count back at one quiet point
+    drain("before the error counts");
+    settle_tokens();
+    drain("tokens before the error counts");
+    model.status_full = 1;
+    for (int q = 0; q < NUM_QUEUES; q++)
+      send_status(q);
+    wait_sent();
+    model.status_full = 0;
+    drain("error counts of every queue");
+    end_check();
   endtask
 
   // Disable rule
@@ -1212,6 +1284,13 @@
   // Holds that end before the flush and outlast it
   int abort_holds[2] = '{2, 40};
 
+  // Release delays of the refill sweep on queues other than queue 1
+  // Releases 7 to 9 core cycles into the reset put the refill's read, its
+  // read in flight and its returned word in the cycle of the rollback, with
+  // a cycle to spare either way as the clocks drift. At 3 the rollback cuts
+  // only head-buffer entries, and at 20 the port goes after the rollback.
+  int refill_delays[$] = '{3, 7, 8, 9, 20};
+
   // Abort that waits behind a held header
   task automatic run_fabric_abort();
     int holds[3] = '{2, 20, 40};
@@ -1283,7 +1362,15 @@
     clean_slate();
     begin_check("fabric reset while queue 1 refills its head buffer from a partial packet, port released 0 to 31 core cycles later");
     for (int delay = 0; delay < 32; delay++)
-      abort_during_refill(delay);
+      abort_during_refill(1, delay);
+    end_check();
+
+    // Sweep every other queue over fewer delays only
+    begin_check("fabric reset while every other queue refills its head buffer from a partial packet");
+    for (int q = 0; q < NUM_QUEUES; q++)
+      if (q != 1)
+        foreach (refill_delays[i])
+          abort_during_refill(q, refill_delays[i]);
     end_check();
 
     // Each queue keeps its own draw state, so every queue gets an abort
@@ -1464,20 +1551,23 @@
                         other_after_abort, other, seen_headers.size(), expected_headers.size()));
   endtask
 
-  task automatic abort_during_refill(int delay);
+  task automatic abort_during_refill(int qid, int delay);
     longint start_words;
 
-    // Fill the port pipeline and the head buffer of queue 1
-    set_ready(2, 0);
+    // Fill the port pipeline and the head buffer
+    if (port_of(qid) == PORT_GFX)
+      set_ready(2, 0);
+    else
+      set_ready(0, 2);
     for (int p = 0; p < 7; p++)
-      send_command(1, 3, 0);
-    ring(1);
+      send_command(qid, 3, 0);
+    ring(qid);
     wait_sent();
     wait_core(30);
 
     // Leave a partial packet in the ring behind a full head buffer
     start_words = words_accepted;
-    push_word(header(1, TYPE_COMMAND, 3, 0), 0, 1);
+    push_word(header(qid, TYPE_COMMAND, 3, 0), 0, 1);
     push_word(random_word());
     push_word(random_word());
     push_word(random_word(), 400);
@@ -1488,11 +1578,18 @@
     start_fabric_reset();
     wait_core(delay);
     set_ready(0, 0);
-    send_dispatch(1, 2);
-    send_dispatch(0, 1);
+    send_dispatch(qid, 2);
+    send_dispatch(same_port_neighbour(qid), 1);
     finish_fabric_reset(2);
-    drain($sformatf("after a release %0d core cycles into the reset", delay));
+    drain($sformatf("after a release of queue %0d %0d core cycles into the reset", qid, delay));
   endtask
+
+  // Next queue on the same port, wrapping among the compute queues
+  function automatic int same_port_neighbour(int qid);
+    if (qid < 2)
+      return 1 - qid;
+    return (qid == NUM_QUEUES - 1) ? 2 : qid + 1;
+  endfunction
 
   // Bits of a queue number below NUM_QUEUES
   localparam int QUEUE_BITS = $clog2(NUM_QUEUES);
@@ -1686,4 +1783,180 @@
     send_dispatch(5, 2);
     drain("configuration mid-draw");
     end_check();
+
+    slices_on_every_queue();
+  endtask
+
+  // Command beats seen on each port while the bench follows them
+  int port_tenures[2];
+  int port_repeats[2];
+  int port_previous[2];
+  int tenure_beats[2];
+  int first_tenure[NUM_QUEUES];
+  realtime first_beat[NUM_QUEUES];
+  realtime last_beat[NUM_QUEUES];
+
+  // Count a tenure at every change of queue, and a repeat where a queue
+  // sends again while another queue of the port still has packets waiting
+  function automatic void note_beat(int port, int qid);
+    if (qid >= NUM_QUEUES)
+      return;
+    if (first_beat[qid] < 0)
+      first_beat[qid] = $realtime;
+    last_beat[qid] = $realtime;
+    if (qid != port_previous[port]) begin
+      end_tenure(port);
+      port_tenures[port]++;
+    end else
+      for (int r = 0; r < NUM_QUEUES; r++)
+        if (r != qid && port_of(r) == port && model.ring[r].items.size() >= 2) begin
+          port_repeats[port]++;
+          break;
+        end
+    port_previous[port] = qid;
+    tenure_beats[port]++;
+  endfunction
+
+  function automatic void end_tenure(int port);
+    if (port_previous[port] >= 0 && first_tenure[port_previous[port]] < 0)
+      first_tenure[port_previous[port]] = tenure_beats[port];
+    tenure_beats[port] = 0;
+  endfunction
+
+  // Follow the command beats of both ports until every expected beat has left
+  task automatic follow_ports(string what, realtime limit = 20000.0);
+    realtime deadline;
+    port_previous = '{-1, -1};
+    port_tenures = '{0, 0};
+    port_repeats = '{0, 0};
+    tenure_beats = '{0, 0};
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      first_tenure[q] = -1;
+      first_beat[q] = -1;
+      last_beat[q] = -1;
+    end
+    deadline = $realtime + limit;
+    while ((model.pending_beats() != 0 || stim.command_items.size() != 0) && $realtime < deadline) begin
+      @(posedge core_clk);
+      if (gfx_valid === 1'b1 && gfx_ready === 1'b1 && gfx_kind == KIND_COMMAND)
+        note_beat(PORT_GFX, gfx_queue);
+      if (cmp_valid === 1'b1 && cmp_ready === 1'b1 && cmp_kind == KIND_COMMAND)
+        note_beat(PORT_CMP, cmp_queue);
+    end
+    end_tenure(PORT_GFX);
+    end_tenure(PORT_CMP);
+    drain(what);
+  endtask
+
+  // Slice cases with every queue as owner
+  task automatic slices_on_every_queue();
+    int compute_queues;
+    int late_wins;
+    int wrong_tenures;
+    int shortest;
+    int longest;
+    compute_queues = NUM_QUEUES - 2;
+
+    // Six one-word packets fit the head buffer, so every queue still has an
+    // eligible packet at its first boundary and keeps its port to the end
+    begin_check("a long slice keeps the port at equal priority, on every queue");
+    for (int q = 0; q < NUM_QUEUES; q++)
+      send_config(q, 1, 2, 255);
+    wait_sent();
+    wait_core(80);
+    set_ready(2, 2);
+    for (int q = 0; q < NUM_QUEUES; q++)
+      for (int i = 0; i < 2; i++)
+        send_dispatch(q, 3, 1, 0);
+    wait_sent();
+    wait_core(60);
+    set_ready(0, 0);
+    follow_ports("long slices on every queue");
+    $display("qarb_tb: %0t ns: %0d tenures on the graphics port, %0d on the compute port",
+             $realtime, port_tenures[PORT_GFX], port_tenures[PORT_CMP]);
+    end_check(port_tenures[PORT_GFX] == 2 && port_tenures[PORT_CMP] == compute_queues,
+              $sformatf("%0d and %0d tenures, 2 and %0d expected", port_tenures[PORT_GFX], port_tenures[PORT_CMP],
+                        compute_queues));
+
+    begin_check("a slice of 0 passes the port on at every one-word dispatch, on every queue");
+    for (int q = 0; q < NUM_QUEUES; q++)
+      send_config(q, 1, 1, 0);
+    wait_sent();
+    wait_core(80);
+    set_ready(2, 2);
+    for (int i = 0; i < 8; i++)
+      for (int q = 0; q < NUM_QUEUES; q++)
+        send_dispatch(q, 1, 1, 0);
+    wait_sent();
+    wait_core(60);
+    set_ready(0, 0);
+    follow_ports("zero slices on every queue");
+    end_check(port_repeats[PORT_GFX] == 0 && port_repeats[PORT_CMP] == 0,
+              $sformatf("a queue with a slice of 0 kept the port %0d times", port_repeats[PORT_GFX] + port_repeats[PORT_CMP]));
+
+    // Each compute queue owns its port in turn, the graphics queues in the first two rounds
+    begin_check("a higher priority arriving during a slice wins at the next boundary, on every queue");
+    late_wins = 0;
+    for (int round = 0; round < compute_queues; round++) begin
+      int owner[2];
+      int arriving[2];
+      int ports;
+      owner[PORT_CMP] = 2 + round;
+      owner[PORT_GFX] = round % 2;
+      ports = (round < 2) ? 2 : 1;
+      for (int p = 2 - ports; p < 2; p++) begin
+        arriving[p] = same_port_neighbour(owner[p]);
+        send_config(owner[p], 1, 1, 255);
+        send_config(arriving[p], 1, 2, 64);
+      end
+      wait_sent();
+      wait_core(80);
+      set_ready(ports == 2 ? 2 : 0, 2);
+      for (int i = 0; i < 14; i++)
+        for (int p = 2 - ports; p < 2; p++)
+          send_dispatch(owner[p], 5, 1, 0);
+      wait_sent();
+      wait_core(40);
+      set_ready(0, 0);
+      wait_core(20);
+      for (int p = 2 - ports; p < 2; p++)
+        send_dispatch(arriving[p], 2);
+      follow_ports("late higher priority on every queue");
+      for (int p = 2 - ports; p < 2; p++)
+        if (first_beat[arriving[p]] < 0 || first_beat[arriving[p]] > last_beat[owner[p]]) begin
+          late_wins++;
+          $display("qarb_tb: %0t ns: queue %0d waited for all of queue %0d", $realtime, arriving[p], owner[p]);
+        end
+    end
+    end_check(late_wins == 0, $sformatf("%0d arriving queues waited for the owner to finish", late_wins));
+
+    // Every queue holds 22 dispatches of five one-word packets behind its
+    // doorbell, so each first tenure ends at the boundary after 100 cycles.
+    // The bounds allow one dispatch and the 8 cycles that the slice rule allows.
+    begin_check("a slice of 100 cycles ends at the next boundary, on every queue");
+    for (int q = 0; q < NUM_QUEUES; q++)
+      send_config(q, 1, 1, 100);
+    wait_sent();
+    wait_core(80);
+    for (int i = 0; i < 22; i++)
+      for (int q = 0; q < NUM_QUEUES; q++)
+        send_dispatch(q, 5, 0, 0);
+    wait_sent();
+    wait_core(40);
+    for (int q = 0; q < NUM_QUEUES; q++)
+      ring(q);
+    follow_ports("slices of 100 cycles on every queue");
+    wrong_tenures = 0;
+    shortest = first_tenure[0];
+    longest = first_tenure[0];
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      if (first_tenure[q] < 100 - 8 || first_tenure[q] > 100 + 5 + 8)
+        wrong_tenures++;
+      if (first_tenure[q] < shortest)
+        shortest = first_tenure[q];
+      if (first_tenure[q] > longest)
+        longest = first_tenure[q];
+    end
+    $display("qarb_tb: %0t ns: first tenures of %0d to %0d beats", $realtime, shortest, longest);
+    end_check(wrong_tenures == 0, $sformatf("%0d queues kept the port outside 92 to 113 beats", wrong_tenures));
   endtask
