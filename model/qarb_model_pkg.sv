@@ -127,7 +127,6 @@ package qarb_model_pkg;
   class qarb_model;
 
     // Programmer-visible state per queue
-    bit enable_reg[NUM_QUEUES];
     bit accepting[NUM_QUEUES];
     bit disable_pending[NUM_QUEUES];
     bit [1:0] priority_reg[NUM_QUEUES];
@@ -201,7 +200,6 @@ package qarb_model_pkg;
     // Clear what a core reset clears
     function void clear_core();
       for (int q = 0; q < NUM_QUEUES; q++) begin
-        enable_reg[q] = 1;
         accepting[q] = 1;
         disable_pending[q] = 0;
         priority_reg[q] = 0;
@@ -452,12 +450,8 @@ package qarb_model_pkg;
       expect_t items[$];
       expect_t item;
       qid = header[4:0];
-      if (!accepting[qid]) begin
-        dropped[qid] = saturate(dropped[qid] + words.size());
-        return;
-      end
 
-      // Check the no-interleaving rule
+      // Check the no-interleaving rule, on a dropped packet too
       clash = 0;
       for (int r = 0; r < NUM_QUEUES; r++)
         if (r != qid && open[r])
@@ -465,6 +459,12 @@ package qarb_model_pkg;
       if (clash) begin
         raise_error(SOURCE_STREAM, qid, ERROR_INTERLEAVE, header, t);
         interleave_errors++;
+      end
+
+      // Drop the packet of a disabled queue, which opens and ends no draw
+      if (!accepting[qid]) begin
+        dropped[qid] = saturate(dropped[qid] + words.size());
+        return;
       end
       open[qid] = !header[10];
 
@@ -538,7 +538,6 @@ package qarb_model_pkg;
     function void configure(logic [63:0] header, realtime t);
       int qid;
       qid = header[4:0];
-      enable_reg[qid] = header[13];
       priority_reg[qid] = header[15:14];
       slice_reg[qid] = header[23:16];
       t_config[qid] = t;
@@ -561,7 +560,8 @@ package qarb_model_pkg;
       data = '0;
       data[4:0] = qid[4:0];
       data[7:5] = 3'd4;
-      data[8] = enable_reg[qid];
+      // A disable still waiting for its boundary reads as enabled
+      data[8] = accepting[qid];
       data[10:9] = priority_reg[qid];
       data[18:11] = slice_reg[qid];
       data[64 +: 8] = position_field(written[qid]);
