@@ -789,6 +789,15 @@
       if (model.dropped[q] != dropped_before[q] + 3)
         wrong_drops++;
     end_check(wrong_drops == 0, $sformatf("%0d queues did not drop exactly the packet after the boundary", wrong_drops));
+
+    // Waiting disables and dropped packets, from aligned positions
+    clean_slate();
+    status_with_waiting_disable(0);
+    status_with_waiting_disable(NUM_QUEUES - 1);
+    dropped_packet_in_open_draw(1, 0);
+    dropped_packet_in_open_draw(NUM_QUEUES - 1, 2);
+    dropped_packet_opens_nothing(0, NUM_QUEUES - 1);
+    dropped_packet_opens_nothing(2, 1);
   endtask
 
   // Send boundary packets to a disabled queue until its dropped-word count
@@ -803,6 +812,184 @@
       send_command(qid, length - 1, 1);
       words -= length;
     end
+  endtask
+
+  // Beats of the waiting disable and dropped packet cases
+  bit watch_on = 0;
+  int watch_queue = 0;
+  int seen_interleaves[NUM_QUEUES];
+  int seen_commands[NUM_QUEUES];
+  int seen_after_abort[NUM_QUEUES];
+  int seen_statuses[NUM_QUEUES];
+  int seen_aborts[NUM_QUEUES];
+  logic seen_enable[NUM_QUEUES];
+  logic seen_abort_boundary[NUM_QUEUES];
+  int seen_dropped[NUM_QUEUES];
+  int aborts_on_ports;
+  logic [63:0] watch_headers[$];
+
+  function automatic void clear_watch(int qid);
+    watch_queue = qid;
+    aborts_on_ports = 0;
+    watch_headers.delete();
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      seen_interleaves[q] = 0;
+      seen_commands[q] = 0;
+      seen_after_abort[q] = 0;
+      seen_statuses[q] = 0;
+      seen_aborts[q] = 0;
+      seen_enable[q] = 1'bx;
+      seen_abort_boundary[q] = 1'bx;
+      seen_dropped[q] = -1;
+    end
+    watch_on = 1;
+  endfunction
+
+  // Record every beat taken on either port
+  always @(posedge core_clk)
+    if (watch_on)
+      for (int port = 0; port < 2; port++) begin
+        beat_t beat;
+        int qid;
+        if (!port_transfer(port, beat) || beat.qid >= NUM_QUEUES)
+          continue;
+        qid = beat.qid;
+        case (beat.kind)
+          KIND_COMMAND: begin
+            seen_commands[qid]++;
+            if (aborts_on_ports != 0)
+              seen_after_abort[qid]++;
+            if (qid == watch_queue)
+              watch_headers.push_back(beat.data[63:0]);
+          end
+          KIND_STATUS: begin
+            seen_statuses[qid]++;
+            seen_enable[qid] = beat.data[8];
+            seen_dropped[qid] = beat.data[128 +: 16];
+          end
+          KIND_ERROR: begin
+            if (beat.data[15:8] == ERROR_INTERLEAVE)
+              seen_interleaves[qid]++;
+            if (beat.data[15:8] == ERROR_ABORT) begin
+              seen_aborts[qid]++;
+              seen_abort_boundary[qid] = beat.boundary;
+              aborts_on_ports++;
+            end
+          end
+          default: ;
+        endcase
+      end
+
+  function automatic string draw_name(int qid);
+    return (port_of(qid) == PORT_GFX) ? "draw" : "dispatch";
+  endfunction
+
+  // Status of a queue whose disable waits in its open draw
+  // The draw gets its doorbell only after the status beat has left, so the
+  // queue never owns the port and the status packet is formed while the
+  // disable still waits.
+  task automatic status_with_waiting_disable(int qid);
+    int dropped_before;
+    int statuses_waiting;
+    logic enable_waiting;
+    realtime deadline;
+    begin_check($sformatf("status of queue %0d reads enable 1 while its disable waits in an open %s, and 0 after the boundary packet",
+                          qid, draw_name(qid)));
+    clear_watch(qid);
+    dropped_before = model.dropped[qid];
+
+    // Open the draw, ask for a disable and read the status
+    send_command(qid, 1, 0);
+    send_config(qid, 0, 0, 64);
+    send_status(qid);
+    wait_sent();
+    deadline = $realtime + 1000.0;
+    while (seen_statuses[qid] == 0 && $realtime < deadline)
+      @(posedge core_clk);
+    statuses_waiting = seen_statuses[qid];
+    enable_waiting = seen_enable[qid];
+    $display("qarb_tb: %0t ns: queue %0d: %0d status packets with the disable waiting, enable %b",
+             $realtime, qid, statuses_waiting, enable_waiting);
+
+    // Close the draw, which applies the disable, and send a packet to drop
+    send_command(qid, 0, 1);
+    ring(qid);
+    send_command(qid, 2, 1);
+    drain($sformatf("draw of queue %0d with a waiting disable", qid));
+    quiet_status(qid);
+    $display("qarb_tb: %0t ns: queue %0d: enable %b after the boundary, %0d words dropped", $realtime, qid,
+             seen_enable[qid], model.dropped[qid] - dropped_before);
+
+    send_config(qid, 1, 0, 64);
+    send_dispatch(qid, 1);
+    drain($sformatf("enable of queue %0d", qid));
+    end_check(statuses_waiting == 1 && enable_waiting === 1'b1 && seen_statuses[qid] == 2 && seen_enable[qid] === 1'b0 &&
+              model.dropped[qid] == dropped_before + 3 && seen_commands[qid] == 3,
+              $sformatf("%0d status packets with enable %b while the disable waited, then enable %b, %0d words dropped (3 sent), %0d command beats (3 expected)",
+                        statuses_waiting, enable_waiting, seen_enable[qid], model.dropped[qid] - dropped_before, seen_commands[qid]));
+    watch_on = 0;
+  endtask
+
+  // Dropped packet inside another queue's open draw
+  task automatic dropped_packet_in_open_draw(int qid, int other);
+    int dropped_before;
+    int interleaves_before;
+    begin_check($sformatf("a packet for disabled queue %0d inside the open %s of queue %0d gives one error of code 1 and is dropped",
+                          qid, draw_name(other), other));
+    clear_watch(qid);
+    dropped_before = model.dropped[qid];
+    interleaves_before = model.interleave_errors;
+    send_config(qid, 0, 0, 64);
+    send_command(other, 1, 0);
+    send_command(qid, 2, 1);
+    send_command(other, 0, 1);
+    ring(other);
+    drain($sformatf("dropped packet of queue %0d", qid));
+    quiet_status(qid);
+
+    send_config(qid, 1, 0, 64);
+    send_dispatch(qid, 1);
+    drain($sformatf("enable of queue %0d", qid));
+    $display("qarb_tb: %0t ns: queue %0d: %0d errors of code 1, %0d words dropped; queue %0d: %0d errors of code 1, %0d command beats",
+             $realtime, qid, seen_interleaves[qid], model.dropped[qid] - dropped_before, other, seen_interleaves[other],
+             seen_commands[other]);
+    end_check(seen_interleaves[qid] == 1 && seen_interleaves[other] == 0 && model.interleave_errors == interleaves_before + 1 &&
+              model.dropped[qid] == dropped_before + 3 && seen_commands[qid] == 1 && seen_commands[other] == 2,
+              $sformatf("queue %0d: %0d errors of code 1 (1 expected), %0d words dropped (3 sent), %0d command beats (1 expected); queue %0d: %0d errors of code 1, %0d command beats (2 expected)",
+                        qid, seen_interleaves[qid], model.dropped[qid] - dropped_before, seen_commands[qid],
+                        other, seen_interleaves[other], seen_commands[other]));
+    watch_on = 0;
+  endtask
+
+  // Dropped packet without the boundary flag, then another queue's packets
+  task automatic dropped_packet_opens_nothing(int qid, int other);
+    int dropped_before;
+    int interleaves_before;
+    begin_check($sformatf("a packet without the boundary flag for disabled queue %0d opens no %s, so the packets of queue %0d after it give no error",
+                          qid, draw_name(qid), other));
+    clear_watch(qid);
+    dropped_before = model.dropped[qid];
+    interleaves_before = model.interleave_errors;
+    send_config(qid, 0, 0, 64);
+    send_command(qid, 1, 0);
+    send_command(other, 2, 0);
+    send_command(other, 0, 1);
+    ring(other);
+    drain($sformatf("packets of queue %0d after a dropped packet", other));
+    quiet_status(qid);
+    quiet_status(other);
+
+    send_config(qid, 1, 0, 64);
+    send_dispatch(qid, 1);
+    drain($sformatf("enable of queue %0d", qid));
+    $display("qarb_tb: %0t ns: queue %0d: %0d words dropped; queue %0d: %0d errors of code 1, %0d command beats",
+             $realtime, qid, model.dropped[qid] - dropped_before, other, seen_interleaves[other], seen_commands[other]);
+    end_check(seen_interleaves[qid] == 0 && seen_interleaves[other] == 0 && model.interleave_errors == interleaves_before &&
+              model.dropped[qid] == dropped_before + 2 && seen_commands[qid] == 1 && seen_commands[other] == 2,
+              $sformatf("%0d and %0d errors of code 1 (none expected), %0d words dropped (2 sent), %0d and %0d command beats (1 and 2 expected)",
+                        seen_interleaves[qid], seen_interleaves[other], model.dropped[qid] - dropped_before,
+                        seen_commands[qid], seen_commands[other]));
+    watch_on = 0;
   endtask
 
   // Core reset alone
