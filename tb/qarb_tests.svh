@@ -1440,6 +1440,10 @@
       disable_at_abort(NUM_QUEUES - 1, 2, 1, abort_holds[h]);
       disable_at_abort(2, NUM_QUEUES - 1, 0, abort_holds[h]);
     end
+
+    // Disable waiting at an abort word that waits for room
+    disable_at_held_abort(1, 0);
+    disable_at_held_abort(NUM_QUEUES - 1, 2);
   endtask
 
   function automatic bit port_transfer(int port, output beat_t beat);
@@ -1592,6 +1596,99 @@
               $sformatf("%0d abort beats (boundary %0d), %0d beats before the reset, %0d status packets with %0d dropped words (%0d sent), %0d beats of queue %0d after the abort (2 sent), %0d of %0d packets after the enable in order",
                         aborts_seen, abort_boundary, beats_before_reset, status_seen, status_dropped, dropped_words,
                         other_after_abort, other, seen_headers.size(), expected_headers.size()));
+  endtask
+
+  // Disable waiting at a fabric reset whose abort word waits for room
+  // A full ring holds a header of the open draw behind a stalled port, so
+  // the flush writes that packet and then the abort word only as the port
+  // drains. The readies stay low until then.
+  task automatic disable_at_held_abort(int qid, int other);
+    int dropped_words;
+    int quiet_cycles;
+    int aborts_before;
+    logic [63:0] expected_headers[$];
+    bit in_order;
+    realtime deadline;
+    clean_slate();
+    begin_check($sformatf("a disable waiting in the open %s of queue %0d at a fabric reset, whose abort word waits for room in the full ring, takes effect at the abort word",
+                          draw_name(qid), qid));
+    clear_watch(qid);
+    aborts_before = model.aborts;
+
+    // Open the draw on a stalled port, ask for a disable and fill the ring
+    if (port_of(qid) == PORT_GFX)
+      set_ready(2, 0);
+    else
+      set_ready(0, 2);
+    send_command(qid, 3, 0);
+    send_config(qid, 0, 0, 64);
+    deadline = $realtime + 5000.0;
+    while (command_stall_run < 40 && $realtime < deadline) begin
+      if (stim.command_items.size() < 8) begin
+        send_command(qid, 3, 0);
+        ring(qid);
+      end
+      @(posedge fabric_clk);
+    end
+    if (command_stall_run < 40)
+      fail($sformatf("the full ring of queue %0d never held the command stream", qid));
+    $display("qarb_tb: %0t ns: stream held for %0d fabric cycles, queue %0d holds %0d words",
+             $realtime, command_stall_run, qid, model.pending_words[qid]);
+
+    // Reset the fabric side and send new-stream packets for both queues
+    start_fabric_reset();
+    send_command(qid, 1, 0);
+    send_command(qid, 2, 1);
+    ring(qid);
+    dropped_words = stim.planned[qid];
+    send_dispatch(other, 2);
+    wait_fabric(2);
+    fabric_rst_n <= 1;
+    fabric_reset_phase = 2;
+    quiet_cycles = 0;
+    repeat (20) begin
+      @(posedge fabric_clk);
+      if (cmd_ready !== 1'b1 && doorbell_ready !== 1'b1)
+        quiet_cycles++;
+    end
+
+    // Let the port drain, which makes room for the held packet and the abort
+    set_ready(0, 0);
+    deadline = $realtime + 5000.0;
+    while (fabric_reset_phase != 0 && $realtime < deadline)
+      @(posedge fabric_clk);
+    if (fabric_reset_phase != 0)
+      fail("fabric side never came back from reset");
+    drain($sformatf("after the held abort of disabled queue %0d", qid));
+    quiet_status(qid);
+
+    // Enable the queue, whose next packets must be written and sent
+    watch_headers.delete();
+    send_config(qid, 1, 0, 64);
+    for (int p = 0; p < 3; p++) begin
+      expected_headers.push_back(header(qid, TYPE_COMMAND, p, p == 2));
+      expected_headers[p][63:24] = random_word();
+      push_word(expected_headers[p], 0, 1);
+      for (int w = 0; w < p; w++)
+        push_word(random_word());
+      stim.planned[qid] += p + 1;
+    end
+    ring(qid);
+    drain($sformatf("after the enable of queue %0d", qid));
+    in_order = watch_headers.size() == expected_headers.size();
+    foreach (watch_headers[i])
+      if (in_order && watch_headers[i] !== expected_headers[i])
+        in_order = 0;
+    $display("qarb_tb: %0t ns: queue %0d: readies low for %0d of 20 fabric cycles, %0d abort beats, %0d dropped words in status, %0d of %0d packets after the enable; queue %0d: %0d beats after the abort",
+             $realtime, qid, quiet_cycles, seen_aborts[qid], seen_dropped[qid], watch_headers.size(), expected_headers.size(),
+             other, seen_after_abort[other]);
+    end_check(quiet_cycles == 20 && seen_aborts[qid] == 1 && seen_abort_boundary[qid] === 1'b1 && model.aborts == aborts_before + 1 &&
+              seen_statuses[qid] == 1 && seen_dropped[qid] == dropped_words && seen_after_abort[other] == 2 &&
+              seen_commands[other] == 2 && in_order,
+              $sformatf("readies low for %0d of 20 fabric cycles, %0d abort beats (boundary %b), %0d status packets with %0d dropped words (%0d sent), %0d of %0d beats of queue %0d after the abort, %0d of %0d packets after the enable in order",
+                        quiet_cycles, seen_aborts[qid], seen_abort_boundary[qid], seen_statuses[qid], seen_dropped[qid], dropped_words,
+                        seen_after_abort[other], seen_commands[other], other, watch_headers.size(), expected_headers.size()));
+    watch_on = 0;
   endtask
 
   task automatic abort_during_refill(int delay);
