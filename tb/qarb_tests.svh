@@ -794,8 +794,8 @@
     clean_slate();
     status_with_waiting_disable(0);
     status_with_waiting_disable(NUM_QUEUES - 1);
-    dropped_packet_in_open_draw(1, 0);
-    dropped_packet_in_open_draw(NUM_QUEUES - 1, 2);
+    dropped_packet_in_open_draw(1, 0, 1);
+    dropped_packet_in_open_draw(NUM_QUEUES - 1, 2, 0);
     dropped_packet_opens_nothing(0, NUM_QUEUES - 1);
     dropped_packet_opens_nothing(2, 1);
   endtask
@@ -931,17 +931,21 @@
   endtask
 
   // Dropped packet inside another queue's open draw
-  task automatic dropped_packet_in_open_draw(int qid, int other);
+  task automatic dropped_packet_in_open_draw(int qid, int other, bit boundary);
     int dropped_before;
     int interleaves_before;
-    begin_check($sformatf("a packet for disabled queue %0d inside the open %s of queue %0d gives one error of code 1 and is dropped",
-                          qid, draw_name(other), other));
+    string flag;
+    flag = "with";
+    if (!boundary)
+      flag = "without";
+    begin_check($sformatf("a packet %s the boundary flag for disabled queue %0d inside the open %s of queue %0d gives one error of code 1 and is dropped",
+                          flag, qid, draw_name(other), other));
     clear_watch(qid);
     dropped_before = model.dropped[qid];
     interleaves_before = model.interleave_errors;
     send_config(qid, 0, 0, 64);
     send_command(other, 1, 0);
-    send_command(qid, 2, 1);
+    send_command(qid, 2, boundary);
     send_command(other, 0, 1);
     ring(other);
     drain($sformatf("dropped packet of queue %0d", qid));
