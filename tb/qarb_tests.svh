@@ -838,8 +838,8 @@
       seen_after_abort[q] = 0;
       seen_statuses[q] = 0;
       seen_aborts[q] = 0;
-      seen_enable[q] = 1'bx;
-      seen_abort_boundary[q] = 1'bx;
+      seen_enable[q] = 1'b0;
+      seen_abort_boundary[q] = 1'b0;
       seen_dropped[q] = -1;
     end
     watch_on = 1;
