@@ -916,6 +916,15 @@
       if (model.dropped[q] != dropped_before[q] + 3)
         wrong_drops++;
     end_check(wrong_drops == 0, $sformatf("%0d queues did not drop exactly the packet after the boundary", wrong_drops));
+
+    // Waiting disables and dropped packets, from aligned positions
+    clean_slate();
+    status_with_waiting_disable(0);
+    status_with_waiting_disable(NUM_QUEUES - 1);
+    dropped_packet_in_open_draw(1, 0, 1);
+    dropped_packet_in_open_draw(NUM_QUEUES - 1, 2, 0);
+    dropped_packet_opens_nothing(0, NUM_QUEUES - 1);
+    dropped_packet_opens_nothing(2, 1);
   endtask
 
   // Send boundary packets to a disabled queue until its dropped-word count
@@ -930,6 +939,188 @@
       send_command(qid, length - 1, 1);
       words -= length;
     end
+  endtask
+
+  // Beats of the waiting disable and dropped packet cases
+  bit watch_on = 0;
+  int watch_queue = 0;
+  int seen_interleaves[NUM_QUEUES];
+  int seen_commands[NUM_QUEUES];
+  int seen_after_abort[NUM_QUEUES];
+  int seen_statuses[NUM_QUEUES];
+  int seen_aborts[NUM_QUEUES];
+  logic seen_enable[NUM_QUEUES];
+  logic seen_abort_boundary[NUM_QUEUES];
+  int seen_dropped[NUM_QUEUES];
+  int aborts_on_ports;
+  logic [63:0] watch_headers[$];
+
+  function automatic void clear_watch(int qid);
+    watch_queue = qid;
+    aborts_on_ports = 0;
+    watch_headers.delete();
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      seen_interleaves[q] = 0;
+      seen_commands[q] = 0;
+      seen_after_abort[q] = 0;
+      seen_statuses[q] = 0;
+      seen_aborts[q] = 0;
+      seen_enable[q] = 1'b0;
+      seen_abort_boundary[q] = 1'b0;
+      seen_dropped[q] = -1;
+    end
+    watch_on = 1;
+  endfunction
+
+  // Record every beat taken on either port
+  always @(posedge core_clk)
+    if (watch_on)
+      for (int port = 0; port < 2; port++) begin
+        beat_t beat;
+        int qid;
+        if (!port_transfer(port, beat) || beat.qid >= NUM_QUEUES)
+          continue;
+        qid = beat.qid;
+        case (beat.kind)
+          KIND_COMMAND: begin
+            seen_commands[qid]++;
+            if (aborts_on_ports != 0)
+              seen_after_abort[qid]++;
+            if (qid == watch_queue)
+              watch_headers.push_back(beat.data[63:0]);
+          end
+          KIND_STATUS: begin
+            seen_statuses[qid]++;
+            seen_enable[qid] = beat.data[8];
+            seen_dropped[qid] = beat.data[128 +: 16];
+          end
+          KIND_ERROR: begin
+            if (beat.data[15:8] == ERROR_INTERLEAVE)
+              seen_interleaves[qid]++;
+            if (beat.data[15:8] == ERROR_ABORT) begin
+              seen_aborts[qid]++;
+              seen_abort_boundary[qid] = beat.boundary;
+              aborts_on_ports++;
+            end
+          end
+          default: ;
+        endcase
+      end
+
+  function automatic string draw_name(int qid);
+    return (port_of(qid) == PORT_GFX) ? "draw" : "dispatch";
+  endfunction
+
+  // Status of a queue whose disable waits in its open draw
+  // The draw gets its doorbell only after the status beat has left, so the
+  // queue never owns the port and the status packet is formed while the
+  // disable still waits.
+  task automatic status_with_waiting_disable(int qid);
+    int dropped_before;
+    int statuses_waiting;
+    logic enable_waiting;
+    realtime deadline;
+    begin_check($sformatf("status of queue %0d reads enable 1 while its disable waits in an open %s, and 0 after the boundary packet",
+                          qid, draw_name(qid)));
+    clear_watch(qid);
+    dropped_before = model.dropped[qid];
+
+    // Open the draw, ask for a disable and read the status
+    send_command(qid, 1, 0);
+    send_config(qid, 0, 0, 64);
+    send_status(qid);
+    wait_sent();
+    deadline = $realtime + 1000.0;
+    while (seen_statuses[qid] == 0 && $realtime < deadline)
+      @(posedge core_clk);
+    statuses_waiting = seen_statuses[qid];
+    enable_waiting = seen_enable[qid];
+    $display("qarb_tb: %0t ns: queue %0d: %0d status packets with the disable waiting, enable %b",
+             $realtime, qid, statuses_waiting, enable_waiting);
+
+    // Close the draw, which applies the disable, and send a packet to drop
+    send_command(qid, 0, 1);
+    ring(qid);
+    send_command(qid, 2, 1);
+    drain($sformatf("draw of queue %0d with a waiting disable", qid));
+    quiet_status(qid);
+    $display("qarb_tb: %0t ns: queue %0d: enable %b after the boundary, %0d words dropped", $realtime, qid,
+             seen_enable[qid], model.dropped[qid] - dropped_before);
+
+    send_config(qid, 1, 0, 64);
+    send_dispatch(qid, 1);
+    drain($sformatf("enable of queue %0d", qid));
+    end_check(statuses_waiting == 1 && enable_waiting === 1'b1 && seen_statuses[qid] == 2 && seen_enable[qid] === 1'b0 &&
+              model.dropped[qid] == dropped_before + 3 && seen_commands[qid] == 3,
+              $sformatf("%0d status packets with enable %b while the disable waited, then enable %b, %0d words dropped (3 sent), %0d command beats (3 expected)",
+                        statuses_waiting, enable_waiting, seen_enable[qid], model.dropped[qid] - dropped_before, seen_commands[qid]));
+    watch_on = 0;
+  endtask
+
+  // Dropped packet inside another queue's open draw
+  task automatic dropped_packet_in_open_draw(int qid, int other, bit boundary);
+    int dropped_before;
+    int interleaves_before;
+    string flag;
+    flag = "with";
+    if (!boundary)
+      flag = "without";
+    begin_check($sformatf("a packet %s the boundary flag for disabled queue %0d inside the open %s of queue %0d gives one error of code 1 and is dropped",
+                          flag, qid, draw_name(other), other));
+    clear_watch(qid);
+    dropped_before = model.dropped[qid];
+    interleaves_before = model.interleave_errors;
+    send_config(qid, 0, 0, 64);
+    send_command(other, 1, 0);
+    send_command(qid, 2, boundary);
+    send_command(other, 0, 1);
+    ring(other);
+    drain($sformatf("dropped packet of queue %0d", qid));
+    quiet_status(qid);
+
+    send_config(qid, 1, 0, 64);
+    send_dispatch(qid, 1);
+    drain($sformatf("enable of queue %0d", qid));
+    $display("qarb_tb: %0t ns: queue %0d: %0d errors of code 1, %0d words dropped; queue %0d: %0d errors of code 1, %0d command beats",
+             $realtime, qid, seen_interleaves[qid], model.dropped[qid] - dropped_before, other, seen_interleaves[other],
+             seen_commands[other]);
+    end_check(seen_interleaves[qid] == 1 && seen_interleaves[other] == 0 && model.interleave_errors == interleaves_before + 1 &&
+              model.dropped[qid] == dropped_before + 3 && seen_commands[qid] == 1 && seen_commands[other] == 2,
+              $sformatf("queue %0d: %0d errors of code 1 (1 expected), %0d words dropped (3 sent), %0d command beats (1 expected); queue %0d: %0d errors of code 1, %0d command beats (2 expected)",
+                        qid, seen_interleaves[qid], model.dropped[qid] - dropped_before, seen_commands[qid],
+                        other, seen_interleaves[other], seen_commands[other]));
+    watch_on = 0;
+  endtask
+
+  // Dropped packet without the boundary flag, then another queue's packets
+  task automatic dropped_packet_opens_nothing(int qid, int other);
+    int dropped_before;
+    int interleaves_before;
+    begin_check($sformatf("a packet without the boundary flag for disabled queue %0d opens no %s, so the packets of queue %0d after it give no error",
+                          qid, draw_name(qid), other));
+    clear_watch(qid);
+    dropped_before = model.dropped[qid];
+    interleaves_before = model.interleave_errors;
+    send_config(qid, 0, 0, 64);
+    send_command(qid, 1, 0);
+    send_command(other, 2, 0);
+    send_command(other, 0, 1);
+    ring(other);
+    drain($sformatf("packets of queue %0d after a dropped packet", other));
+    quiet_status(qid);
+    quiet_status(other);
+
+    send_config(qid, 1, 0, 64);
+    send_dispatch(qid, 1);
+    drain($sformatf("enable of queue %0d", qid));
+    $display("qarb_tb: %0t ns: queue %0d: %0d words dropped; queue %0d: %0d errors of code 1, %0d command beats",
+             $realtime, qid, model.dropped[qid] - dropped_before, other, seen_interleaves[other], seen_commands[other]);
+    end_check(seen_interleaves[qid] == 0 && seen_interleaves[other] == 0 && model.interleave_errors == interleaves_before &&
+              model.dropped[qid] == dropped_before + 2 && seen_commands[qid] == 1 && seen_commands[other] == 2,
+              $sformatf("%0d and %0d errors of code 1 (none expected), %0d words dropped (2 sent), %0d and %0d command beats (1 and 2 expected)",
+                        seen_interleaves[qid], seen_interleaves[other], model.dropped[qid] - dropped_before,
+                        seen_commands[qid], seen_commands[other]));
+    watch_on = 0;
   endtask
 
   // Core reset alone
@@ -1397,6 +1588,10 @@
       disable_at_abort(NUM_QUEUES - 1, 2, 1, abort_holds[h]);
       disable_at_abort(2, NUM_QUEUES - 1, 0, abort_holds[h]);
     end
+
+    // Disable waiting at an abort word that waits for room
+    disable_at_held_abort(1, 0);
+    disable_at_held_abort(NUM_QUEUES - 1, 2);
   endtask
 
   function automatic bit port_transfer(int port, output beat_t beat);
@@ -1549,6 +1744,99 @@
               $sformatf("%0d abort beats (boundary %0d), %0d beats before the reset, %0d status packets with %0d dropped words (%0d sent), %0d beats of queue %0d after the abort (2 sent), %0d of %0d packets after the enable in order",
                         aborts_seen, abort_boundary, beats_before_reset, status_seen, status_dropped, dropped_words,
                         other_after_abort, other, seen_headers.size(), expected_headers.size()));
+  endtask
+
+  // Disable waiting at a fabric reset whose abort word waits for room
+  // A full ring holds a header of the open draw behind a stalled port, so
+  // the flush writes that packet and then the abort word only as the port
+  // drains. The readies stay low until then.
+  task automatic disable_at_held_abort(int qid, int other);
+    int dropped_words;
+    int quiet_cycles;
+    int aborts_before;
+    logic [63:0] expected_headers[$];
+    bit in_order;
+    realtime deadline;
+    clean_slate();
+    begin_check($sformatf("a disable waiting in the open %s of queue %0d at a fabric reset, whose abort word waits for room in the full ring, takes effect at the abort word",
+                          draw_name(qid), qid));
+    clear_watch(qid);
+    aborts_before = model.aborts;
+
+    // Open the draw on a stalled port, ask for a disable and fill the ring
+    if (port_of(qid) == PORT_GFX)
+      set_ready(2, 0);
+    else
+      set_ready(0, 2);
+    send_command(qid, 3, 0);
+    send_config(qid, 0, 0, 64);
+    deadline = $realtime + 5000.0;
+    while (command_stall_run < 40 && $realtime < deadline) begin
+      if (stim.command_items.size() < 8) begin
+        send_command(qid, 3, 0);
+        ring(qid);
+      end
+      @(posedge fabric_clk);
+    end
+    if (command_stall_run < 40)
+      fail($sformatf("the full ring of queue %0d never held the command stream", qid));
+    $display("qarb_tb: %0t ns: stream held for %0d fabric cycles, queue %0d holds %0d words",
+             $realtime, command_stall_run, qid, model.pending_words[qid]);
+
+    // Reset the fabric side and send new-stream packets for both queues
+    start_fabric_reset();
+    send_command(qid, 1, 0);
+    send_command(qid, 2, 1);
+    ring(qid);
+    dropped_words = stim.planned[qid];
+    send_dispatch(other, 2);
+    wait_fabric(2);
+    fabric_rst_n <= 1;
+    fabric_reset_phase = 2;
+    quiet_cycles = 0;
+    repeat (20) begin
+      @(posedge fabric_clk);
+      if (cmd_ready !== 1'b1 && doorbell_ready !== 1'b1)
+        quiet_cycles++;
+    end
+
+    // Let the port drain, which makes room for the held packet and the abort
+    set_ready(0, 0);
+    deadline = $realtime + 5000.0;
+    while (fabric_reset_phase != 0 && $realtime < deadline)
+      @(posedge fabric_clk);
+    if (fabric_reset_phase != 0)
+      fail("fabric side never came back from reset");
+    drain($sformatf("after the held abort of disabled queue %0d", qid));
+    quiet_status(qid);
+
+    // Enable the queue, whose next packets must be written and sent
+    watch_headers.delete();
+    send_config(qid, 1, 0, 64);
+    for (int p = 0; p < 3; p++) begin
+      expected_headers.push_back(header(qid, TYPE_COMMAND, p, p == 2));
+      expected_headers[p][63:24] = random_word();
+      push_word(expected_headers[p], 0, 1);
+      for (int w = 0; w < p; w++)
+        push_word(random_word());
+      stim.planned[qid] += p + 1;
+    end
+    ring(qid);
+    drain($sformatf("after the enable of queue %0d", qid));
+    in_order = watch_headers.size() == expected_headers.size();
+    foreach (watch_headers[i])
+      if (in_order && watch_headers[i] !== expected_headers[i])
+        in_order = 0;
+    $display("qarb_tb: %0t ns: queue %0d: readies low for %0d of 20 fabric cycles, %0d abort beats, %0d dropped words in status, %0d of %0d packets after the enable; queue %0d: %0d beats after the abort",
+             $realtime, qid, quiet_cycles, seen_aborts[qid], seen_dropped[qid], watch_headers.size(), expected_headers.size(),
+             other, seen_after_abort[other]);
+    end_check(quiet_cycles == 20 && seen_aborts[qid] == 1 && seen_abort_boundary[qid] === 1'b1 && model.aborts == aborts_before + 1 &&
+              seen_statuses[qid] == 1 && seen_dropped[qid] == dropped_words && seen_after_abort[other] == 2 &&
+              seen_commands[other] == 2 && in_order,
+              $sformatf("readies low for %0d of 20 fabric cycles, %0d abort beats (boundary %b), %0d status packets with %0d dropped words (%0d sent), %0d of %0d beats of queue %0d after the abort, %0d of %0d packets after the enable in order",
+                        quiet_cycles, seen_aborts[qid], seen_abort_boundary[qid], seen_statuses[qid], seen_dropped[qid], dropped_words,
+                        seen_after_abort[other], seen_commands[other], other, watch_headers.size(), expected_headers.size()));
+    watch_on = 0;
   endtask
 
   task automatic abort_during_refill(int qid, int delay);
