@@ -38,7 +38,7 @@ scan_out              out    16     core_clk,     Chain outputs
                                     fabric_clk
 ====================  =====  =====  ============  ==============================================
 
-The graphics port carries queues 0 and 1, and the compute port carries queues 2 to ``NUM_QUEUES`` - 1. Status and error packets of a queue go to that queue's port, token errors by the token's queue field, and an error for a queue number out of range goes to the compute port.
+The graphics port carries queues 0 and 1, and the compute port carries queues 2 to ``NUM_QUEUES`` - 1. Status and error packets of a queue go to that queue's port, and an error for a queue number out of range goes to the compute port. Token errors always go to the compute port and name the queue of the token's queue field, a graphics queue included.
 
 Every functional input and output is registered next to its pin, except ``gfx_ready`` and ``cmp_ready``, which act in the cycle in which they are sampled. You may drop a port's ready at any cycle, and hold it low for as long as you like, during a context load too. No beat is lost, repeated or reordered.
 

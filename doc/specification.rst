@@ -167,7 +167,7 @@ Code   Name                           Raised when
 9      abort                          a fabric reset cut a draw or dispatch short
 =====  =============================  ======================================================
 
-Error packets go to the port of the queue that they name, token errors by the token's queue field, and a queue number out of range goes to the compute port. Each port holds up to four error packets waiting, and sends them ahead of status packets. An error that finds the list full is dropped but still counted in the queue's status. Word 1 of an error beat for code 8 or 9 is the ring word as stored, and an unmapped load's ring word has bits 21:16 zero.
+Error packets go to the port of the queue that they name, and a queue number out of range goes to the compute port. Token errors always go to the compute port, whichever queue the token names, and carry the token's queue field as their queue. Each port holds up to four error packets waiting, and sends them ahead of status packets. An error that finds the list full is dropped but still counted in the queue's status. Word 1 of an error beat for code 8 or 9 is the ring word as stored, and an unmapped load's ring word has bits 21:16 zero.
 
 Units and pipeline
 ==================
