@@ -1,7 +1,5 @@
 // Command arbiter testbench runs
 
-  int fill_levels[3] = '{2, 5, 9};
-
   // Wait for a number of accepted command words, or fail
   task automatic wait_words(longint count, realtime limit = 20000.0);
     realtime deadline;
@@ -10,17 +8,6 @@
       @(posedge fabric_clk);
     if (words_accepted < count)
       fail($sformatf("only %0d of %0d command words accepted", words_accepted, count));
-  endtask
-
-  // Wait until every word is taken or the stream is held, or fail
-  task automatic wait_sent_or_held(int cycles, realtime limit = 20000.0);
-    realtime deadline;
-    deadline = $realtime + limit;
-    while (stim.command_items.size() != 0 && command_stall_run < cycles && $realtime < deadline)
-      @(posedge fabric_clk);
-    if (stim.command_items.size() != 0 && command_stall_run < cycles)
-      fail($sformatf("%0d command words neither taken nor held for %0d fabric cycles in %0.1f ns",
-                     stim.command_items.size(), cycles, limit));
   endtask
 
   // Wait until the stream has been held for a number of fabric cycles, or fail
@@ -981,7 +968,6 @@
   // Fabric reset alone
   task automatic run_fabric_reset(int hold = 0);
     longint start_words;
-    logic [63:0] word;
     string held;
     int aborts_before;
     held = (hold > 0) ? $sformatf(", reset low for %0d fabric cycles", hold) : "";
@@ -1063,32 +1049,99 @@
     drain("after the abort");
     end_check(model.aborts == aborts_before + 1, $sformatf("%0d aborts in the model", model.aborts - aborts_before));
 
-    foreach (fill_levels[i]) begin
-      int extra;
-      extra = fill_levels[i];
-      clean_slate();
-      begin_check({$sformatf("DR-8 fabric reset with the stream held and %0d words behind the held ring", extra), held});
+    clean_slate();
+    held_stream_reset(0, 1, 0, hold);
+    clean_slate();
+    held_stream_reset(1, 1, 1, hold);
+    clean_slate();
+    held_stream_reset(NUM_QUEUES - 1, 2, 2, hold);
+  endtask
+
+  // Fabric reset while a full ring holds the stream
+  // The ring, the head buffer and the port's stages take 37 packets of four
+  // words. The next header waits for room and the command FIFO fills behind
+  // it, so nine words are accepted and not yet in a ring when fabric_rst_n
+  // falls. The nine end cut words into a packet of queue qid (cut 1) or of
+  // queue other (cut 2), or at the end of a packet of other (cut 0).
+  localparam int HELD_CYCLES = 20;
+  localparam int IN_FLIGHT_WORDS = 9;
+
+  task automatic held_stream_reset(int qid, int other, int cut, int hold);
+    longint start_words;
+    longint held_words;
+    int aborts_before;
+    int expected_aborts;
+    int status_queue;
+    string ending;
+    ending = (cut == 0) ? $sformatf("at the end of a packet of queue %0d", other)
+                        : $sformatf("%0d word%s into a packet of queue %0d", cut, (cut == 1) ? "" : "s", (cut == 1) ? qid : other);
+    begin_check({$sformatf("DR-8 fabric reset while the full ring of queue %0d holds the stream, %0d words in flight ending %s",
+                           qid, IN_FLIGHT_WORDS, ending),
+                 (hold > 0) ? $sformatf(", reset low for %0d fabric cycles", hold) : ""});
+    aborts_before = model.aborts;
+    if (port_of(qid) == PORT_GFX)
       set_ready(2, 0);
-      start_words = words_accepted;
-      for (int p = 0; p < 32; p++)
-        send_command(1, 3, p % 4 == 3);
-      for (int w = 0; w < extra; w++) begin
-        word = (w % 4 == 0) ? header(1, TYPE_COMMAND, 3, 1) : random_word();
-        push_word(word, 0, w % 4 == 0);
-      end
-      ring_at(1, stim.planned[1] + extra);
-      wait_sent_or_held(20);
-      wait_fabric(10);
-      $display("qarb_tb: %0t ns: held after %0d words", $realtime, words_accepted - start_words);
-      start_fabric_reset();
-      set_ready(0, 0);
-      send_dispatch(1, 2);
-      send_dispatch(2, 1);
-      expect_first_command = 1;
-      finish_fabric_reset(hold > 0 ? hold : 2);
-      drain("after a reset with a held stream");
-      end_check(first_cycle_command_ok, "header not accepted in the first cycle");
+    else
+      set_ready(0, 2);
+
+    // Fill the ring, the head buffer and the port's stages
+    start_words = words_accepted;
+    for (int p = 0; p < (FULL_RING_WORDS - IN_FLIGHT_WORDS) / 4; p++)
+      send_command(qid, 3, p % 4 == 3);
+    ring(qid);
+
+    // Send the words in flight and the one that the hold keeps out
+    status_queue = (cut == 1) ? qid : other;
+    if (cut == 0) begin
+      send_command(qid, 3, 1);
+      ring(qid);
+      send_command(other, 3, 0);
+      send_command(other, 0, 1);
+      ring(other);
+      send_command(qid, 3, 1);
+      expected_aborts = 0;
+    end else if (cut == 1) begin
+      send_command(qid, 3, 0);
+      send_command(qid, 3, 0);
+      push_word(header(qid, TYPE_COMMAND, 3, 1), 0, 1);
+      repeat (3) push_word(random_word());
+
+      // Ring past the partial packet, as its sender planned it
+      ring_at(qid, stim.planned[qid] + 4);
+      expected_aborts = 1;
+    end else begin
+
+      // Leave these packets for the flush to cover
+      send_command(qid, 3, 1);
+      send_command(other, 2, 0);
+      push_word(header(other, TYPE_COMMAND, 3, 1), 0, 1);
+      repeat (3) push_word(random_word());
+      expected_aborts = 1;
     end
+
+    // Hold the stream, then reset the fabric side
+    wait_hold(HELD_CYCLES, 2000.0);
+    held_words = words_accepted - start_words;
+    $display("qarb_tb: %0t ns: stream held for %0d fabric cycles after %0d words", $realtime, command_stall_run, held_words);
+    start_fabric_reset();
+    if (held_words != FULL_RING_WORDS)
+      fail($sformatf("stream held after %0d words, %0d expected, so the words in flight are not the planned ones",
+                     held_words, FULL_RING_WORDS));
+    if (words_accepted - start_words != held_words)
+      fail("a command word was accepted between the hold and the fall of fabric_rst_n");
+
+    // Release the port and start a new stream at the first rise of cmd_ready
+    set_ready(0, 0);
+    send_dispatch(status_queue, 2);
+    send_dispatch(port_of(status_queue) == PORT_GFX ? 2 : 0, 1);
+    expect_first_command = 1;
+    finish_fabric_reset(hold > 0 ? hold : 2);
+    drain("after a reset with a held stream");
+    quiet_status(status_queue);
+    if (!first_cycle_command_ok)
+      fail("header not accepted in the first cycle after cmd_ready rose");
+    end_check(model.aborts == aborts_before + expected_aborts,
+              $sformatf("%0d abort beats expected by the model, %0d planned", model.aborts - aborts_before, expected_aborts));
   endtask
 
   // Release after a fabric reset of an idle block
