@@ -609,15 +609,21 @@ bench_must_fail = if grep -q "^BENCH PASS" $(1)/$(2).log; then \
 		tail -5 $(1)/$(2).log; echo "$@: the bench stopped for another reason"; exit 1; \
 	fi
 
-# Show that the full-ring case fails on a queue that sends a packet that no doorbell covers
+# Show that the full-ring case fails on a queue that sends a packet that no doorbell covers, and on one that sends it
+# late after the doorbell that covers it
 BENCH_CASE_DIR = $(CHECK_DIR)/bench_cases
+FULL_RING_CHECK = DR-3 a full ring holds the stream until the owner's boundary packet leaves
 .PHONY: bench-wait-bad
 bench-wait-bad:
 	@echo "bench-wait-bad: errors run on a queue 3 that takes a packet as eligible without its doorbell"
 	@$(call bench_on_patch,tests/cases/send_uncovered_packet.patch,$(BENCH_CASE_DIR)/uncovered,errors) || \
 		{ tail -5 $(BENCH_CASE_DIR)/uncovered/build.log; echo "bench-wait-bad: the bench did not build"; exit 1; }
-	@$(call bench_must_fail,$(BENCH_CASE_DIR)/uncovered,errors,DR-3 a full ring holds the stream until the owner's boundary packet leaves,queue 3 sent its boundary packet while no doorbell covered it)
-	@echo "bench-wait-bad: the check failed as it must"
+	@$(call bench_must_fail,$(BENCH_CASE_DIR)/uncovered,errors,$(FULL_RING_CHECK),queue 3 sent its boundary packet while no doorbell covered it)
+	@echo "bench-wait-bad: errors run on a queue 3 that takes every doorbell 64 core cycles late"
+	@$(call bench_on_patch,tests/cases/delay_covering_doorbell.patch,$(BENCH_CASE_DIR)/late_doorbell,errors) || \
+		{ tail -5 $(BENCH_CASE_DIR)/late_doorbell/build.log; echo "bench-wait-bad: the bench did not build"; exit 1; }
+	@$(call bench_must_fail,$(BENCH_CASE_DIR)/late_doorbell,errors,$(FULL_RING_CHECK),queue 3 did not send its boundary packet within 35 core cycles of the doorbell that covers it)
+	@echo "bench-wait-bad: the check failed on both bad designs as it must"
 
 # Show that the clock gate check fails on a queue without a gate and on a gate that stays open, and that it names a
 # gate elsewhere without counting it as a queue gate
