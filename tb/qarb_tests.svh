@@ -1065,6 +1065,7 @@
   // queue other (cut 2), or at the end of a packet of other (cut 0).
   localparam int HELD_CYCLES = 20;
   localparam int IN_FLIGHT_WORDS = 9;
+  localparam int FLUSH_STALL_CYCLES = 16;
 
   task automatic held_stream_reset(int qid, int other, int cut, int hold);
     longint start_words;
@@ -1072,9 +1073,14 @@
     int aborts_before;
     int expected_aborts;
     int status_queue;
+    int early_cycles;
     string ending;
-    ending = (cut == 0) ? $sformatf("at the end of a packet of queue %0d", other)
-                        : $sformatf("%0d word%s into a packet of queue %0d", cut, (cut == 1) ? "" : "s", (cut == 1) ? qid : other);
+    if (cut == 0)
+      ending = $sformatf("at the end of a packet of queue %0d", other);
+    else if (cut == 1)
+      ending = $sformatf("1 word into a packet of queue %0d", qid);
+    else
+      ending = $sformatf("%0d words into a packet of queue %0d", cut, other);
     begin_check({$sformatf("DR-8 fabric reset while the full ring of queue %0d holds the stream, %0d words in flight ending %s",
                            qid, IN_FLIGHT_WORDS, ending),
                  (hold > 0) ? $sformatf(", reset low for %0d fabric cycles", hold) : ""});
@@ -1130,12 +1136,26 @@
     if (words_accepted - start_words != held_words)
       fail("a command word was accepted between the hold and the fall of fabric_rst_n");
 
-    // Release the port and start a new stream at the first rise of cmd_ready
-    set_ready(0, 0);
+    // Keep the port stalled into the flush, which must then wait for room
+    // with the readies low, and start a new stream at their first rise
     send_dispatch(status_queue, 2);
     send_dispatch(port_of(status_queue) == PORT_GFX ? 2 : 0, 1);
     expect_first_command = 1;
-    finish_fabric_reset(hold > 0 ? hold : 2);
+    early_cycles = 0;
+    fork
+      finish_fabric_reset(hold > 0 ? hold : 2);
+      begin
+        for (int cycle = 1; cycle <= FLUSH_STALL_CYCLES; cycle++) begin
+          @(posedge fabric_clk);
+          if (cycle > 3 && (cmd_ready === 1'b1 || doorbell_ready === 1'b1))
+            early_cycles++;
+        end
+        set_ready(0, 0);
+      end
+    join
+    if (early_cycles != 0)
+      fail($sformatf("readies high in %0d of fabric cycles 4 to %0d after the reset, while the held header had no room",
+                     early_cycles, FLUSH_STALL_CYCLES));
     drain("after a reset with a held stream");
     quiet_status(status_queue);
     if (!first_cycle_command_ok)
