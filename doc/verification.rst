@@ -35,7 +35,7 @@ Command fetch is reset with the fabric domain, so the command and doorbell drive
 What is predicted exactly
 -------------------------
 
-The model processes the command stream in stream order, at the edge at which each word is accepted. For every queue it keeps the ordered list of beats that the queue must send: one command beat per command packet, 32 state beats per context load of a mapped pair (the last with the token and the load's boundary flag), one error beat of code 8 for a load of an unmapped pair, and one abort beat of code 9 after a fabric reset that cut an open draw or dispatch. The slot that a context write takes, the data that a load returns and the token that it carries are predicted from the rename rules of the specification, so the lowest-free-slot rule, the last-free-slot rule, the last-use flag and the mapping cleared by a dropped write are all checked through the token and data of later loads.
+The model processes the command stream in stream order, at the edge at which each word is accepted. For every queue it keeps the ordered list of beats that the queue must send: one command beat per command packet, 32 state beats per context load of a mapped pair (the last with the token and the load's boundary flag), one error beat of code 8 for a load of an unmapped pair, and one abort beat of code 9 after a fabric reset that cut an open draw or dispatch. A disable that is still waiting for its queue's boundary when a fabric reset comes takes effect at that queue's abort word, and the model then drops the queue's ring packets of the new stream and counts their words until an enable. The model judges the header of every ring packet by the no-interleaving rule before it applies the disable rule, so a packet for a disabled queue inside another queue's open draw is predicted with an error of code 1, and a dropped packet neither opens nor ends a draw. The enable bit of a status packet is predicted as 1 until a waiting disable takes effect. The slot that a context write takes, the data that a load returns and the token that it carries are predicted from the rename rules of the specification, so the lowest-free-slot rule, the last-free-slot rule, the last-use flag and the mapping cleared by a dropped write are all checked through the token and data of later loads.
 
 Status and error packets are predicted in three ordered lists for each port: those raised by the command stream, by the doorbell stream and by retire tokens. An error for a queue number out of range, a reserved header or a doorbell, is expected on the compute port. A status packet is compared in full only at a quiet point, after the testbench has drained every beat and returned every token. Elsewhere its pointers, head-buffer count, error count and free-slot count are left out, because they are sampled when the packet is formed. Each pointer field is predicted as a position in the form of the doorbell word, the row in bits 6:0 and the wrap bit above them.
 
@@ -62,7 +62,9 @@ Ready outputs are checked in every cycle. Outside resets, ``retire_ready`` and `
 
 After a fabric reset of an idle block, both readies must fall and rise at exactly the fabric edges that the specification gives (ailanthus-qarb specification, section Fabric reset alone). The testbench follows the reset from the edge at which the readies fell, counts the core edges to the flush report and the fabric edges back, and takes the later of that edge and the one set by ``fabric_rst_n``. Where an edge of one clock falls at the same instant as the edge of the other that it follows, the simulator decides their order, so that case is run again later, up to four times in all.
 
-Every run ends by judging the queue clock gates through the record that the cell model keeps. With ``scan_en`` low, no gate may pass a clock edge while its enable is low, and each queue's gate (8 or 16 of them) must have had its enable low for at least 1,000 core cycles, so that a gate held open is seen. The gate-level netlist holds no instance of the model, so the check is left out there with a note.
+Every run ends with two checks of the clock gates, made through the record that the cell model keeps of each instance. Every instance of the model is held to the same rules. It may pass no clock edge while its enable is low (the testbench holds ``scan_en`` low in every run), and its enable must have been low for at least 1,000 core cycles, so that a gate held open is seen. The queue gates are then counted by their place in the hierarchy. A gate under ``g_queue[N]`` of the design belongs to queue N, and the testbench reads N from the instance's name, which the mutant check's flattened copy writes as one escaped identifier (``\g_queue[4].u_queue.u_clock_gate.u_cell``). Exactly one gate must stand under each queue from 0 to ``NUM_QUEUES`` - 1, and a queue without one is named in the failure. A gate anywhere else is judged by the same rules and named in the log, but is not counted as a queue gate. The gate-level netlists hold no instance of the model, because their cells come from Liberty, so the check is left out there with a note. The testbench cannot tell that case from an RTL with no gates at all, since both leave the record empty and are built with the same files, defines and plusargs, so ``make clock-gate-check-bad`` shows the check failing on the RTL (see Checks of the testbench's own checks).
+
+Every wait in the testbench ends in a check that can fail. A wait for words to be accepted, for the stream to be held, for a queue's beats to leave, for the stimulus backlog to drain, for doorbells before a core reset or for the fabric side to return fails with a message at its limit. A wait over a fixed window, such as the 64 core cycles after the workload's last word or the 100 fabric cycles in which the readies must stay low in the ``fabric_abort`` run, checks its stated outcome at the end. The full-ring cases wait at most 2 us for the hold, and the DR-3 case checks both that the uncovered packet stays and that it leaves once covered.
 
 Runs
 ----
@@ -89,55 +91,108 @@ rename            ``+test=rename``        DR-1 (40 rewrites of the eight pairs o
                                           (stream goes on after exhaustion), DR-2
 errors            ``+test=errors``        Reserved type and the first queue number past the last queue and
                                           20 (code 7), bad doorbell rows and a doorbell for that queue
-                                          number (code 6), interleaving (code 1), bad and
-                                          stale tokens (codes 4 and 5), disabled queue, four status requests
-                                          (two for queue 5) giving one packet for each queue, pointers past
-                                          the wrap in status, DR-3 (full ring), the error list of four,
-                                          then on every queue an interleaved packet inside an open dispatch
-                                          (code 1) and the exact word count at which the ring holds the
-                                          stream: 157 words with all 120 rows used, and 154 with a one-word
-                                          packet among them and three rows free
+                                          number (code 6), interleaving (code 1), bad and stale tokens
+                                          (codes 4 and 5), disabled queue, four status requests (two for
+                                          queue 5) giving one packet for each queue, pointers past the wrap
+                                          in status, DR-3 (queue 3 keeps the compute port with a boundary
+                                          packet that no doorbell covers while the ring of queue 7 fills and
+                                          holds the stream for 40 fabric cycles; that packet must still wait
+                                          at least 200 core cycles after queue 3's first packet left, and
+                                          must leave within 35 core cycles of the doorbell that then covers
+                                          it), the error list of four, then on every queue an interleaved
+                                          packet inside an open dispatch (code 1) and the exact word count
+                                          at which the ring holds the stream: 157 words with all 120 rows
+                                          used, and 154 with a one-word packet among them and three rows
+                                          free. Then, on every queue, two status requests while another
+                                          queue of its port owns the port mid-draw or mid-dispatch, which
+                                          must give one packet for each queue, and six bad doorbells behind
+                                          such an owner, which must give four error packets, with every
+                                          queue's error count read back at one quiet point
 disable           ``+test=disable``       DR-6 for graphics queue 0 and compute queue 4, a disable with no
                                           open dispatch, case (f), dropped words counted past 64, dropped
-                                          words counted on every queue, and every queue's count read back
-                                          at 33 and at 62 modulo 64, then a disable inside every queue's open
-                                          dispatch, which must wait for its boundary packet
+                                          words counted on every queue, and every queue's count read back at
+                                          33 and at 62 modulo 64, then a disable inside every queue's open
+                                          dispatch, which must wait for its boundary packet. After a reset
+                                          of both domains, queues 0 and ``NUM_QUEUES`` - 1 each request
+                                          their status while a disable waits in a draw or dispatch that no
+                                          doorbell covers yet, which must show enable 1, and again after the
+                                          boundary packet, which must show 0. A packet for a disabled queue
+                                          inside another queue's open draw or dispatch (queue 1 in queue 0's
+                                          with the boundary flag, ``NUM_QUEUES`` - 1 in queue 2's without
+                                          it) must give one error of code 1 and be dropped and counted. A
+                                          dropped packet without the boundary flag (queues 0 and 2) must
+                                          open nothing, so the packets of queues ``NUM_QUEUES`` - 1 and 1
+                                          after it give no error
 core_reset        ``+test=core_reset``    DR-7 in mid-packet with a command, a doorbell and a stale token
                                           in the first cycle after the reset, DR-7 state and generation,
                                           DR-7 in mid context write, DR-7 in mid context load, DR-7 under
                                           load (every register back at its reset value), case (d) with a
                                           reset of one core cycle
 fabric_reset      ``+test=fabric_reset``  DR-8 in mid-packet with a header in the first cycle after the
-                                          reset, case (e) on every queue, a partial context
-                                          write, case (c), DR-8 with the stream held and 2, 5 and 9 words in
-                                          flight. Every case is run twice: with ``fabric_rst_n`` low for 2
-                                          to 4 fabric cycles, which ends before the flush, and for 40, which
-                                          outlasts it. Then fabric resets of 1 to 20 fabric cycles on an idle
-                                          block, each with the readies' edges predicted exactly
+                                          reset, case (e) on every queue, a partial context write, case
+                                          (c), and DR-8 with the stream held. In the held cases the full
+                                          ring of queue 0, queue 1 or the last queue holds a header for
+                                          room behind its stalled port, and ``cmd_ready`` must be low for
+                                          20 fabric cycles when ``fabric_rst_n`` falls, after exactly 157
+                                          words. Nine words are then in flight (accepted and not yet in a
+                                          ring): the held header and the full command FIFO behind it. They
+                                          end at the end of a packet of queue 1, one word into a packet of
+                                          queue 1 in its open draw, or two words into a packet of queue 2
+                                          in its open dispatch. The port stays stalled for 16 fabric cycles
+                                          after the fall, in which the readies must stay low. The complete
+                                          packets, the abort beats, the write pointer in status after the
+                                          rollback and a header in the first cycle after ``cmd_ready``
+                                          rises are then checked. Every case is run twice: with
+                                          ``fabric_rst_n`` low for 2 to 4 fabric cycles, which ends before
+                                          the flush, and for 40, which outlasts it. Then fabric resets of 1
+                                          to 20 fabric cycles on an idle block, each with the readies'
+                                          edges predicted exactly
 fabric_abort      ``+test=fabric_abort``  A fabric reset, low for 2, 20 and 40 fabric cycles, in an open
-                                          draw of queue 1 after its full ring has held the command stream for
-                                          40 fabric cycles behind a stalled port. The held header and then
-                                          the abort word wait for room, so ``cmd_ready`` and
-                                          ``doorbell_ready`` must stay low for the 100 fabric cycles that the
-                                          port stays stalled. Once it drains, queue 1's complete packets, the
-                                          abort beat and a draw of queue 0 must follow in order, and a
-                                          dispatch of queue 2 must go through. A fabric reset with a partial
-                                          packet of queue 1 in its ring behind a full head buffer, with the
-                                          port released 0 to 31 core cycles after the reset, so that a
-                                          refill meets the rollback. Then a fabric reset inside every
-                                          queue's open dispatch, each of which must give that queue's abort
-                                          beat
+                                          draw of queue 1 after its full ring has held the command stream
+                                          for 40 fabric cycles behind a stalled port. The held header and
+                                          then the abort word wait for room, so ``cmd_ready`` and
+                                          ``doorbell_ready`` must stay low for the 100 fabric cycles that
+                                          the port stays stalled. Once it drains, queue 1's complete
+                                          packets, the abort beat and a draw of queue 0 must follow in
+                                          order, and a dispatch of queue 2 must go through. A fabric reset
+                                          with a partial packet of queue 1 in its ring behind a full head
+                                          buffer, with the port released 0 to 31 core cycles after the
+                                          reset, so that a refill meets the rollback, and the same on every
+                                          other queue with the port released 3, 7, 8, 9 and 20 core cycles
+                                          after the reset. Then a fabric reset inside every queue's open
+                                          dispatch, each of which must give that queue's abort beat. Last, a
+                                          fabric reset, low for 2 and for 40 fabric cycles, while a disable
+                                          waits in an open draw or dispatch: on queue 1 and on queue
+                                          ``NUM_QUEUES`` - 1, each owning its port, and on queues 0 and 2,
+                                          each behind a closed draw of the other queue (1 or ``NUM_QUEUES``
+                                          - 1) on a stalled port. The abort beat must leave with the
+                                          boundary flag and the other queue's new packets after it, the
+                                          queue's five words of the new stream must be dropped and read back
+                                          exactly in its status, and its three packets after an enable must
+                                          leave in order. Then the same on queues 1 and ``NUM_QUEUES`` - 1
+                                          with the ring full, so that a held header and then the abort word
+                                          wait for room: the readies must stay low for the 20 fabric cycles
+                                          that the port stays stalled, with the same checks after it drains
 priority          ``+test=priority``      DR-4 (owner with nothing eligible), priority order on both ports,
                                           long slice, slice of 0 (two-packet dispatches, then one-word
                                           dispatches that must alternate at every beat), a higher priority
                                           arriving during a slice, a slice of 100 cycles on each port, a
                                           backlog of 40 words on every queue under seven sets of priorities
                                           (one round for each bit of the queue number, so every ordered pair
-                                          of queues gets 1 and 0, and 3 and 2, and one set is random) with every queue's configuration read back in
-                                          status, configuration during a draw
+                                          of queues gets 1 and 0, and 3 and 2, and one set is random) with
+                                          every queue's configuration read back in status, configuration
+                                          during a draw. Then the slice cases on every queue: a slice of 255
+                                          with two three-packet dispatches of one-word packets on each
+                                          queue, each of which must hold its port once for all six packets,
+                                          a slice of 0 with eight one-word dispatches on each queue, which
+                                          must pass the port on at every beat, a higher priority arriving
+                                          during a slice of 255 with every queue as owner and as arriving
+                                          queue, and a slice of 100 cycles against eligible queues of equal
+                                          priority, in which each queue's first tenure must last 92 to 113
+                                          beats
 ================  ======================  ==================================================================
 
-The checks of the ``fabric_reset`` and ``fabric_abort`` runs are separated by a reset of both domains, so a fault in one case is not carried into the next. The 32 resets of the refill sweep follow each other without one.
+The checks of the ``fabric_reset`` and ``fabric_abort`` runs are separated by a reset of both domains, so a fault in one case is not carried into the next. The resets of the refill sweep, 32 on queue 1 and five on each other queue, follow each other without one.
 
 Figures
 -------
@@ -167,10 +222,42 @@ Set ``QARB_NUM_QUEUES=16`` for the derivative. The four-state simulator takes th
 
 All twelve runs together took 1.6 s of Verilator time at 8 queues and 2.5 s at 16 (figure ``rtl_simulation_s`` of the sign-off's bench check, against its aim of 40 s). A build takes about 45 s.
 
+Bad cases of the testbench's checks
+-----------------------------------
+
+Two make targets show that the full-ring wait and the clock gate check fail on a bad design. Each copies the RTL into the build folder, applies a patch from ``tests/cases/``, builds the testbench against the copy, runs one run and passes only when the named check fails with the expected message. Both run in ``make signoff`` and in CI at each level.
+
+==============================  ===============================  ==========================================================
+Target                          Patch                            Expected failure
+==============================  ===============================  ==========================================================
+``make bench-wait-bad``         ``send_uncovered_packet``        Queue 3 takes a packet as eligible without its doorbell.
+                                                                 The DR-3 check fails with "queue 3 sent its boundary
+                                                                 packet while no doorbell covered it"
+\                               ``delay_covering_doorbell``      Queue 3 takes each doorbell 64 core cycles late. The DR-3
+                                                                 check fails with "queue 3 did not send its boundary
+                                                                 packet within 35 core cycles of the doorbell that covers
+                                                                 it"
+``make clock-gate-check-bad``   ``ungated_queue``                Queue 3 is clocked straight from the core clock. The
+                                                                 queue gate count fails with "no clock gate under
+                                                                 g_queue[3]"
+\                               ``open_queue_gate``              The test enable of queue 4's gate is stuck at 1. The gate
+                                                                 rule fails with "g_queue[4].u_queue.u_clock_gate.u_cell
+                                                                 passed 2893 clock edges with its enable low"
+\                               ``spare_clock_gate``             A spare gate beside the status unit, never enabled. The
+                                                                 run must pass, with the spare gate named in the log and
+                                                                 not counted as a queue gate
+==============================  ===============================  ==========================================================
+
 Checks that fail today
 ----------------------
 
-No check fails on the current RTL. A check that fails is kept in its run, and is listed here with the time, what was observed and the rule it breaks, until the RTL is corrected.
+A check that fails is kept in its run, and is listed here and in ``tb/pending`` with the time, what was observed and the rule it breaks, until the RTL is corrected. The RTL is frozen, so a correction comes as a functional ECO on the released layout.
+
+One check fails on the frozen RTL, at both levels:
+
+- ``errors`` run, check "two status requests for every queue waiting for its busy port give one packet for each queue" (29,130.6 ns at 8 queues, 36,019.9 ns at 16 in the first runs of the check). Queues 0 and 2, the first queue requested on each port, each send two status packets for two requests made while another queue owns their port mid-draw or mid-dispatch. The specification merges a request into a status packet of the same queue that is still waiting. The status unit forms the first request of a port into its packet register at once, and a second request for that queue is then kept as a new request, which gives a second packet after the first has left. The second request is merged for every other queue. The ECO must make a request for a queue whose packet is formed and not yet taken merge into that packet.
+
+The sign-off measures coverage and mutants only when every run passes, so both stand open while this check fails, and the gate-level simulation fails on the ``errors`` run alone, with the same check. Coverage and mutants of the renewed testbench were measured instead on a copy of it in which this one check judges nothing, with its stimulus unchanged (run record Release 1.3).
 
 Mutants
 -------
@@ -190,7 +277,7 @@ Two of the 29 in the first draw end in a hang rather than a failed check. That d
 
 Four mutants survived the earlier run. Three are now caught, and the fourth is proved to change no output.
 
-- Test enable of queue 4's clock gate stuck at 1 (10). The gate never closes, which changes power and no output. The clock gate model now records, for each instance, the cycles in which its enable was low and the edges it passed in them, and every run ends by requiring no such edge while ``scan_en`` is low. The record names no instance, so the check works on the RTL and on the flattened design of the mutant check alike. Every run fails on this mutant. In the ``workload`` run queue 4's gate passes 9,756 edges with its enable low.
+- Test enable of queue 4's clock gate stuck at 1 (10). The gate never closes, which changes power and no output. The clock gate model now records, for each instance, the cycles in which its enable was low and the edges it passed in them, and every run ends by requiring no such edge while ``scan_en`` is low. The check reads each instance's place from its name, which works on the RTL and on the flattened design of the mutant check alike. Every run fails on this mutant. In the ``workload`` run queue 4's gate passes 9,756 edges with its enable low.
 - Bit 5 of the dropped-word increment of queue 0 inverted (92). Every increment flips bit 5, and the next increment flips it back, so the count is right after every even number of words below 32 and again from 64 to 94. The status packet carries all 16 bits of the count, but the ``disable`` run read queue 0's count back only at 4 and 10, which both look right. The run now drops words on every queue until the count is 33 modulo 64 and reads it back, then until it is 62 modulo 64 and reads it back again. The mutant shows 65 where 33 is due.
 - ``release_fabric`` stuck at 1 in ``!release_fabric`` of the fabric reset register (103). The register then toggles in every fabric cycle once the synchronized ``fabric_rst_n`` is high, and the fabric side can leave reset only in a cycle in which the register is set, that is at every second edge. When the flush report comes after ``fabric_rst_n`` has risen and arrives on the other edge, the readies rise one fabric cycle late. The ``fabric_reset`` run's holds of 40 cycles end after the flush, where the release is timed by the pin and both designs agree, and its short holds come with traffic whose flush time is not known at the ports. The new idle release sweep predicts the exact edge (see What is judged by rule), and the mutant raises the readies one edge late after holds of 3, 5, 7 and 9 fabric cycles.
 - Packet fields captured in every cycle that waits on a header (27, numbered 26 in the earlier run). This mutant is equivalent, as shown below.
@@ -208,9 +295,24 @@ What is not checked
 
 The scan outputs are not checked, because they are tied low in the RTL and carry the chains in the routed netlist. The clock gate check is not made on a gate-level netlist, which holds no instance of the cell model. The release after a fabric reset is predicted to the edge only on an idle block, because with traffic the flush time is not known at the ports. The order of status packets of different queues is free. Positions that the sender counts include words dropped for a disabled queue, as the interface description states, so the doorbell pointer of such a queue runs ahead of its write pointer.
 
+These weaknesses of release 1.2's testbench are closed in release 1.3:
+
+- A disable still waiting for its boundary when a fabric reset writes an abort word is specified and modelled. It takes effect at the abort word, the ``fabric_abort`` run makes the case on graphics and compute queues, with and without the port owned and with the abort word waiting for room, and the decode branch that handles it is covered.
+- The DR-3 case of the ``errors`` run no longer waits for a packet that no doorbell covers. It checks that the packet stays while uncovered and leaves within 35 core cycles once covered, and every other wait of the testbench fails at its limit or checks a stated outcome.
+- The clock gate check holds every instance of the gate model to the same rules and counts the queue gates by their place in the hierarchy.
+- Refill cancellation at a rollback, the slice cases, merged status requests and the full error list run on every queue at both sizes.
+
+Three faults of the testbench itself were found while this was done, and are closed too. The model skipped the no-interleaving rule for a dropped packet and cleared the status enable bit at the disable request, where the specification judges a dropped header like any other and shows the queue enabled until the disable takes effect. The ``fabric_reset`` case named "with the stream held" never held the stream, because every word fitted behind the stalled port, and it now holds it for 20 fabric cycles before the reset. The specification's sentence on the port of token errors had been reworded to follow the token's queue field, while the RTL, the model and the testbench send every token error to the compute port, as the earlier text stated, and the sentence is corrected.
+
 These weaknesses are known and stay open:
 
-- A disable that is still waiting for its boundary when a fabric reset writes an abort word is not specified. The RTL applies the disable at the abort word, while the model waits for the next boundary packet in the stream, and a probe run in a copy of the bench fails on it. No run makes this case, and the branch that handles it in decode (the abort of a disabled queue) stays uncovered until the specification settles it.
-- In the ``errors`` run the DR-3 case waits for a packet of queue 3 that no doorbell covers, so that wait always runs to its 20 us limit and can never fail. It is kept so that the run's stimulus at 8 queues is unchanged.
-- Refill cancellation at a rollback (queue 1), the slice cases, merged status requests and the full error list are checked on one or two queues at both sizes, not on every queue.
-- The exact word counts of the full-ring check (157 and 154) depend on the five beat registers between a queue and its port, so a change to that pipeline changes them.
+- The full refill sweep of 32 release delays runs on queue 1 alone. Every other queue gets the five releases (3, 7, 8, 9 and 20 core cycles) that put each stage of the refill in the rollback cycle, because the full sweep on every queue would add about 63 us to the ``fabric_abort`` run at 16 queues and take it past 60 us.
+- Error codes 4, 5 and 7 are raised on a few queues only, and code 3 on queue 3 in the ``rename`` run. The full error list of four runs on every queue with bad doorbells (code 6).
+- DR-8 asks for a fabric reset at every FIFO fill level. The runs reset with the command FIFO almost empty (mid-packet and case (e)) or full (the held cases), and set no fill level between them on purpose.
+- The exact word counts of the full-ring check (157 and 154), which the held-stream cases of ``fabric_reset`` also use, depend on the five beat registers between a queue and its port, so a change to that pipeline changes them.
+- A status request for a queue that owns its port while its disable waits is not made, because that packet leaves only after the queue's boundary beat and the ports do not show whether it was formed before the boundary packet was decoded.
+- In the held case of the ``fabric_abort`` run, the wait of the held packet and that of the abort word look the same at the ports, so the case does not tell them apart.
+- The checks of the ``disable`` run are separated by a reset of both domains only before its last block, so a failure there can upset the later checks of the run.
+- The gate model cannot see ``scan_en``, so it counts an edge passed with the test enable high as passed while closed. This is right only because no run raises ``scan_en``. The hierarchy count also expects the design instance to be named ``dut``.
+- In the long-slice case on every queue, the slice counter runs while the testbench stalls the port, so the first owner has used about 190 of its 255 cycles when the port is released. The case keeps little margin if its stimulus grows.
+- A design that loses beats in the new cases makes each missing beat wait out the 20 us drain limit, so such a run can take up to about 210 us, still inside the 400 us watchdog.
