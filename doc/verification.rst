@@ -220,7 +220,7 @@ Running one run
 
 Set ``QARB_NUM_QUEUES=16`` for the derivative. The four-state simulator takes the same file list, define and plusargs (see tools/). Add ``+trace`` to print every beat taken and every packet the model completes. The watchdog ends a run with ``BENCH FAIL`` after 400 us of simulated time, or after ``+watchdog_ns=N``.
 
-All twelve runs together took 1.6 s of Verilator time at 8 queues and 2.5 s at 16 (figure ``rtl_simulation_s`` of the sign-off's bench check, against its aim of 40 s). A build takes about 45 s.
+All twelve runs together simulate about 117 us at 8 queues and 140 us at 16, and took 0.74 s of Verilator time at 8 queues and 1.16 s at 16 (figure ``rtl_simulation_s`` of the sign-off's bench check, against its aim of 40 s). No run simulates more than 24 us. A build takes about 45 s.
 
 Bad cases of the testbench's checks
 -----------------------------------
@@ -262,7 +262,28 @@ The sign-off measures coverage and mutants only when every run passes, so both s
 Mutants
 -------
 
-The mutant check of the sign-off command draws 30 mutants over all modules and 20 more in control logic, and needs 26 and 14 of them caught. A mutant counts only against runs that pass without it, so every run must pass before the check is made. The figures below come from the whole sign-off run of Release 1.0 at commit ``1e6b139`` (run record Release 1.0), at ``NUM_QUEUES`` = 8, and equal those of an earlier run of the bench, coverage and mutant checks alone on the testbench of commit ``53f2a6e``. The sign-off runs of release 1.1 (run record Release 1.1), with the same RTL and testbench, caught the same counts. The decode survivor carries the number 26 in the run with ``--record`` and 27 in the release run, because the draw can change between runs. The testbench passed on the gated netlists of release 1.1 too, synthesized and final, from three random starts and from all ones. Coverage reached 99.4% of lines and 99.1% of branches. In the release run of release 1.2 the mutant check passed at both levels, catching 29 of 30 mutants at 8 queues (survivor: the decode mutant) and 28 of 30 at 16 queues (survivors: the decode and head-kind mutants, both proved to change no output), and 20 of 20 in control logic at each; coverage stood at the same figures (run record Release 1.2). The sign-off command also proved two further mutants of the first draw equivalent by itself, which the table does not count.
+The mutant check of the sign-off command draws 30 mutants over all modules and 20 more in control logic, and needs 26 and 14 of them caught. A mutant counts only against runs that pass without it, so every run must pass before the check is made.
+
+The testbench of release 1.3 has a check that fails on the frozen RTL (see Checks that fail today), so the sign-off's coverage and mutant checks stand open on it at both levels. They were run instead, with ``signoff run --only design,bench,coverage,mutants``, on a copy of the testbench of commit ``433629c`` in which that one check judges nothing and its stimulus is unchanged (run record Release 1.3, runs B3 and B4). Every run passed there.
+
+=========================  ================  ================  ================  ================
+Figure                     Release 1.2, 8    Release 1.3, 8    Release 1.2, 16   Release 1.3, 16
+=========================  ================  ================  ================  ================
+Lines covered              99.44%            99.77%            99.44%            99.77%
+Branches covered           99.06%            99.29%            99.06%            99.29%
+Mutants caught, all        29 of 30          29 of 30          28 of 30          28 of 30
+Mutants caught, control    20 of 20          20 of 20          20 of 20          20 of 20
+Survivors                  decode            decode            decode and        decode and
+                                                                 head kind         head kind
+=========================  ================  ================  ================  ================
+
+The draw is the same as in release 1.2, because the RTL is unchanged, and the survivors are the two mutants that the proofs below cover: decode's header capture (27 at 8 queues, 32 at 16) and queue 11's head kind (22, at 16 queues). The new cases cover the branch of decode that applies a waiting disable at an abort word, and 885 of 887 lines and 422 of 425 branches are reached. Three branches stay uncovered at both sizes:
+
+- ``qarb_status.sv`` line 66, the saturation of a queue's 16-bit error count. It needs 65,536 errors of one queue, which takes at least 65,536 core cycles (about 60 us) of errors alone, more than the testbench's time allows.
+- ``qarb_decode.sv`` line 640, the flush step that waits for doorbells still in the doorbell FIFO. Decode takes a doorbell in every core cycle and the stream is never held, so in every run the FIFO was already empty when the three-stage synchronizer showed the fabric reset. Whether any input order leaves a doorbell there at that point was not settled.
+- ``qarb_context_store.sv`` line 122, the lowest rank of a bank read, a load's first read while its port's shift chain still holds beats that the skid buffer can cover. In every run a load's first read found the chain empty, or on its last beat with the skid buffer empty. Whether a grant can meet a fuller chain was not settled.
+
+The figures of earlier releases follow. The table below comes from the whole sign-off run of Release 1.0 at commit ``1e6b139`` (run record Release 1.0), at ``NUM_QUEUES`` = 8, and its figures equal those of an earlier run of the bench, coverage and mutant checks alone on the testbench of commit ``53f2a6e``. The sign-off runs of release 1.1 (run record Release 1.1), with the same RTL and testbench, caught the same counts. The decode survivor carries the number 26 in the run with ``--record`` and 27 in the release run, because the draw can change between runs. The testbench passed on the gated netlists of release 1.1 too, synthesized and final, from three random starts and from all ones. Coverage reached 99.4% of lines and 99.1% of branches. In the release run of release 1.2 the mutant check passed at both levels, catching 29 of 30 mutants at 8 queues (survivor: the decode mutant) and 28 of 30 at 16 queues (survivors: the decode and head-kind mutants, both proved to change no output), and 20 of 20 in control logic at each; coverage stood at the same figures (run record Release 1.2). The sign-off command also proved two further mutants of the first draw equivalent by itself, which the table does not count.
 
 =======  ========  ======  ==========
 Draw     Caught    Needed  Survivors
