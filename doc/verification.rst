@@ -69,7 +69,7 @@ Every wait in the testbench ends in a check that can fail. A wait for words to b
 Runs
 ----
 
-Each run is selected with ``+test=NAME`` and, for the random run, ``+seed=N``. Every run first checks the complete status of queues 2 and 0 after power-up, ends with the clock gate check, and prints one ``CHECK name: ok`` or ``CHECK name: FAIL`` line for each named check.
+Each run is selected with ``+test=NAME`` and, for the random run, ``+seed=N``. Every run first checks the complete status of queues 2 and 0 after power-up, ends with the two clock gate checks, and prints one ``CHECK name: ok`` or ``CHECK name: FAIL`` line for each named check.
 
 ================  ======================  ==================================================================
 Run               Plusargs                Named checks
