@@ -3,7 +3,7 @@ ailanthus-qarb integration notes
 
 ``qarb`` is a hard block of 252.936 x 159.840 um on ASAP7 that you place once in the GPU's front end, between command fetch and its two consumers. It takes the command and doorbell streams on ``fabric_clk`` at its west edge, returns retire tokens on ``core_clk`` at its south edge, and drives the graphics and compute ports on ``core_clk`` at its east edge. Signals use M1 to M7, and the block's supplies enter on M9. This guide gives what you need to place, power, clock, reset, time and test it. The port list and the behaviour at the ports are in the interface description (ailanthus-qarb interface), and the formats in the specification (ailanthus-qarb specification, section Packets).
 
-Unless a section names another run, the figures here come from the whole sign-off run and the project's own checks on the layout of release 1.2 (run record Release 1.2).
+Unless a section names another run, the figures here come from the whole sign-off run and the project's own checks on the layout of release 1.2 (run record Release 1.2). Take the views of release 1.2, which signs off both blocks. Release 1.3 renews only the testbench and builds byte-identical layouts, so its views are the same, but a new check of its testbench fails on the frozen RTL: two status requests for the first queue requested on a busy port can give two status packets where the interface description promises one. Until a functional ECO corrects the status unit, count on one status packet or more for each run of requests of a queue (run record Release 1.3).
 
 Levels
 ------
