@@ -328,7 +328,7 @@ Three faults of the testbench itself were found while this was done, and are clo
 These weaknesses are known and stay open:
 
 - The full refill sweep of 32 release delays runs on queue 1 alone. Every other queue gets the five releases (3, 7, 8, 9 and 20 core cycles) that put each stage of the refill in the rollback cycle, because the full sweep on every queue would add about 63 us to the ``fabric_abort`` run at 16 queues and take it past 60 us.
-- Error codes 4, 5 and 7 are raised on a few queues only, and code 3 on queue 3 in the ``rename`` run. The full error list of four runs on every queue with bad doorbells (code 6).
+- Error codes 4, 5 and 7 are raised on a few queues only, and code 3 on queue 3 in the ``rename`` run. The full error list of four runs on every queue with bad doorbells (code 6). Codes 4, 5 and 7 on every queue would cost about 0.2 us a queue, about 3 us at 16 queues, and were not added in this release.
 - DR-8 asks for a fabric reset at every FIFO fill level. The runs reset with the command FIFO almost empty (mid-packet and case (e)) or full (the held cases), and set no fill level between them on purpose.
 - The exact word counts of the full-ring check (157 and 154), which the held-stream cases of ``fabric_reset`` also use, depend on the five beat registers between a queue and its port, so a change to that pipeline changes them.
 - A status request for a queue that owns its port while its disable waits is not made, because that packet leaves only after the queue's boundary beat and the ports do not show whether it was formed before the boundary packet was decoded.
