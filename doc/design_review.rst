@@ -26,7 +26,7 @@ The plan of ailanthus-qarb was reviewed against the requirements before design w
      - Holding the command stream for a full ring, or for a slot, could wait on a boundary packet or a token behind the held word.
      - high
      - Command fetch never interleaves queues within a draw or dispatch, and a header that breaks the rule is reported. The stream is never held for a slot. A write that finds no slot is dropped with an error, and a write to a new pair may not take the last free slot.
-     - Bench checks ``DR-3``: one ring fills while another queue owns the port, and the slots are exhausted, and traffic must resume with the error status seen.
+     - Bench checks ``DR-3``: one ring fills while another queue owns the port, and the slots are exhausted, and traffic must resume with the error status seen. The owner's boundary packet must stay while no doorbell covers it and leave within 35 core cycles once one does (``make bench-wait-bad`` shows the check failing on two bad designs).
    * - DR-4
      - An owner with no packet left kept its port until its 64-cycle slice ran out, so the workload's rate fell to about a fifth.
      - high
@@ -51,7 +51,7 @@ The plan of ailanthus-qarb was reviewed against the requirements before design w
      - A fabric reset alone returned the write pointer from 13 to 0 in one edge, so three Gray bits changed together and the live reader read stale entries.
      - medium
      - The FIFO pointers are cleared only while both domains are in reset. A reset of one side freezes the writer and lets the reader drain, so a pointer never moves by more than one Gray step.
-     - Bench run ``fabric_reset``: a fabric reset alone at every FIFO fill level, each followed by an access in the first cycle after it ends.
+     - Bench run ``fabric_reset``: a fabric reset alone in mid-packet and with the stream held by a full ring and the command FIFO full, each followed by an access in the first cycle after it ends. Fill levels between nearly empty and full are not set on purpose (ailanthus-qarb verification, section What is not checked).
    * - DR-9
      - Power via stacks at every rail position covered a reserved M6 track for about one rail in four.
      - high
