@@ -62,7 +62,7 @@ Ready outputs are checked in every cycle. Outside resets, ``retire_ready`` and `
 
 After a fabric reset of an idle block, both readies must fall and rise at exactly the fabric edges that the specification gives (ailanthus-qarb specification, section Fabric reset alone). The testbench follows the reset from the edge at which the readies fell, counts the core edges to the flush report and the fabric edges back, and takes the later of that edge and the one set by ``fabric_rst_n``. Where an edge of one clock falls at the same instant as the edge of the other that it follows, the simulator decides their order, so that case is run again later, up to four times in all.
 
-Every run ends with two checks of the clock gates, made through the record that the cell model keeps of each instance. Every instance of the model is held to the same rules. It may pass no clock edge while its enable is low (the testbench holds ``scan_en`` low in every run), and its enable must have been low for at least 1,000 core cycles, so that a gate held open is seen. The queue gates are then counted by their place in the hierarchy. A gate under ``g_queue[N]`` of the design belongs to queue N, and the testbench reads N from the instance's name, which the mutant check's flattened copy writes as one escaped identifier (``\g_queue[4].u_queue.u_clock_gate.u_cell``). Exactly one gate must stand under each queue from 0 to ``NUM_QUEUES`` - 1, and a queue without one is named in the failure. A gate anywhere else is judged by the same rules and named in the log, but is not counted as a queue gate. The gate-level netlists hold no instance of the model, because their cells come from Liberty, so the check is left out there with a note. The testbench cannot tell that case from an RTL with no gates at all, since both leave the record empty and are built with the same files, defines and plusargs, so ``make clock-gate-check-bad`` shows the check failing on the RTL (see Checks of the testbench's own checks).
+Every run ends with two checks of the clock gates, made through the record that the cell model keeps of each instance. Every instance of the model is held to the same rules. It may pass no clock edge while its enable is low (the testbench holds ``scan_en`` low in every run), and its enable must have been low for at least 1,000 core cycles, so that a gate held open is seen. The queue gates are then counted by their place in the hierarchy. A gate under ``g_queue[N]`` of the design belongs to queue N, and the testbench reads N from the instance's name, which the mutant check's flattened copy writes as one escaped identifier (``\g_queue[4].u_queue.u_clock_gate.u_cell``). Exactly one gate must stand under each queue from 0 to ``NUM_QUEUES`` - 1, and a queue without one is named in the failure. A gate anywhere else is judged by the same rules and named in the log, but is not counted as a queue gate. The gate-level netlists hold no instance of the model, because their cells come from Liberty, so the check is left out there with a note. The testbench cannot tell that case from an RTL with no gates at all, since both leave the record empty and are built with the same files, defines and plusargs, so ``make clock-gate-check-bad`` shows the check failing on the RTL (see section Bad cases of the testbench's checks).
 
 Every wait in the testbench ends in a check that can fail. A wait for words to be accepted, for the stream to be held, for a queue's beats to leave, for the stimulus backlog to drain, for doorbells before a core reset or for the fabric side to return fails with a message at its limit. A wait over a fixed window, such as the 64 core cycles after the workload's last word or the 100 fabric cycles in which the readies must stay low in the ``fabric_abort`` run, checks its stated outcome at the end. The full-ring cases wait at most 2 us for the hold, and the DR-3 case checks both that the uncovered packet stays and that it leaves once covered.
 
