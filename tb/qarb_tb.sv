@@ -748,6 +748,7 @@ module qarb_tb;
         run_fabric_reset();
         clean_slate();
         run_fabric_reset(40);
+        fill_level_sweep();
         clean_slate();
         run_fabric_release();
       end

@@ -1326,13 +1326,17 @@
   // it, so nine words are accepted and not yet in a ring when fabric_rst_n
   // falls. The nine end cut words into a packet of queue qid (cut 1) or of
   // queue other (cut 2), or at the end of a packet of other (cut 0).
+  // Cut 3 sets a lower fill level: command fetch offers the held header and
+  // only the given number of words behind it, and then stops.
   localparam int HELD_CYCLES = 20;
   localparam int IN_FLIGHT_WORDS = 9;
   localparam int FLUSH_STALL_CYCLES = 16;
+  localparam int FIFO_WORDS = IN_FLIGHT_WORDS - 1;
 
-  task automatic held_stream_reset(int qid, int other, int cut, int hold);
+  task automatic held_stream_reset(int qid, int other, int cut, int hold, int behind = FIFO_WORDS);
     longint start_words;
     longint held_words;
+    logic [63:0] sweep_words[$];
     int aborts_before;
     int expected_aborts;
     int status_queue;
@@ -1342,11 +1346,15 @@
       ending = $sformatf("at the end of a packet of queue %0d", other);
     else if (cut == 1)
       ending = $sformatf("1 word into a packet of queue %0d", qid);
-    else
+    else if (cut == 2)
       ending = $sformatf("%0d words into a packet of queue %0d", cut, other);
-    begin_check({$sformatf("DR-8 fabric reset while the full ring of queue %0d holds the stream, %0d words in flight ending %s",
-                           qid, IN_FLIGHT_WORDS, ending),
-                 (hold > 0) ? $sformatf(", reset low for %0d fabric cycles", hold) : ""});
+    if (cut < 3)
+      begin_check({$sformatf("DR-8 fabric reset while the full ring of queue %0d holds the stream, %0d words in flight ending %s",
+                             qid, IN_FLIGHT_WORDS, ending),
+                   (hold > 0) ? $sformatf(", reset low for %0d fabric cycles", hold) : ""});
+    else
+      begin_check($sformatf("DR-8 fabric reset while a header for the full ring of queue %0d waits with %0d of %0d words behind it in the command FIFO, reset low for %0d fabric cycles",
+                            qid, behind, FIFO_WORDS, (hold > 0) ? hold : 2));
     aborts_before = model.aborts;
     if (port_of(qid) == PORT_GFX)
       set_ready(2, 0);
@@ -1378,7 +1386,7 @@
       // Ring past the partial packet, as its sender planned it
       ring_at(qid, stim.planned[qid] + 4);
       expected_aborts = 1;
-    end else begin
+    end else if (cut == 2) begin
 
       // Leave these packets for the flush to cover
       send_command(qid, 3, 1);
@@ -1386,14 +1394,36 @@
       push_word(header(other, TYPE_COMMAND, 3, 1), 0, 1);
       repeat (3) push_word(random_word());
       expected_aborts = 1;
+    end else begin
+
+      // Offer the held header and the first words behind it. The header's
+      // packet closes the draw of qid, and a one-word packet opens a dispatch
+      // of other that a three-word packet closes.
+      sweep_words.push_back(header(qid, TYPE_COMMAND, 3, 1));
+      repeat (3) sweep_words.push_back(random_word());
+      sweep_words.push_back(header(other, TYPE_COMMAND, 0, 0));
+      sweep_words.push_back(header(other, TYPE_COMMAND, 2, 1));
+      repeat (2) sweep_words.push_back(random_word());
+      for (int i = 0; i <= behind; i++)
+        push_word(sweep_words[i], 0, i == 0 || i == 4 || i == 5);
+      expected_aborts = (behind < 3 || (behind >= 4 && behind < 7)) ? 1 : 0;
+      status_queue = (behind < 4) ? qid : other;
     end
 
     // Hold the stream, then reset the fabric side
-    wait_hold(HELD_CYCLES, 2000.0);
-    held_words = words_accepted - start_words;
-    $display("qarb_tb: %0t ns: stream held for %0d fabric cycles after %0d words", $realtime, command_stall_run, held_words);
+    if (cut < 3) begin
+      wait_hold(HELD_CYCLES, 2000.0);
+      held_words = words_accepted - start_words;
+      $display("qarb_tb: %0t ns: stream held for %0d fabric cycles after %0d words", $realtime, command_stall_run, held_words);
+    end else begin
+      wait_words(start_words + FULL_RING_WORDS - FIFO_WORDS + behind, 2000.0);
+      wait_fabric(HELD_CYCLES);
+      held_words = words_accepted - start_words;
+      $display("qarb_tb: %0t ns: header held for %0d fabric cycles with %0d words behind it, cmd_ready %b",
+               $realtime, HELD_CYCLES, behind, cmd_ready);
+    end
     start_fabric_reset();
-    if (held_words != FULL_RING_WORDS)
+    if (cut < 3 && held_words != FULL_RING_WORDS)
       fail($sformatf("stream held after %0d words, %0d expected, so the words in flight are not the planned ones",
                      held_words, FULL_RING_WORDS));
     if (words_accepted - start_words != held_words)
@@ -1425,6 +1455,16 @@
       fail("header not accepted in the first cycle after cmd_ready rose");
     end_check(model.aborts == aborts_before + expected_aborts,
               $sformatf("%0d abort beats expected by the model, %0d planned", model.aborts - aborts_before, expected_aborts));
+  endtask
+
+  // Fabric reset at the fill levels below a full command FIFO
+  // Each level gets one reset length, short and long in turn, to keep the
+  // run short.
+  task automatic fill_level_sweep();
+    for (int behind = 0; behind < FIFO_WORDS; behind++) begin
+      clean_slate();
+      held_stream_reset(NUM_QUEUES - 2, 0, 3, (behind % 2 == 1) ? 40 : 0, behind);
+    end
   endtask
 
   // Release after a fabric reset of an idle block
