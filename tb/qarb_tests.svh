@@ -688,6 +688,7 @@
     end_check();
 
     errors_on_every_queue();
+    codes_on_every_queue();
   endtask
 
   // Merged status requests and the full error list on every queue
@@ -757,6 +758,49 @@
     wait_sent();
     model.status_full = 0;
     drain("error counts of every queue");
+    end_check();
+  endtask
+
+  // Reserved types and token errors on every queue
+  task automatic codes_on_every_queue();
+    int generation;
+
+    begin_check("a reserved type for every queue gives error code 7 on its port, and so does every queue number out of range on the compute port");
+
+    // Space the headers by three fabric cycles to keep the error lists from
+    // filling. No rate is given for error packets, and a full list drops them.
+    for (int q = 0; q < NUM_QUEUES; q++)
+      for (int kind = 5; kind <= 7; kind++)
+        push_word(header(q, kind, q % 4, kind == 6), 2, 1);
+    for (int q = NUM_QUEUES; q < 32; q++)
+      push_word(header(q, TYPE_COMMAND, 0, 1), 2, 1);
+    drain("reserved types on every queue");
+    end_check();
+
+    // Send tokens only while the command stream is idle, four core cycles apart
+    begin_check("a bad and a stale token naming every queue give error codes 4 and 5 on the compute port");
+    settle_tokens();
+    generation = model.generation;
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      token_extra.push_back({1'b0, 2'(q), 5'(q), generation[2:0], 5'(q + 9)});
+      wait_core(4);
+      token_extra.push_back({1'b0, 2'(q + 1), 5'(q), 3'(generation + 1 + q % 7), 5'(q + 20)});
+      wait_core(4);
+    end
+    settle_tokens();
+    drain("tokens naming every queue");
+    end_check();
+
+    // Read every error count back at one quiet point
+    begin_check("every queue's error count after codes 4, 5 and 7 on every queue, read at one quiet point");
+    drain("before the error counts");
+    settle_tokens();
+    model.status_full = 1;
+    for (int q = 0; q < NUM_QUEUES; q++)
+      send_status(q);
+    wait_sent();
+    model.status_full = 0;
+    drain("error counts after codes 4, 5 and 7");
     end_check();
   endtask
 
