@@ -1502,12 +1502,13 @@
   endtask
 
   // Fabric reset at the fill levels below a full command FIFO
-  // Each level gets one reset length, short and long in turn, to keep the
-  // run short.
+  // Each level gets one short reset of 2 to 4 fabric cycles. A reset of 40
+  // would keep the readies low by itself, so it could not show that the
+  // flush waited for room.
   task automatic fill_level_sweep();
     for (int behind = 0; behind < FIFO_WORDS; behind++) begin
       clean_slate();
-      held_stream_reset(NUM_QUEUES - 2, 0, 3, (behind % 2 == 1) ? 40 : 0, behind);
+      held_stream_reset(NUM_QUEUES - 2, 0, 3, 2 + behind % 3, behind);
     end
   endtask
 
