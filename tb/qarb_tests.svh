@@ -1441,8 +1441,8 @@
     end else begin
 
       // Offer the held header and the first words behind it. The header's
-      // packet closes the draw of qid, and a one-word packet opens a dispatch
-      // of other that a three-word packet closes.
+      // packet ends the open draw or dispatch of qid, and a one-word packet
+      // opens one for other that a three-word packet ends.
       sweep_words.push_back(header(qid, TYPE_COMMAND, 3, 1));
       repeat (3) sweep_words.push_back(random_word());
       sweep_words.push_back(header(other, TYPE_COMMAND, 0, 0));
