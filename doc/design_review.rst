@@ -51,7 +51,7 @@ The plan of ailanthus-qarb was reviewed against the requirements before design w
      - A fabric reset alone returned the write pointer from 13 to 0 in one edge, so three Gray bits changed together and the live reader read stale entries.
      - medium
      - The FIFO pointers are cleared only while both domains are in reset. A reset of one side freezes the writer and lets the reader drain, so a pointer never moves by more than one Gray step.
-     - Bench run ``fabric_reset``: a fabric reset alone in mid-packet and with the stream held by a full ring and the command FIFO full, each followed by an access in the first cycle after it ends. Fill levels between nearly empty and full are not set on purpose (ailanthus-qarb verification, section What is not checked).
+     - Bench run ``fabric_reset``: a fabric reset alone in mid-packet and with a header held by a full ring and 0 to 8 words behind it in the command FIFO, each followed by an access in the first cycle after it ends.
    * - DR-9
      - Power via stacks at every rail position covered a reserved M6 track for about one rail in four.
      - high
