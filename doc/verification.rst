@@ -107,7 +107,14 @@ errors            ``+test=errors``        Reserved type and the first queue numb
                                           queue of its port owns the port mid-draw or mid-dispatch, which
                                           must give one packet for each queue, and six bad doorbells behind
                                           such an owner, which must give four error packets, with every
-                                          queue's error count read back at one quiet point
+                                          queue's error count read back at one quiet point. Last, a reserved
+                                          header of each reserved type (5, 6 and 7) for every queue, which
+                                          must give code 7 on that queue's port, a header for every queue
+                                          number from ``NUM_QUEUES`` to 31, which must give code 7 on the
+                                          compute port, and a bad and a stale token naming every queue,
+                                          which must give codes 4 and 5 on the compute port with the token's
+                                          queue field as their queue. Every queue's error count is then read
+                                          back again at one quiet point
 disable           ``+test=disable``       DR-6 for graphics queue 0 and compute queue 4, a disable with no
                                           open dispatch, case (f), dropped words counted past 64, dropped
                                           words counted on every queue, and every queue's count read back at
@@ -144,8 +151,17 @@ fabric_reset      ``+test=fabric_reset``  DR-8 in mid-packet with a header in th
                                           rollback and a header in the first cycle after ``cmd_ready``
                                           rises are then checked. Every case is run twice: with
                                           ``fabric_rst_n`` low for 2 to 4 fabric cycles, which ends before
-                                          the flush, and for 40, which outlasts it. Then fabric resets of 1
-                                          to 20 fabric cycles on an idle block, each with the readies'
+                                          the flush, and for 40, which outlasts it. The same check is then
+                                          made on queue ``NUM_QUEUES`` - 2 with 0 to 7 words behind the held
+                                          header in the command FIFO, once for each level with
+                                          ``fabric_rst_n`` low for 2 to 4 fabric cycles, because a reset of
+                                          40 would keep the readies low by itself. Command fetch offers the
+                                          held header and only those words: the rest of the header's packet,
+                                          which ends the open dispatch, then a one-word packet that opens a
+                                          draw of queue 0 and a three-word packet that ends it. The partial
+                                          packet at 0 to 2 and at 5 and 6 words is rolled back, and an abort
+                                          beat is expected at 0 to 2 and at 4 to 6 words. Then fabric resets
+                                          of 1 to 20 fabric cycles on an idle block, each with the readies'
                                           edges predicted exactly
 fabric_abort      ``+test=fabric_abort``  A fabric reset, low for 2, 20 and 40 fabric cycles, in an open
                                           draw of queue 1 after its full ring has held the command stream
@@ -220,7 +236,7 @@ Running one run
 
 Set ``QARB_NUM_QUEUES=16`` for the derivative. The four-state simulator takes the same file list, define and plusargs (see tools/). Add ``+trace`` to print every beat taken and every packet the model completes. The watchdog ends a run with ``BENCH FAIL`` after 400 us of simulated time, or after ``+watchdog_ns=N``.
 
-All twelve runs together simulate about 117 us at 8 queues and 140 us at 16, and took 0.74 s of Verilator time at 8 queues and 1.16 s at 16 (figure ``rtl_simulation_s`` of the sign-off's bench check, against its aim of 40 s). No run simulates more than 24 us. A build takes about 45 s.
+All twelve runs together simulate about 114 us at 8 queues and 146 us at 16, and took about 0.7 s of Verilator time at 8 queues and 1.2 to 1.8 s at 16, depending on the machine's load (figure ``rtl_simulation_s`` of the sign-off's bench check, against its aim of 40 s). No run simulates more than 24 us. A build takes about 45 s.
 
 Bad cases of the testbench's checks
 -----------------------------------
@@ -264,7 +280,7 @@ Mutants
 
 The mutant check of the sign-off command draws 30 mutants over all modules and 20 more in control logic, and needs 26 and 14 of them caught. A mutant counts only against runs that pass without it, so every run must pass before the check is made.
 
-The testbench of release 1.3 has a check that fails on the frozen RTL (see Checks that fail today), so the sign-off's coverage and mutant checks stand open on it at both levels. They were run instead, with ``signoff run --only design,bench,coverage,mutants``, on a copy of the testbench of commit ``433629c`` in which that one check judges nothing and its stimulus is unchanged (run record Release 1.3, runs B3 and B4). Every run passed there.
+The testbench of release 1.3 has a check that fails on the frozen RTL (see Checks that fail today), so the sign-off's coverage and mutant checks stand open on it at both levels. They were run instead, with ``signoff run --only design,bench,coverage,mutants``, on a copy of the testbench of commit ``8368f56`` in which that one check judges nothing and its stimulus is unchanged (run record Release 1.3, runs B6 and B7). Every run passed there.
 
 =========================  ================  ================  ================  ================
 Figure                     Release 1.2, 8    Release 1.3, 8    Release 1.2, 16   Release 1.3, 16
@@ -277,7 +293,7 @@ Survivors                  decode            decode            decode and       
                                                                  head kind         head kind
 =========================  ================  ================  ================  ================
 
-The draw is the same as in release 1.2, because the RTL is unchanged, and the survivors are the two mutants that the proofs below cover: decode's header capture (27 at 8 queues, 32 at 16) and queue 11's head kind (22, at 16 queues). The new cases cover the branch of decode that applies a waiting disable at an abort word, and 885 of 887 lines and 422 of 425 branches are reached. Three branches stay uncovered at both sizes:
+The draw is the same as in release 1.2, because the RTL is unchanged, and the survivors are the two mutants that the proofs below cover: decode's header capture (26 at 8 queues, 32 at 16) and queue 11's head kind (22, at 16 queues). The new cases cover the branch of decode that applies a waiting disable at an abort word, and 885 of 887 lines and 422 of 425 branches are reached. Three branches stay uncovered at both sizes:
 
 - ``qarb_status.sv`` line 66, the saturation of a queue's 16-bit error count. It needs 65,536 errors of one queue, which takes at least 65,536 core cycles (about 60 us) of errors alone, more than the testbench's time allows.
 - ``qarb_decode.sv`` line 640, the flush step that waits for doorbells still in the doorbell FIFO. Decode takes a doorbell in every core cycle and the stream is never held, so in every run the FIFO was already empty when the three-stage synchronizer showed the fabric reset. Whether any input order leaves a doorbell there at that point was not settled.
@@ -321,15 +337,18 @@ These weaknesses of release 1.2's testbench are closed in release 1.3:
 - A disable still waiting for its boundary when a fabric reset writes an abort word is specified and modelled. It takes effect at the abort word, the ``fabric_abort`` run makes the case on graphics and compute queues, with and without the port owned and with the abort word waiting for room, and the decode branch that handles it is covered.
 - The DR-3 case of the ``errors`` run no longer waits for a packet that no doorbell covers. It checks that the packet stays while uncovered and leaves within 35 core cycles once covered, and every other wait of the testbench fails at its limit or checks a stated outcome.
 - The clock gate check holds every instance of the gate model to the same rules and counts the queue gates by their place in the hierarchy.
-- Refill cancellation at a rollback, the slice cases, merged status requests and the full error list run on every queue at both sizes.
+- Refill cancellation at a rollback, the slice cases, merged status requests, the full error list and error codes 4, 5 and 7 run on every queue at both sizes.
+- DR-8's fabric reset is made at every fill level of the command FIFO, from the held header alone to the full FIFO behind it.
 
 Three faults of the testbench itself were found while this was done, and are closed too. The model skipped the no-interleaving rule for a dropped packet and cleared the status enable bit at the disable request, where the specification judges a dropped header like any other and shows the queue enabled until the disable takes effect. The ``fabric_reset`` case named "with the stream held" never held the stream, because every word fitted behind the stalled port, and it now holds it for 20 fabric cycles before the reset. The specification's sentence on the port of token errors had been reworded to follow the token's queue field, while the RTL, the model and the testbench send every token error to the compute port, as the earlier text stated, and the sentence is corrected.
 
 These weaknesses are known and stay open:
 
 - The full refill sweep of 32 release delays runs on queue 1 alone. Every other queue gets the five releases (3, 7, 8, 9 and 20 core cycles) that put each stage of the refill in the rollback cycle, because the full sweep on every queue would add about 63 us to the ``fabric_abort`` run at 16 queues and take it past 60 us.
-- Error codes 4, 5 and 7 are raised on a few queues only, and code 3 on queue 3 in the ``rename`` run. The full error list of four runs on every queue with bad doorbells (code 6). Codes 4, 5 and 7 on every queue would cost about 0.2 us a queue, about 3 us at 16 queues, and were not added in this release.
-- DR-8 asks for a fabric reset at every FIFO fill level. The runs reset with the command FIFO almost empty (mid-packet and case (e)) or full (the held cases), and set no fill level between them on purpose.
+- Code 3 is raised on queue 3 alone, in the ``rename`` run.
+- The fill levels of the command FIFO are set behind a header held for room, because the core drains the FIFO faster than the fabric fills it. Below a full FIFO ``cmd_ready`` stays high, so the level follows from the words offered and is not seen at the ports. The sweep runs on one queue with one ending of the words.
+- With ``fabric_rst_n`` low for 40 fabric cycles the pin alone keeps the readies low while the port stays stalled, so the 40-cycle held cases cannot show that the flush waits for room. The short resets show it.
+- Error packets leave one every three core cycles, so the new code 7 and token cases space their headers three fabric cycles apart and their tokens four core cycles apart, because the model does not predict errors dropped from a full list by timing. The specification gives no rate for error packets.
 - The exact word counts of the full-ring check (157 and 154), which the held-stream cases of ``fabric_reset`` also use, depend on the five beat registers between a queue and its port, so a change to that pipeline changes them.
 - A status request for a queue that owns its port while its disable waits is not made, because that packet leaves only after the queue's boundary beat and the ports do not show whether it was formed before the boundary packet was decoded.
 - In the held case of the ``fabric_abort`` run, the wait of the held packet and that of the abort word look the same at the ports, so the case does not tell them apart.

@@ -11,7 +11,8 @@ What changed
 - The specification and the interface description state that a disable still waiting for its queue's boundary when a fabric reset comes takes effect at the abort word that the flush writes for that queue, and holds for the new stream. They also state that the enable bit in status reads 1 until a disable takes effect, and that a dropped packet neither opens nor ends a draw and is judged by the no-interleaving rule like any other. The model follows all three, and the ``fabric_abort`` and ``disable`` runs make the cases at both sizes.
 - The full-ring case of the ``errors`` run checks that its uncovered packet stays and that it leaves within 35 core cycles once covered, in place of a wait that always ran to its 20 us limit. Every other wait of the testbench fails at its limit or checks a stated outcome.
 - The clock gate check holds every instance of the gate model to the no-leak rule and the 1,000-cycle closed time, and counts the queue gates by their place in the hierarchy.
-- Refill cancellation at a rollback, the slice cases, merged status requests and the full error list run on every queue at both sizes, the refill sweep with five release delays on every queue but queue 1.
+- Refill cancellation at a rollback, the slice cases, merged status requests, the full error list and error codes 4, 5 and 7 run on every queue at both sizes, the refill sweep with five release delays on every queue but queue 1.
+- The ``fabric_reset`` run makes DR-8's reset at every fill level of the command FIFO behind a header held for room, from 0 to 8 words.
 - The held-stream case of the ``fabric_reset`` run holds the stream for 20 fabric cycles before the reset. Before, every word fitted behind the stalled port and the stream was never held.
 - ``make bench-wait-bad`` and ``make clock-gate-check-bad`` show the new checks failing on bad designs, and run in ``make signoff`` and in CI at each level.
 - The specification's sentence on the port of token errors is corrected to the compute port, as the RTL, the model and the testbench have it.
@@ -163,7 +164,7 @@ Slack (ps)  Corner  Start point                                    End point
 Testbench, coverage and mutants
 -------------------------------
 
-The renewed testbench has the same twelve runs and 142 named checks at each size, against 97 in release 1.2. Simulated time per run, in us, from local runs of the simulator:
+The renewed testbench has the same twelve runs and 143 named checks at each size, against 97 in release 1.2. Simulated time per run, in us, from local runs of the simulator:
 
 ================  ============  ============  ============  ============
 Run               1.2, 8        1.3, 8        1.2, 16       1.3, 16
@@ -174,15 +175,15 @@ rename            15            15            15            15
 errors            29            10            36            18
 disable           5             6             8             9
 core_reset        3             3             3             3
-fabric_reset      9             10            12            13
+fabric_reset      9             14            12            17
 fabric_abort      8             17            9             24
 priority          7             11            11            20
-All twelve        113           117           132           140
+All twelve        113           113           132           144
 ================  ============  ============  ============  ============
 
-The ``errors`` run is shorter because the full-ring case no longer waits 20 us for a packet that no doorbell covers. The sign-off's bench check gave ``rtl_simulation_s`` of 0.74 s at 8 queues and 1.16 s at 16 (B3 and B4).
+The ``errors`` run is shorter because the full-ring case no longer waits 20 us for a packet that no doorbell covers. The sign-off's bench check gave ``rtl_simulation_s`` of 1.04 s at 8 queues and 1.84 s at 16 on a loaded machine (B6 and B7), against 0.74 s and 1.16 s for the testbench of B3 and B4 on a quieter one.
 
-The sign-off measures coverage and mutants only when every run passes, so in the release run both stand open. They were measured on the testbench of commit ``433629c``, which equals the release's, in a copy in which the failing check judges nothing and its stimulus is unchanged (B3 and B4, ``signoff run --only design,bench,coverage,mutants``, every run passing):
+The sign-off measures coverage and mutants only when every run passes, so in the release run both stand open. They were measured on the testbench of the release's commit, in a copy in which the failing check judges nothing and its stimulus is unchanged (B6 and B7, ``signoff run --only design,bench,coverage,mutants``, every run passing). B3 and B4 gave the same figures on the testbench of commit ``433629c``, before the fill-level sweep and the error codes on every queue:
 
 =========================  ================  ================  ================  ================
 Figure                     Release 1.2, 8    Release 1.3, 8    Release 1.2, 16   Release 1.3, 16
@@ -226,6 +227,10 @@ B4            16      the same as B3                              pass: 99.77% l
                                                                   and 20 of 20 mutants
 B5            16      design, gatesim (commit ``433629c``)        gatesim 22 of 24, ``errors`` alone failing, on the
                                                                   pending rows
+B6            8       as B3, on commit ``8368f56``                pass: 99.77% lines, 99.29% branches, 29 of 30
+                                                                  and 20 of 20 mutants
+B7            16      as B3, on commit ``8368f56``                pass: 99.77% lines, 99.29% branches, 28 of 30
+                                                                  and 20 of 20 mutants
 ============  ======  ==========================================  ==================================================
 
 CI
@@ -236,4 +241,4 @@ CI
 Not checked
 -----------
 
-The flows were not changed, and no layout was judged apart from this run's. The release run's coverage and mutant checks did not run on the committed testbench, and their figures come from the copy in B3 and B4. The gate-level simulation of the ``errors`` run fails on the listed check. Its logs show that the run's 13 other checks passed on both netlists from every start, at both levels, and the two clock gate checks are left out on a netlist, which holds no instance of the gate model.
+The flows were not changed, and no layout was judged apart from this run's. The release run's coverage and mutant checks did not run on the committed testbench, and their figures come from the copy in B6 and B7. The gate-level simulation of the ``errors`` run fails on the listed check. Its logs show that the run's 13 other checks passed on both netlists from every start, at both levels, and the two clock gate checks are left out on a netlist, which holds no instance of the gate model.
