@@ -1,9 +1,11 @@
 Release 1.3
 ===========
 
-Release 1.3 is commit ``7cb5623``. It renews the testbench and the reference model on the frozen design of release 1.2, with the RTL, constraints, flow, outlines and limits unchanged, so both final layouts are byte-identical to release 1.2's. One new check of the renewed testbench fails on the frozen RTL (see The failing check), so release 1.3 signs off neither level, and release 1.2 (commit ``8a27bbb``) stays the signed-off release of both. The miss is listed in ``tb/pending`` and is to be fixed by a functional ECO on this release's layouts.
+Release 1.3 is commit ``8368f56``. It renews the testbench and the reference model on the frozen design of release 1.2, with the RTL, constraints, flow, outlines and limits unchanged, so both final layouts are byte-identical to release 1.2's. One new check of the renewed testbench fails on the frozen RTL (see The failing check), so release 1.3 signs off neither level, and release 1.2 (commit ``8a27bbb``) stays the signed-off release of both. The miss is listed in ``tb/pending`` and is to be fixed by a functional ECO on this release's layouts.
 
 The release run was built in a fresh clone of that commit beside the working checkout, with ``build/`` linked to an empty folder, by ``make signoff THREADS=8 SIGNOFF_FLAGS=--release``. It synthesized, laid out and wrote the views of each level in turn, ran every check of the project's own at that level and the whole sign-off command in release mode, and then read both levels' views side by side. It took 5,784 s (96 minutes 24 seconds) of wall time and ended with ``signoff: FAIL in qarb qarb16``, the sign-off command's release-mode verdict at each level, while every own check and the side-by-side view check passed. The summed resident memory of all processes, sampled every 20 s, peaked at 22.6 GB at 01:41, in ``qarb``'s part of the run. From 02:14 to 02:40, while ``qarb16``'s sign-off ran at four jobs, CI ran beside it, and the sum reached 23.0 GB with both together.
+
+A first release run, of commit ``7cb5623``, came before the testbench gained the fill-level sweep of the ``fabric_reset`` run and error codes 4, 5 and 7 on every queue. It gave the same verdicts at both levels, failing in release mode on the items of ``tb/pending`` alone, with the same final DEFs, in 5,784 s of wall time and with a peak of 22.6 GB. That commit's testbench gave the coverage and mutant figures of B3 and B4 below.
 
 What changed
 ------------
@@ -25,17 +27,17 @@ Both levels gave ``SIGNOFF FAIL`` in release mode, in which an open item fails, 
 ``qarb``::
 
     PASS  lock         2 of 2 items passed, 0 s
-    PASS  rebuilt      3 of 3 items passed, 1 s
-    ERROR coverage     1 of 2 items passed, 29 s
+    PASS  rebuilt      3 of 3 items passed, 2 s
+    ERROR coverage     1 of 2 items passed, 26 s
             error run: run test=errors of qarb_tb does not pass: BENCH FAIL ...
-    FAIL  bench        15 of 16 items passed, 112 s
+    FAIL  bench        15 of 16 items passed, 69 s
             fail run/test=errors: BENCH FAIL ... [open: queues 0 and 2 each send 2 status packets for 2 requests ...]
-    ERROR mutants      0 of 1 items passed, 241 s
+    ERROR mutants      0 of 1 items passed, 104 s
             error run: with no mutant on, run test=errors of qarb_tb does not pass on the RTL as Yosys reads it ...
-    FAIL  gatesim      22 of 24 items passed, 850 s
+    FAIL  gatesim      22 of 24 items passed, 804 s
             fail synth/test=errors: fails from seed1, seed2, seed3, ones: BENCH FAIL ...
             fail final/test=errors: fails from seed1, seed2, seed3, ones: BENCH FAIL ...
-    PASS  slack        36 of 36 items passed, 462 s
+    PASS  slack        36 of 36 items passed, 360 s
     PASS  goals        9 of 9 items passed, 0 s
     PASS  record       18 of 18 items passed, 0 s
     SIGNOFF FAIL qarb (not signed off): 26 passed; failed: bench, coverage, mutants, gatesim; not applicable: frozen, antenna, levels, faults
@@ -241,4 +243,4 @@ CI
 Not checked
 -----------
 
-The flows were not changed, and no layout was judged apart from this run's. The release run's coverage and mutant checks did not run on the committed testbench, and their figures come from the copy in B6 and B7. The gate-level simulation of the ``errors`` run fails on the listed check. Its logs show that the run's 13 other checks passed on both netlists from every start, at both levels, and the two clock gate checks are left out on a netlist, which holds no instance of the gate model.
+The flows were not changed, and no layout was judged apart from this run's. The release run's coverage and mutant checks did not run on the committed testbench, and their figures come from the copy in B6 and B7. The gate-level simulation of the ``errors`` run fails on the listed check. Its logs show that the run's 16 other checks passed on both netlists from every start, at both levels, and the two clock gate checks are left out on a netlist, which holds no instance of the gate model.
