@@ -3,7 +3,7 @@ Release 1.3
 
 Release 1.3 is commit ``8368f56``. It renews the testbench and the reference model on the frozen design of release 1.2, with the RTL, constraints, flow, outlines and limits unchanged, so both final layouts are byte-identical to release 1.2's. One new check of the renewed testbench fails on the frozen RTL (see The failing check), so release 1.3 signs off neither level, and release 1.2 (commit ``8a27bbb``) stays the signed-off release of both. The miss is listed in ``tb/pending`` and is to be fixed by a functional ECO on this release's layouts.
 
-The release run was built in a fresh clone of that commit beside the working checkout, with ``build/`` linked to an empty folder, by ``make signoff THREADS=8 SIGNOFF_FLAGS=--release``. It synthesized, laid out and wrote the views of each level in turn, ran every check of the project's own at that level and the whole sign-off command in release mode, and then read both levels' views side by side. It took 5,784 s (96 minutes 24 seconds) of wall time and ended with ``signoff: FAIL in qarb qarb16``, the sign-off command's release-mode verdict at each level, while every own check and the side-by-side view check passed. The summed resident memory of all processes, sampled every 20 s, peaked at 22.6 GB at 01:41, in ``qarb``'s part of the run. From 02:14 to 02:40, while ``qarb16``'s sign-off ran at four jobs, CI ran beside it, and the sum reached 23.0 GB with both together.
+The release run was built in a fresh clone of that commit beside the working checkout, with ``build/`` linked to an empty folder, by ``make signoff THREADS=8 SIGNOFF_FLAGS=--release``. It synthesized, laid out and wrote the views of each level in turn, ran every check of the project's own at that level and the whole sign-off command in release mode, and then read both levels' views side by side. It took 5,237 s (87 minutes 17 seconds) of wall time and ended with ``signoff: FAIL in qarb qarb16``, the sign-off command's release-mode verdict at each level, while every own check and the side-by-side view check passed. The summed resident memory of all processes, sampled every 20 s, peaked at 20.8 GB at 03:38, in ``qarb``'s part of the run, where the coverage and mutant runs B6 and B7 had run beside it until 03:37. From 04:06 to 04:31, while ``qarb16``'s own checks and sign-off ran, CI ran beside it, and the sum reached 26.2 GB with both together.
 
 A first release run, of commit ``7cb5623``, came before the testbench gained the fill-level sweep of the ``fabric_reset`` run and error codes 4, 5 and 7 on every queue. It gave the same verdicts at both levels, failing in release mode on the items of ``tb/pending`` alone, with the same final DEFs, in 5,784 s of wall time and with a peak of 22.6 GB. That commit's testbench gave the coverage and mutant figures of B3 and B4 below.
 
@@ -46,15 +46,15 @@ Both levels gave ``SIGNOFF FAIL`` in release mode, in which an open item fails, 
 ``qarb16``::
 
     PASS  lock         2 of 2 items passed, 0 s
-    PASS  rebuilt      3 of 3 items passed, 2 s
-    ERROR coverage     1 of 2 items passed, 38 s
+    PASS  rebuilt      3 of 3 items passed, 1 s
+    ERROR coverage     1 of 2 items passed, 32 s
             error run: run test=errors of qarb_tb does not pass: BENCH FAIL ...
-    FAIL  bench        15 of 16 items passed, 190 s
+    PASS  slack        36 of 36 items passed, 725 s
+    FAIL  bench        15 of 16 items passed, 870 s
             fail run/test=errors: BENCH FAIL ... [open: queues 0 and 2 each send 2 status packets for 2 requests ...]
-    PASS  slack        36 of 36 items passed, 1276 s
-    ERROR mutants      0 of 1 items passed, 1290 s
+    ERROR mutants      0 of 1 items passed, 1462 s
             error run: with no mutant on, run test=errors of qarb_tb does not pass on the RTL as Yosys reads it ...
-    FAIL  gatesim      22 of 24 items passed, 2521 s
+    FAIL  gatesim      22 of 24 items passed, 2147 s
             fail synth/test=errors: fails from seed1, seed2, seed3, ones: BENCH FAIL ...
             fail final/test=errors: fails from seed1, seed2, seed3, ones: BENCH FAIL ...
     PASS  goals        9 of 9 items passed, 0 s
@@ -238,7 +238,7 @@ B7            16      as B3, on commit ``8368f56``                pass: 99.77% l
 CI
 --
 
-``.ci/run`` on a fresh clone of commit ``94dab02`` with an empty ``HOME`` passed 36 of 36 steps in 1,564 s, beside the release run's ``qarb16`` sign-off. It now has four more steps, the two bad-case targets at each level, which took 105 to 165 s each. The ``qarb`` lane's sign-off step passes with the bench, coverage and mutant checks open on the rows of ``tb/pending``, so CI draws no mutants until the ECO. The commits after ``7cb5623`` change documents and the run index only.
+``.ci/run`` on a fresh clone of commit ``82b2f69``, the release with documents added, with an empty ``HOME``, passed 36 of 36 steps in 1,277 s, beside the release run's ``qarb16`` sign-off. An earlier CI run on commit ``94dab02``, with the testbench of the first release run, passed 36 of 36 in 1,564 s. CI now has four more steps, the two bad-case targets at each level, which took 100 to 165 s each. The ``qarb`` lane's sign-off step passes with the bench, coverage and mutant checks open on the rows of ``tb/pending``, so CI draws no mutants until the ECO. The commits after ``8368f56`` change documents and the run index only.
 
 Not checked
 -----------
