@@ -771,3 +771,4 @@ clean:
 
 FORCE:
 include tools/checks.mk
+include flow/eco1.mk
