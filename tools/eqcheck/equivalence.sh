@@ -22,14 +22,15 @@ for tool in gatesyn eqcheck python3 timeout; do
     command -v "$tool" >/dev/null || fail "$tool is not on PATH"
 done
 [ -s "$netlist" ] || fail "no netlist at $netlist"
-[ -s design.json ] || fail "no design.json"
+design=${DESIGN:-design.json}
+[ -s "$design" ] || fail "no design description $design"
 [ -s tools/eqcheck/qarb.job ] || fail "no job template"
-echo "equivalence: netlist $netlist, NUM_QUEUES=$num_queues"
+echo "equivalence: netlist $netlist, NUM_QUEUES=$num_queues, RTL of $design"
 
 # Read the design files
-sources=$(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))') ||
-    fail "cannot read the files of design.json"
-[ -n "$sources" ] || fail "design.json lists no files"
+sources=$(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design") ||
+    fail "cannot read the files of $design"
+[ -n "$sources" ] || fail "$design lists no files"
 mapfile -t sources <<< "$sources"
 for source in "${sources[@]}"; do
     [ -s "$source" ] || fail "design file $source is missing"
