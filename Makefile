@@ -772,3 +772,4 @@ clean:
 FORCE:
 include tools/checks.mk
 include flow/eco1.mk
+include tests/status_merge.mk

@@ -34,3 +34,52 @@ $(ECO_NETLIST): $(ECO_BUILD)/stamps/synth
 	@mkdir -p $(@D)
 	$(run_synthesis) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	@grep "FLOW-040" $(@D)/synth.log
+
+# Start of the ECO
+# The ECO starts from the frozen level's final database, netlist and parasitics, which make builds with the frozen
+# flow unchanged.
+ECO_START := $(FINAL)/qarb.odb
+ECO_START_NETLIST := $(FINAL)/qarb.v
+ECO_START_SPEF := $(FINAL)/qarb.spef
+ECO_LIBERTY = $(wildcard $(foreach kind,AO INVBUF OA SIMPLE,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(kind)_*LVT_SS_nldm_2*.lib.gz)) \
+	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+ECO_COMMON := flow/corner_views.tcl flow/checks.tcl flow/padding.tcl $(SDC_FILES)
+
+.PHONY: eco1-match eco1-edit eco1-edit-equivalence
+
+# Reused nets
+# Random simulation of the start netlist finds the nets that the edit reuses: the take of each port and the keep term
+# of each request bit.
+eco1-match: $(ECO_BUILD)/match.tcl
+$(ECO_BUILD)/stamps/match: $(ECO_START_NETLIST) FORCE
+	$(call stamp,$(ECO_START_NETLIST) flow/eco1_match.py,NUM_QUEUES=$(NUM_QUEUES))
+$(ECO_BUILD)/match.tcl: $(ECO_BUILD)/stamps/match
+	@test -n "$(filter %SLVT_SS_nldm_211120.lib.gz,$(ECO_LIBERTY))" || { echo "eco1-match: no Liberty views in $(PLATFORM_DIR)"; exit 1; }
+	python3 flow/eco1_match.py $(ECO_START_NETLIST) $@ --queues $(NUM_QUEUES) --liberty $(ECO_LIBERTY) \
+		> $(ECO_BUILD)/match.log 2>&1 || { tail -5 $(ECO_BUILD)/match.log; exit 1; }
+	@grep "^eco1_match:" $(ECO_BUILD)/match.log
+
+# Netlist edit
+eco1-edit: $(ECO_BUILD)/edited.odb
+$(ECO_BUILD)/stamps/edit: $(ECO_START) $(ECO_BUILD)/match.tcl FORCE
+	$(call stamp,$(ECO_START) $(ECO_START_SPEF) $(ECO_BUILD)/match.tcl flow/eco1_edit.tcl $(ECO_COMMON),NUM_QUEUES=$(NUM_QUEUES))
+$(ECO_BUILD)/edited.odb $(ECO_BUILD)/edited.v &: $(ECO_BUILD)/stamps/edit
+	@echo "eco1-edit: $(ECO_NAME) starts from $(ECO_START)"
+	START_ODB=$(ECO_START) START_SPEF=$(ECO_START_SPEF) MATCH_PLAN=$(ECO_BUILD)/match.tcl OUT_DIR=$(ECO_BUILD) \
+		$(call run_layout,flow/eco1_edit.tcl,$(ECO_BUILD)/edit.log)
+	@grep -h "^eco1_edit:" $(ECO_BUILD)/edit.log
+
+# Prove the edit before placement
+eco1-edit-equivalence: $(ECO_BUILD)/edited.v $(ECO_RTL_FILES)
+	DESIGN=$(ECO_DESIGN) $(call prove,$(ECO_BUILD)/edited.v,$(ECO_BUILD)/checks/edit_equivalence)
+
+.PHONY: eco1-place eco1-route eco1-final
+
+# Placement beside the loads
+# Every start cell is locked, so only the new cells move.
+eco1-place: $(ECO_BUILD)/placed.odb
+$(ECO_BUILD)/stamps/place: $(ECO_BUILD)/edited.odb FORCE
+	$(call stamp,$(ECO_BUILD)/edited.odb flow/eco1_place.tcl $(ECO_COMMON))
+$(ECO_BUILD)/placed.odb $(ECO_BUILD)/placed.def $(ECO_BUILD)/fill.txt &: $(ECO_BUILD)/stamps/place
+	OUT_DIR=$(ECO_BUILD) $(call run_layout,flow/eco1_place.tcl,$(ECO_BUILD)/place.log)
+	@grep -h "^eco1_place: \([0-9]\|farthest\|no start\)" $(ECO_BUILD)/place.log
