@@ -83,3 +83,31 @@ $(ECO_BUILD)/stamps/place: $(ECO_BUILD)/edited.odb FORCE
 $(ECO_BUILD)/placed.odb $(ECO_BUILD)/placed.def $(ECO_BUILD)/fill.txt &: $(ECO_BUILD)/stamps/place
 	OUT_DIR=$(ECO_BUILD) $(call run_layout,flow/eco1_place.tcl,$(ECO_BUILD)/place.log)
 	@grep -h "^eco1_place: \([0-9]\|farthest\|no start\)" $(ECO_BUILD)/place.log
+
+# Route with every other net held
+# The new and changed nets are routed in a scratch session in which every other net is special wiring, and their
+# wiring is then put into the placed DEF, whose other lines stay as they were.
+eco1-route: $(ECO_BUILD)/routed.def
+$(ECO_BUILD)/stamps/route: $(ECO_BUILD)/placed.def FORCE
+	$(call stamp,$(ECO_BUILD)/placed.def $(ECO_BUILD)/eco1_nets.txt flow/eco1_route.tcl flow/eco1_splice.py flow/layout_views.tcl tools/layout_hooks.tcl)
+$(ECO_BUILD)/routed.def: $(ECO_BUILD)/stamps/route
+	OUT_DIR=$(ECO_BUILD) $(call run_layout,flow/eco1_route.tcl,$(ECO_BUILD)/route.log)
+	@grep -h "^eco1_route:" $(ECO_BUILD)/route.log
+	python3 flow/eco1_splice.py $(ECO_BUILD)/placed.def $(ECO_BUILD)/held_route.def $(ECO_BUILD)/eco1_nets.txt $@
+
+# Fill, extraction and timing
+eco1-final: $(ECO_FINAL)/qarb.gds $(ECO_FINAL)/qarb.def
+$(ECO_BUILD)/stamps/final: $(ECO_BUILD)/routed.def FORCE
+	$(call stamp,$(ECO_BUILD)/routed.def $(ECO_BUILD)/fill.txt flow/eco1_final.tcl flow/layout_views.tcl $(ECO_COMMON))
+$(ECO_FINAL)/qarb.odb $(ECO_FINAL)/qarb.def $(ECO_FINAL)/qarb.v $(ECO_FINAL)/qarb.spef &: $(ECO_BUILD)/stamps/final
+	@mkdir -p $(ECO_FINAL)
+	OUT_DIR=$(ECO_BUILD) FINAL_DIR=$(ECO_FINAL) $(call run_layout,flow/eco1_final.tcl,$(ECO_BUILD)/final.log)
+	@grep -h "^timing:\|^eco1_final:" $(ECO_BUILD)/final.log
+
+# Merge the GDS
+$(ECO_BUILD)/stamps/gds: $(ECO_FINAL)/qarb.def FORCE
+	$(call stamp,$(ECO_FINAL)/qarb.def flow/gds_merge.py)
+$(ECO_FINAL)/qarb.gds: $(ECO_BUILD)/stamps/gds
+	klayout -zz -rd def_file=$(ECO_FINAL)/qarb.def -rd platform=$(PLATFORM_DIR) -rd allow_empty='fake.*' \
+		-rd gds_file=$@ -r flow/gds_merge.py > $(ECO_BUILD)/gds.log 2>&1 || { tail -20 $(ECO_BUILD)/gds.log; exit 1; }
+	@grep -h "^gds_merge:" $(ECO_BUILD)/gds.log

@@ -51,7 +51,8 @@ proc net_slack {net} {
 }
 
 # Make cells and nets
-# Every new object carries the prefix eco1_merge_.
+# Every new object carries the prefix eco1_merge_, and cells end in _gate or _buffer, so no cell shares a
+# name with a net.
 set added {}
 set new_nets {}
 set changed_nets {}
@@ -127,7 +128,7 @@ foreach port {0 1} {
         set data_net [reused [pin_net $data QN] p${port}_queue$bit]
         set queue_net [reused [lindex $request_queue $bit] p${port}_request$bit]
         set match [new_net p${port}_match$bit]
-        new_cell XNOR2x1_ASAP7_75t_L p${port}_match$bit [list A $data_net B $queue_net Y $match]
+        new_cell XNOR2x1_ASAP7_75t_L p${port}_match${bit}_gate [list A $data_net B $queue_net Y $match]
         lappend matches $match
     }
 
@@ -136,14 +137,14 @@ foreach port {0 1} {
     } else {
         set free [reused [existing_net $packet_free($port)] p${port}_free]
         set busy [new_net p${port}_busy]
-        new_cell INVx1_ASAP7_75t_L p${port}_busy [list A $free Y $busy]
+        new_cell INVx1_ASAP7_75t_L p${port}_busy_gate [list A $free Y $busy]
     }
     set no_error [reused [pin_net [register "u_status.g_port\\\[$port\\\].packet_error"] QN] p${port}_no_error]
 
     set low [new_net p${port}_match_low]
-    new_cell AND3x1_ASAP7_75t_L p${port}_match_low [list A [lindex $matches 0] B [lindex $matches 1] C [lindex $matches 2] Y $low]
+    new_cell AND3x1_ASAP7_75t_L p${port}_match_low_gate [list A [lindex $matches 0] B [lindex $matches 1] C [lindex $matches 2] Y $low]
     set held($port) [new_net p${port}_held]
-    new_cell AND5x1_ASAP7_75t_L p${port}_held \
+    new_cell AND5x1_ASAP7_75t_L p${port}_held_gate \
         [list A [lindex $matches 3] B [lindex $matches 4] C $low D $busy E $no_error Y $held($port)]
     puts "eco1_edit: port $port held match built"
 }
@@ -160,12 +161,12 @@ for {set queue 0} {$queue < $queues} {incr queue} {
     set old_next [pin_net $bit D]
 
     set unheld [new_net q${queue}_unheld]
-    new_cell NAND2x1_ASAP7_75t_L q${queue}_unheld [list A $held($port) B $state Y $unheld]
+    new_cell NAND2x1_ASAP7_75t_L q${queue}_unheld_gate [list A $held($port) B $state Y $unheld]
     set next [new_net q${queue}_next]
     [$bit findITerm D] disconnect
-    new_cell OA211x2_ASAP7_75t_L q${queue}_next [list A1 $keep A2 $state B $unheld C $old_next Y $next]
+    new_cell OA211x2_ASAP7_75t_L q${queue}_next_gate [list A1 $keep A2 $state B $unheld C $old_next Y $next]
     [$bit findITerm D] connect $next
-    puts "eco1_edit: queue $queue request bit gated, old next state [$old_next getName] now feeds eco1_merge_q${queue}_next"
+    puts "eco1_edit: queue $queue request bit gated, old next state [$old_next getName] now feeds eco1_merge_q${queue}_next_gate"
 }
 
 # Remove gates that nothing reads
