@@ -3,7 +3,7 @@ ailanthus-qarb integration notes
 
 ``qarb`` is a hard block of 252.936 x 159.840 um on ASAP7 that you place once in the GPU's front end, between command fetch and its two consumers. It takes the command and doorbell streams on ``fabric_clk`` at its west edge, returns retire tokens on ``core_clk`` at its south edge, and drives the graphics and compute ports on ``core_clk`` at its east edge. Signals use M1 to M7, and the block's supplies enter on M9. This guide gives what you need to place, power, clock, reset, time and test it. The port list and the behaviour at the ports are in the interface description (ailanthus-qarb interface), and the formats in the specification (ailanthus-qarb specification, section Packets).
 
-Unless a section names another run, the figures here come from the whole sign-off run and the project's own checks on the layout of release 1.2 (run record Release 1.2). Take the views of release 1.2, which signs off both blocks. Release 1.3 renews only the testbench and builds byte-identical layouts, so its views are the same, but a new check of its testbench fails on the frozen RTL: two status requests for the first queue requested on a busy port can give two status packets where the interface description promises one. Until a functional ECO corrects the status unit, count on one status packet or more for each run of requests of a queue (run record Release 1.3).
+Unless a section names another run, the figures here come from the whole sign-off run and the project's own checks on the layout of release 1.2, which signs off both blocks (run record Release 1.2). Release 1.3 renews only the testbench and builds byte-identical layouts, but a new check of its testbench fails on the frozen RTL: two status requests for the first queue requested on a busy port can give two status packets where the interface description promises one (run record Release 1.3). Release 1.4 corrects the status unit by a functional ECO, and its views are the ones to take (section Release 1.4).
 
 Levels
 ------
@@ -45,6 +45,13 @@ Constraints, shift     ``qarb_shift.sdc``           ``make views``    shift     
 =====================  ===========================  ================  ======================  ===================
 
 The built views are written to ``build/flow/views``. ``make committed-views`` copies the LEF and the two timing models into ``views/``. Each timing model was written in a session that had only its own corner loaded, from constraints without port driving cells, so the fast model carries the fast clock-to-output. The SDC of each mode is written flat by the timer and reads on its own, with no sourced file and no path of the build machine (run record Hand-off views).
+
+Release 1.4
+-----------
+
+Take release 1.4's views, which are written from each level's ECO database, the routed layout with the status unit corrected. No port, pin, pin order, outline or port budget changes, and the LEF abstract is expected to equal release 1.2's.
+
+What changes at the ports is the merge rule for status requests. A request of a queue joins that queue's status packet for as long as the packet waits in the block, and starts a new packet once the packet has left for the port. The frozen design of releases 1.0 to 1.3 could send two packets where the rule gives one, most visibly for two requests of a queue made while another queue owns the port mid-draw or mid-dispatch, which now give one status beat. The rule as seen at the ports, with its edge counts, is in the interface description (ailanthus-qarb interface, section Status requests).
 
 Outline and pins
 ----------------

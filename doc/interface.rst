@@ -128,7 +128,34 @@ Bad and stale tokens                   A token of another generation is dropped 
 Two loads starting in one cycle        The compute port's load starts one cycle later
 Two errors in one cycle                Both are counted and both are sent, in the order decode,
                                        token
+Status requests of one queue           A request joins the queue's status packet while it waits in
+                                       the block, and otherwise starts a new one (section Status
+                                       requests)
 =====================================  ================================================================
+
+Status requests
+---------------
+
+A status request is answered by a status beat (kind 2) on its queue's port. A port sends status and error packets only while no draw or dispatch is open on it, error packets first. Its status packets are formed one at a time, each from the lowest-numbered queue with a request waiting, so beats of different queues need not follow the order of their requests. On an idle block the beat is on the port's valid at the 10th core edge after the fabric edge that accepted the header, counting the first core edge after that fabric edge as the 1st. This and every edge count below hold in a simulation without delays, and in silicon the command FIFO's crossing may take one core cycle more. The fields are sampled when the packet is formed (ailanthus-qarb specification, section Status packet).
+
+Each request of a queue either joins the packet that answers the queue's previous request, if that packet is still waiting in the block, or starts a new packet. The beats of one queue keep the order of its requests, and each beat answers a run of one or more consecutive requests. In the table, A is the queue's previous request, B the request judged, and V the core edge at which the port's valid first rises with the beat that answers A. Judge each of three or more requests against the one before it in the same way.
+
+================================================  ==========================================================
+Request B                                         Beats that you see
+================================================  ==========================================================
+Accepted at or after core edge V - 6, which       A new packet, so a second beat after the one that answers
+includes every B accepted after the beat that     A. This holds in silicon too
+answers A was taken
+A draw or dispatch is open on the port, has       Merged, so one beat answers A and B
+shown a beat there before A was accepted, and
+has its boundary packet after B in the command
+stream
+Accepted before core edge V - 6 in any other      Merged when decode takes B at once and the port has taken
+case                                              every beat ahead of the beat that answers A in the cycle
+                                                  in which it was first offered. Otherwise either outcome
+================================================  ==========================================================
+
+B is merged exactly when it reaches the status unit before the final crossbar stage takes the packet that answers A. Decode takes B in the cycle after the 3rd core edge after its acceptance, and B reaches the status unit in the cycle after the 4th, unless decode is held in that cycle or earlier words still wait in the command FIFO. Decode takes one word a core cycle, faster than the fabric sends, so words wait only after decode has held the command stream: for a ring without room, for a context write in progress, for a bad doorbell or for a fabric reset. The packet that answers A is taken in the cycle after edge V - 2 when every beat ahead of it on the port was taken in the cycle in which it was first offered, and earlier otherwise. A late B or an early take can only turn a merge into a new packet. In silicon a B accepted in the core cycle before edge V - 6 may also start a new packet. For example, on an idle port that takes every beat as it is offered, at the nominal clocks, B is merged when it is accepted one or two fabric cycles after A, and starts a new packet when it is accepted three or more fabric cycles after A.
 
 Resets of one domain alone
 --------------------------

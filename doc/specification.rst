@@ -66,8 +66,9 @@ command            0 to 3           the queue's ring, then one beat on the queue
 context write      128              the context store (1 KB of state), never to a ring
 context load       0                the queue's ring, then 32 beats of state on the port
 configuration      0                the queue's enable, priority and slice registers
-status request     0                one status packet on the queue's port, merged with one
-                                    for the same queue that is still waiting
+status request     0                one status packet on the queue's port, or merged into
+                                    one of the same queue that is still waiting (section
+                                    Status packet)
 reserved (5 to 7)  0                dropped and reported
 =================  ===============  =======================================================
 
@@ -147,7 +148,27 @@ Word    Bits    Field
 3       8:6     generation
 ======  ======  ====================================================
 
-Each pointer field holds a position as the doorbell word does, the row in its low seven bits and the wrap bit above them. The fields are sampled when the packet is formed, not when it was requested, and a request for a queue whose status packet is still waiting is merged into that packet. All other bits are zero.
+Each pointer field holds a position as the doorbell word does, the row in its low seven bits and the wrap bit above them. All other bits are zero.
+
+Decode hands a status request to the status unit in the core cycle after the one in which it takes the header word, the request cycle, and the queue's request bit is set at the end of that cycle. In any cycle in which no error packet waits for the port and the port's packet register is empty or its packet is being taken, the status unit picks the lowest-numbered queue of the port whose bit is set. The fields are sampled in the pick cycle, the packet is formed in the register at its end, and the bit is cleared. The port arbiter grants the packet while no draw or dispatch is open on the port, at the earliest in the cycle after the pick. The final crossbar stage takes it two cycles after the grant at the earliest, later while that stage is busy. The beat is on the port's valid two cycles after it is taken, or later while beats ahead of it wait in the output port. Counting the cycle in which decode takes the header as cycle 0, the request cycle is cycle 1, and at the earliest the pick is in cycle 2, the grant in cycle 3, the take by the final stage in cycle 5 and the beat on valid from cycle 7.
+
+A status packet is still waiting from the cycle after the request cycle of the request that starts it up to the cycle before the one in which the final stage takes it. A request that finds its queue's packet still waiting is merged into it. The status unit judges each request in its request cycle:
+
+==============================================  ==========================================================
+Queue's status in the request cycle             Request
+==============================================  ==========================================================
+Request bit set, queue not picked               Merged. The bit stays set
+Queue picked                                    Merged, since the fields are sampled in this cycle
+Packet in the register, not granted             Merged. The fields keep the values of the pick
+Packet granted, not taken in this cycle         Merged. The fields keep the values of the pick
+Packet taken in this cycle                      A new packet. The bit is set, and the queue can be
+                                                picked from the next cycle
+No bit set and no packet in the register        A new packet
+==============================================  ==========================================================
+
+A queue never has its bit set while its packet is in the register, so at most one status packet of a queue waits at a time, and each packet answers a run of consecutive requests of its queue.
+
+Releases 1.0 to 1.3 have a known fault in this rule. Their status unit merges a request only while the queue's bit is set and the queue is not being picked, so a request in the pick cycle or while the register holds the queue's packet sets the bit again, and the queue sends a second packet after the first is taken. The fault shows on the first queue requested on a port while another queue owns the port mid-draw or mid-dispatch.
 
 Error packet
 ------------
