@@ -93,7 +93,8 @@ $(ECO_BUILD)/stamps/route: $(ECO_BUILD)/placed.def FORCE
 $(ECO_BUILD)/routed.def: $(ECO_BUILD)/stamps/route
 	OUT_DIR=$(ECO_BUILD) $(call run_layout,flow/eco1_route.tcl,$(ECO_BUILD)/route.log)
 	@grep -h "^eco1_route:" $(ECO_BUILD)/route.log
-	python3 flow/eco1_splice.py $(ECO_BUILD)/placed.def $(ECO_BUILD)/held_route.def $(ECO_BUILD)/eco1_nets.txt $@
+	python3 flow/eco1_splice.py $(ECO_BUILD)/placed.def $(ECO_BUILD)/held_route.def $(ECO_BUILD)/eco1_nets.txt \
+		$(ECO_BUILD)/eco1_parts.txt $@
 
 # Fill, extraction and timing
 eco1-final: $(ECO_FINAL)/qarb.gds $(ECO_FINAL)/qarb.def

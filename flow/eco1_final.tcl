@@ -1,6 +1,7 @@
 # Status merge ECO, fill, extraction and timing
 
 source flow/layout_views.tcl
+source $::env(LAYOUT_HOOKS)
 source flow/corner_views.tcl
 read_def $::env(OUT_DIR)/routed.def
 source flow/checks.tcl
@@ -50,6 +51,12 @@ add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 check_macros
 check_supplies
+
+# Check the wiring
+# Each net routed again must join its kept M6 and M7 wiring and every pin, with no open or loop left.
+set faults [count_wiring_faults]
+puts "eco1_final: $faults wiring faults"
+if {$faults} { error "eco1_final: the wiring has faults" }
 
 # Write the layout
 set final $::env(FINAL_DIR)

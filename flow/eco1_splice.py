@@ -30,41 +30,79 @@ def net_entries(lines):
     return entries
 
 
+def split_entry(lines):
+    """An entry's text before its routing, its pins, and its routing statements."""
+    text = " ".join(line.strip() for line in lines).rstrip(";").strip()
+    head, _, routing = text.partition("+ ROUTED")
+    pins = sorted(re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head.split("+")[0]))
+    statements = [statement.strip() for statement in routing.split(" NEW ")] if routing.strip() else []
+    return head.strip(), pins, statements
+
+
+def upper_statements(statements):
+    """Routing statements on M6 and M7, and the V5 vias, as written."""
+    kept = []
+    for statement in statements:
+        layer = statement.split()[0]
+        if layer in ("M6", "M7"):
+            kept.append(statement)
+        elif layer == "M5" and re.fullmatch(r"M5 \( \d+ \d+ \) VIA56", statement):
+            kept.append(statement)
+        elif "VIA56" in statement or "VIA67" in statement:
+            sys.exit(f"eco1_splice: FAIL a statement on {layer} reaches M6 in an unexpected form: {statement}")
+    return kept
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("placed")
     parser.add_argument("routed")
     parser.add_argument("nets")
+    parser.add_argument("parts")
     parser.add_argument("output")
     args = parser.parse_args()
 
     placed = open(args.placed).read().split("\n")
     routed = open(args.routed).read().split("\n")
     listed = sorted(set(open(args.nets).read().split()))
-    print(f"eco1_splice: {len(listed)} listed nets")
+    parts = {}
+    for line in open(args.parts).read().split("\n"):
+        if line.strip():
+            part, name = line.split()
+            parts.setdefault(name, []).append(part)
+    print(f"eco1_splice: {len(listed)} listed nets, {len(parts)} of them routed in parts")
 
     placed_entries = net_entries(placed)
     routed_entries = net_entries(routed)
-    missing = [name for name in listed if name not in placed_entries or name not in routed_entries]
-    if missing:
-        sys.exit(f"eco1_splice: FAIL {len(missing)} listed nets lack an entry: {' '.join(missing[:10])}")
 
-    # Check that the connections are the same
-    # Each entry's first lines, up to the routing, list its pins, which must agree in both files.
-    def pins(lines, span):
-        text = " ".join(lines[span[0]:span[1]])
-        head = re.split(r"\+ (ROUTED|FIXED|COVER|NOSHIELD)", text)[0]
-        return sorted(re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head))
-
-    for name in listed:
-        if pins(placed, placed_entries[name]) != pins(routed, routed_entries[name]):
-            sys.exit(f"eco1_splice: FAIL net {name} has other pins in the held route")
-
-    # Replace the listed entries
+    # Gather each listed net's new routing
+    # A net routed in parts takes the routing of every part, and keeps its own M6 and M7 statements and V5 vias.
     replacement = {}
     for name in listed:
+        if name not in placed_entries:
+            sys.exit(f"eco1_splice: FAIL no placed entry for {name}")
         start, end = placed_entries[name]
-        replacement[start] = (end, routed[routed_entries[name][0]:routed_entries[name][1]])
+        head, placed_pins, placed_statements = split_entry(placed[start:end])
+        sources = parts.get(name, [name])
+        pins = []
+        statements = []
+        for source in sources:
+            if source not in routed_entries:
+                sys.exit(f"eco1_splice: FAIL no routed entry for {source}")
+            _, source_pins, source_statements = split_entry(routed[slice(*routed_entries[source])])
+            pins += source_pins
+            statements += source_statements
+        if sorted(pins) != placed_pins:
+            sys.exit(f"eco1_splice: FAIL net {name} has other pins in the held route")
+        if name in parts:
+            statements += upper_statements(placed_statements)
+        if not statements:
+            sys.exit(f"eco1_splice: FAIL net {name} has no routing")
+        lines = [f"    {head}", f"      + ROUTED {statements[0]}"] + [f"      NEW {statement}" for statement in statements[1:]]
+        lines[-1] += " ;"
+        replacement[start] = (end, lines)
+
+    # Write the placed DEF with the listed entries replaced
     output = []
     index = 0
     while index < len(placed):
