@@ -112,3 +112,73 @@ $(ECO_FINAL)/qarb.gds: $(ECO_BUILD)/stamps/gds
 	klayout -zz -rd def_file=$(ECO_FINAL)/qarb.def -rd platform=$(PLATFORM_DIR) -rd allow_empty='fake.*' \
 		-rd gds_file=$@ -r flow/gds_merge.py > $(ECO_BUILD)/gds.log 2>&1 || { tail -20 $(ECO_BUILD)/gds.log; exit 1; }
 	@grep -h "^gds_merge:" $(ECO_BUILD)/gds.log
+
+.PHONY: eco1-views eco1-checks eco1-register-count eco1-register-count-bad
+
+# Hand-off views of the ECO layout
+# They are written as the frozen level's are, from the ECO's final database.
+eco1-views: $(ECO_BUILD)/views/done
+$(ECO_BUILD)/stamps/views: $(ECO_FINAL)/qarb.odb FORCE
+	$(call stamp,$(ECO_FINAL)/qarb.odb flow/views.tcl flow/mode_views.tcl flow/timing_model.tcl flow/name_views.py $(LATE_COMMON),LEVEL=$(LEVEL))
+$(ECO_BUILD)/views/done: $(ECO_BUILD)/stamps/views $(ECO_FINAL)/qarb.gds
+	@mkdir -p $(ECO_BUILD)/views
+	VIEWS_DIR=$(ECO_BUILD)/views FINAL_DIR=$(ECO_FINAL) VIEW_NAME=$(LEVEL) \
+		$(call run_layout,flow/views.tcl,$(ECO_BUILD)/views/views.log)
+	for mode in func shift; do \
+		MODE=$$mode VIEWS_DIR=$(ECO_BUILD)/views FINAL_DIR=$(ECO_FINAL) VIEW_NAME=$(LEVEL) \
+			$(call run_layout,flow/mode_views.tcl,$(ECO_BUILD)/views/mode_views_$$mode.log) || exit 1; \
+	done
+	for corner in slow fast; do \
+		CORNER=$$corner VIEWS_DIR=$(ECO_BUILD)/views FINAL_DIR=$(ECO_FINAL) VIEW_NAME=$(LEVEL) \
+			$(call run_layout,flow/timing_model.tcl,$(ECO_BUILD)/views/timing_model_$$corner.log) || exit 1; \
+	done
+	$${PYTHON_EXE:-python3} flow/name_views.py $(ECO_FINAL) $(ECO_BUILD)/views $(LEVEL)
+	@ls $(ECO_BUILD)/views
+	@touch $@
+
+# Own checks on the ECO layout
+# The frozen level's checks run on the ECO's build folder, with its final database, its synthesized netlist and the
+# patched RTL. The scan chains are the frozen level's, since the ECO adds no register. Each check runs even when an
+# earlier one fails.
+ECO_CHECK_FLAGS = BUILD=$(ECO_BUILD) DESIGN_FILES="$(ECO_RTL_FILES)" SCAN_CHAINS=$(BUILD)/scan_chains.txt \
+	-o $(ECO_FINAL)/qarb.odb -o $(ECO_FINAL)/qarb.def -o $(ECO_FINAL)/qarb.v -o $(ECO_BUILD)/placed.def -o $(ECO_NETLIST)
+ECO_CHECKS := clock-tree-report rule7-report lef-tracks check-floorplan slvt-share scan-shift four-state equivalence
+eco1-checks: $(ECO_FINAL)/qarb.odb $(ECO_FINAL)/qarb.def $(ECO_BUILD)/placed.def $(ECO_NETLIST) $(ECO_RTL_FILES)
+	@failed=""; \
+	for check in $(ECO_CHECKS); do \
+		echo "eco1-checks: $(ECO_NAME): running $$check"; \
+		DESIGN=$(ECO_DESIGN) $(MAKE) --no-print-directory $(ECO_CHECK_FLAGS) $$check || failed="$$failed $$check"; \
+	done; \
+	echo "eco1-checks: $(ECO_NAME): running instance count"; \
+	DEF_FILE=$(ECO_FINAL)/qarb.def $(call layout_command,scripts/instance_count.tcl,$(ECO_BUILD)/reports/instance_count.log) || failed="$$failed instance-count"; \
+	grep -h "^instance_count:" $(ECO_BUILD)/reports/instance_count.log; \
+	$(MAKE) --no-print-directory eco1-register-count || failed="$$failed register-count"; \
+	if [ -n "$$failed" ]; then echo "eco1-checks: $(ECO_NAME): FAIL in$$failed"; exit 1; fi; \
+	echo "eco1-checks: $(ECO_NAME): PASS, every check passed"
+
+# Registers of the frozen and ECO netlists
+# The ECO adds no register, so both final netlists must hold the same registers under the same names.
+eco1-register-count: $(FINAL)/qarb.v $(ECO_FINAL)/qarb.v
+	python3 scripts/register_count.py $(FINAL)/qarb.v $(ECO_FINAL)/qarb.v
+
+# Show that the register count fails on a netlist with one register taken out
+eco1-register-count-bad: $(FINAL)/qarb.v $(ECO_FINAL)/qarb.v
+	@mkdir -p $(ECO_BUILD)/bad
+	python3 tests/cases/drop_register.py $(ECO_FINAL)/qarb.v $(ECO_BUILD)/bad/one_register_less.v
+	@if python3 scripts/register_count.py $(FINAL)/qarb.v $(ECO_BUILD)/bad/one_register_less.v > $(ECO_BUILD)/bad/register_count.log 2>&1; then \
+		cat $(ECO_BUILD)/bad/register_count.log; echo "eco1-register-count-bad: the count passed a netlist with a register less"; exit 1; \
+	else \
+		grep "^register_count: FAIL" $(ECO_BUILD)/bad/register_count.log || \
+			{ cat $(ECO_BUILD)/bad/register_count.log; echo "eco1-register-count-bad: the count stopped without a verdict"; exit 1; }; \
+		echo "eco1-register-count-bad: the count failed as it must"; \
+	fi
+
+# Committed views of the ECO
+# The ECO's abstract is held equal to the frozen level's committed one, since ports, pins, outline and the upper
+# layers are kept. Its timing models are committed under the ECO's name.
+.PHONY: eco1-committed-views
+eco1-committed-views: $(ECO_BUILD)/views/done
+	cmp views/$(LEVEL).lef $(ECO_BUILD)/views/$(LEVEL).lef
+	cp $(ECO_BUILD)/views/$(LEVEL)_slow.lib views/$(ECO_NAME)_slow.lib
+	cp $(ECO_BUILD)/views/$(LEVEL)_fast.lib views/$(ECO_NAME)_fast.lib
+	@head -qn 1 views/$(ECO_NAME)_slow.lib views/$(ECO_NAME)_fast.lib

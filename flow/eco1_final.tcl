@@ -1,14 +1,70 @@
 # Status merge ECO, fill, extraction and timing
 
-source flow/layout_views.tcl
 source $::env(LAYOUT_HOOKS)
 source flow/corner_views.tcl
-read_def $::env(OUT_DIR)/routed.def
+read_db $::env(OUT_DIR)/placed.odb
 source flow/checks.tcl
 set ::clock_tree_built 1
 read_constraints $::env(LAYOUT_SDC)
 source $platform/setRC.tcl
 set block [ord::get_db_block]
+
+# Take the new wiring into the placed database
+# Each listed net's old wire is replaced by its entry in the spliced DEF, statement by statement, so that every other
+# object of the database keeps its place and order.
+set tech [ord::get_db_tech]
+set file [open $::env(OUT_DIR)/routed.def]
+set text [read $file]
+close $file
+set nets_section [string range $text [string first "\nNETS " $text] [string first "\nEND NETS" $text]]
+set file [open $::env(OUT_DIR)/eco1_nets.txt]
+set listed [split [string trim [read $file]] \n]
+close $file
+set encoder [odb::dbWireEncoder]
+set wired 0
+foreach name $listed {
+    set start [string first "\n    - $name " $nets_section]
+    if {$start < 0} { error "eco1_final: no entry for $name in the spliced DEF" }
+    set entry [string range $nets_section $start [expr {[string first ";" $nets_section $start] - 1}]]
+    set routing [lindex [split $entry +] end]
+    if {![regexp {^\s*ROUTED\s+(.*)$} $routing -> routing]} { error "eco1_final: net $name has no routing" }
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { error "eco1_final: no net $name in the placed database" }
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    $encoder begin [odb::dbWire_create $net]
+    foreach statement [split [regsub -all {\s+NEW\s+} [string trim $routing] "\x01"] \x01] {
+        set tokens [regexp -all -inline {\S+} [string map {( " ( " ) " ) "} $statement]]
+        set layer [$tech findLayer [lindex $tokens 0]]
+        if {$layer eq "NULL"} { error "eco1_final: unknown layer in $name: $statement" }
+        $encoder newPath $layer ROUTED
+        set x ""
+        set y ""
+        set index 1
+        while {$index < [llength $tokens]} {
+            set token [lindex $tokens $index]
+            if {$token eq "("} {
+                lassign [lrange $tokens [expr {$index + 1}] [expr {$index + 3}]] new_x new_y close
+                if {$close ne ")"} { error "eco1_final: point with an extension in $name: $statement" }
+                if {$new_x ne "*"} { set x $new_x }
+                if {$new_y ne "*"} { set y $new_y }
+                $encoder addPoint $x $y
+                incr index 4
+            } elseif {$token eq "RECT"} {
+                lassign [lrange $tokens [expr {$index + 2}] [expr {$index + 5}]] x0 y0 x1 y1
+                $encoder addRect $x0 $y0 $x1 $y1
+                incr index 7
+            } else {
+                set via [$tech findVia $token]
+                if {$via eq "NULL"} { error "eco1_final: unknown via or word $token in $name: $statement" }
+                $encoder addTechVia $via
+                incr index
+            }
+        }
+    }
+    $encoder end
+    incr wired
+}
+puts "eco1_final: $wired nets took their new wiring into the placed database"
 
 # Put back the fill
 # Every filler of the start layout that no new cell overlaps returns under its own name and place, and the gaps

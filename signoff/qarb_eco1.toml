@@ -17,6 +17,31 @@ start = "build/flow/final/qarb.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 
+# Goals of the ECO
+# They were set from the netlist edit before the layout was changed. The edit adds 33 cells (the compare and
+# hold terms of both ports, two gates for each request bit and the buffers on worst-path nets), removes none and
+# resizes none, and each of its new nets and of the nets that gained or lost a pin is routed again, 76 in all.
+# No start cell may move.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 33
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 76
+
 # State banks, with a model that has the LEF's pins
 [[macro]]
 name = "fakeregfile_128x64"
@@ -68,10 +93,10 @@ built = "build/qarb_eco1/views/qarb.lef"
 
 # Timing model at the slow corner
 [[rebuilt]]
-committed = "views/qarb_slow.lib"
+committed = "views/qarb_eco1_slow.lib"
 built = "build/qarb_eco1/views/qarb_slow.lib"
 
 # Timing model at the fast corner
 [[rebuilt]]
-committed = "views/qarb_fast.lib"
+committed = "views/qarb_eco1_fast.lib"
 built = "build/qarb_eco1/views/qarb_fast.lib"
