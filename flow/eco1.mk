@@ -140,10 +140,17 @@ $(ECO_BUILD)/views/done: $(ECO_BUILD)/stamps/views $(ECO_FINAL)/qarb.gds
 # The frozen level's checks run on the ECO's build folder, with its final database, its synthesized netlist and the
 # patched RTL. The scan chains are the frozen level's, since the ECO adds no register. Each check runs even when an
 # earlier one fails.
-ECO_CHECK_FLAGS = BUILD=$(ECO_BUILD) DESIGN_FILES="$(ECO_RTL_FILES)" SCAN_CHAINS=$(BUILD)/scan_chains.txt \
+ECO_CHECK_FLAGS = BUILD=$(ECO_BUILD) DESIGN_FILES="$(ECO_RTL_FILES)" \
 	-o $(ECO_FINAL)/qarb.odb -o $(ECO_FINAL)/qarb.def -o $(ECO_FINAL)/qarb.v -o $(ECO_BUILD)/placed.def -o $(ECO_NETLIST)
 ECO_CHECKS := clock-tree-report rule7-report lef-tracks check-floorplan slvt-share scan-shift four-state equivalence
-eco1-checks: $(ECO_FINAL)/qarb.odb $(ECO_FINAL)/qarb.def $(ECO_BUILD)/placed.def $(ECO_NETLIST) $(ECO_RTL_FILES)
+# The floorplan check compares the chains of the layout that it reads with the stitch list of its build folder. The
+# ECO's layout carries the chains of the frozen level's final layout, restitched after the clock tree, so that list
+# stands as the ECO's stitch list.
+ECO_CHAIN_LISTS := $(ECO_BUILD)/scan_chains.txt $(ECO_BUILD)/stitched_chains.txt
+$(ECO_CHAIN_LISTS): $(BUILD)/scan_chains.txt
+	@mkdir -p $(@D)
+	cp $< $@
+eco1-checks: $(ECO_FINAL)/qarb.odb $(ECO_FINAL)/qarb.def $(ECO_BUILD)/placed.def $(ECO_NETLIST) $(ECO_RTL_FILES) $(ECO_CHAIN_LISTS)
 	@failed=""; \
 	for check in $(ECO_CHECKS); do \
 		echo "eco1-checks: $(ECO_NAME): running $$check"; \
