@@ -119,7 +119,21 @@ class Simulator:
         return order
 
     def leaf_values(self):
-        return {net: self.random.getrandbits(self.width) for net in self.leaves}
+        # Draw the vectors in blocks of different densities, so that cases that need many leaves alike, such as
+        # a pick with every lower request bit clear, come up often enough to be told apart.
+        densities = (0.5, 0.03, 0.97, 0.2, 0.8, 0.5)
+        block = self.width // len(densities)
+        values = {}
+        for net in self.leaves:
+            value = 0
+            for index, density in enumerate(densities):
+                bits = 0
+                for bit in range(block):
+                    if self.random.random() < density:
+                        bits |= 1 << bit
+                value |= bits << (index * block)
+            values[net] = value
+        return values
 
     def evaluate(self, leaf_values, forced=None):
         values = dict(leaf_values)
@@ -150,7 +164,7 @@ def main():
     parser.add_argument("plan")
     parser.add_argument("--queues", type=int, required=True)
     parser.add_argument("--liberty", nargs="+", required=True)
-    parser.add_argument("--width", type=int, default=4096)
+    parser.add_argument("--width", type=int, default=12288)
     args = parser.parse_args()
 
     print(f"eco1_match: reading {args.netlist}")
@@ -228,6 +242,8 @@ def main():
             sys.exit(f"eco1_match: FAIL no net carries the keep term of queue {q}")
         fanin = set(simulator.drivers[connections['D']][3].values())
         positive.sort(key=lambda net: (net not in fanin, net))
+        if len(positive) > 1:
+            print(f"eco1_match: queue {q}: nets {' '.join(positive)} alike, {positive[0]} taken")
         plan.append(f"set keep_term({q}) {{{positive[0]}}}")
 
     with open(args.plan, "w") as out:

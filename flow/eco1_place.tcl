@@ -148,8 +148,10 @@ foreach row $rows {
 }
 
 # Place each new cell on the free site of least cost
-# The cost is the distance from the seed plus 1.5 um for each held M2 wire across the cell, and no site with held
-# M1 over the cell is taken. Sites are tried outward from the seed, so a search ends once distance alone is dearer.
+# The cost is the distance from the seed plus 20 um for each held M2 wire across the cell or within a site of its
+# sides, so that a site under held M2 is taken only where no clear one lies within reach. No site with held M1 over
+# the cell is taken. A held wire beside a pin can break corner spacing, which the router does not check against held
+# wiring. Sites are tried outward from the seed, so a search ends once distance alone is dearer.
 proc site_cost {shapes x0 x1} {
     set crossings 0
     foreach shape_box $shapes {
@@ -182,9 +184,9 @@ foreach inst $new_cells {
                     if {[lindex $span 1] > $x - $pad && [lindex $span 0] < $x + $width + $pad} { set clear 0; break }
                 }
                 if {!$clear} continue
-                set crossings [site_cost $metal([$row getName]) $x [expr {$x + $width}]]
+                set crossings [site_cost $metal([$row getName]) [expr {$x - $site_width}] [expr {$x + $width + $site_width}]]
                 if {$crossings < 0} continue
-                set cost [expr {$distance + 1.5 * $units * $crossings}]
+                set cost [expr {$distance + 20 * $units * $crossings}]
                 if {![llength $best] || $cost < [lindex $best 0]} { set best [list $cost $x $y $row $crossings] }
             }
             if {[llength $best] && abs($step * $site_width) + $row_distance >= [lindex $best 0] + $width} break
