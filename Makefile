@@ -735,15 +735,25 @@ SIGNOFF_CHECKS := utilization slvt-share check-floorplan clock-tree-report rule7
 	constraints-check-bad bench-wait-bad clock-gate-check-bad signoff-run
 
 # Sign off every level
-# Each level is built and checked in turn, and the views of both levels are then read side by side. The queue count
-# that this make exports is taken out of each level's environment, so that every level reads its own from its
-# design description.
+# Each level is built and checked, and then its status merge ECO, so that every level's frozen layout and its ECO come
+# from one run. The two levels run side by side, each with its own log in build/, and the views of both levels are
+# then read side by side. The queue count that this make exports is taken out of each level's environment, so that
+# every level reads its own from its design description.
 .PHONY: signoff-level
 signoff:
-	@failed=""; \
-	for level in $(LEVELS); do \
-		echo "signoff: level $$level"; \
-		env -u NUM_QUEUES $(MAKE) --no-print-directory LEVEL=$$level signoff-level || failed="$$failed $$level"; \
+	@mkdir -p build
+	@$(MAKE) --no-print-directory eco1-rtl
+	@for level in $(LEVELS); do \
+		( env -u NUM_QUEUES $(MAKE) --no-print-directory LEVEL=$$level signoff-level > build/signoff-$$level.log 2>&1; \
+		  echo $$? > build/signoff-$$level.status; \
+		  env -u NUM_QUEUES $(MAKE) --no-print-directory LEVEL=$$level eco1-signoff-level > build/signoff-$${level}_eco1.log 2>&1; \
+		  echo $$? > build/signoff-$${level}_eco1.status ) & \
+	done; \
+	wait; \
+	failed=""; \
+	for name in $(foreach level,$(LEVELS),$(level) $(level)_eco1); do \
+		echo "signoff: $$name:"; grep -h "^signoff: \|SIGNOFF \|^eco1-checks: .*\(PASS\|FAIL\)" build/signoff-$$name.log | tail -4; \
+		[ "$$(cat build/signoff-$$name.status 2>/dev/null)" = 0 ] || failed="$$failed $$name"; \
 	done; \
 	$(MAKE) --no-print-directory view-names || failed="$$failed view-names"; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \

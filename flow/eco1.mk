@@ -189,3 +189,20 @@ eco1-committed-views: $(ECO_BUILD)/views/done
 	cp $(ECO_BUILD)/views/$(LEVEL)_slow.lib views/$(ECO_NAME)_slow.lib
 	cp $(ECO_BUILD)/views/$(LEVEL)_fast.lib views/$(ECO_NAME)_fast.lib
 	@head -qn 1 views/$(ECO_NAME)_slow.lib views/$(ECO_NAME)_fast.lib
+
+# Sign off the ECO of one level
+# The ECO is built from the frozen level's final layout, its own checks and the directed status test run, and then
+# the whole sign-off of its configuration. Every check runs even when an earlier one fails.
+.PHONY: eco1-signoff-level eco1-signoff-run
+ECO_SIGNOFF_CHECKS := eco1-edit-equivalence eco1-checks eco1-register-count-bad status-merge-test eco1-signoff-run
+eco1-signoff-level: $(ECO_FINAL)/qarb.gds $(ECO_BUILD)/views/done
+	@failed=""; \
+	for check in $(ECO_SIGNOFF_CHECKS); do \
+		echo "signoff: $(ECO_NAME): running $$check"; \
+		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: $(ECO_NAME): FAIL in$$failed"; exit 1; fi; \
+	echo "signoff: $(ECO_NAME): PASS, every check passed"
+
+eco1-signoff-run: $(ECO_FINAL)/qarb.gds $(ECO_BUILD)/views/done
+	signoff run signoff/$(ECO_NAME).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(ECO_NAME)
