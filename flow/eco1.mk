@@ -206,3 +206,11 @@ eco1-signoff-level: $(ECO_FINAL)/qarb.gds $(ECO_BUILD)/views/done
 
 eco1-signoff-run: $(ECO_FINAL)/qarb.gds $(ECO_BUILD)/views/done
 	signoff run signoff/$(ECO_NAME).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(ECO_NAME)
+
+# Small picture of the ECO layout for the README
+# It is committed, so it is remade only on request.
+.PHONY: eco1-doc-picture
+eco1-doc-picture: $(ECO_FINAL)/qarb.def scripts/unit_picture.py
+	DEF_FILE=$< IMAGE_FILE=doc/layout.png $${PYTHON_EXE:-python3} scripts/unit_picture.py > $(ECO_BUILD)/doc_picture.log 2>&1 \
+	    || { tail -5 $(ECO_BUILD)/doc_picture.log; exit 1; }
+	@grep "^unit_picture: \(group\|grey\|wrote\)" $(ECO_BUILD)/doc_picture.log
