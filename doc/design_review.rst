@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan of ailanthus-qarb was reviewed against the requirements before design work began, by reading and arithmetic, with concrete cases worked step by step. A second reading of the plan later found six more cases (DR-15 to DR-20). The plan for release 1.1 (register clock gating and hold recovery) was reviewed the same way before its work began, and found five more (DR-21 to DR-25). The plan of the 16-queue derivative ``qarb16`` was reviewed the same way and found three more (DR-26 to DR-28). Each fault below was shown by its failing case, the plan was changed, and the change is covered by the bench check or layout run named in the last column. Bench checks are printed in the bench log under the name given (for example ``CHECK DR-2``), and the runs are described in the verification plan (ailanthus-qarb verification).
+The plan of ailanthus-qarb was reviewed against the requirements before design work began, by reading and arithmetic, with concrete cases worked step by step. A second reading of the plan later found six more cases (DR-15 to DR-20). The plan for release 1.1 (register clock gating and hold recovery) was reviewed the same way before its work began, and found five more (DR-21 to DR-25). The plan of the 16-queue derivative ``qarb16`` was reviewed the same way and found three more (DR-26 to DR-28). The plan of release 1.4, which corrects the status unit by a functional ECO on the routed layouts of both levels, was reviewed the same way and found six more (DR-29 to DR-34). Each fault below was shown by its failing case, the plan was changed, and the change is covered by the bench check or layout run named in the last column. Bench checks are printed in the bench log under the name given (for example ``CHECK DR-2``), and the runs are described in the verification plan (ailanthus-qarb verification).
 
 .. list-table::
    :header-rows: 1
@@ -153,6 +153,37 @@ The plan of ailanthus-qarb was reviewed against the requirements before design w
      - medium
      - Coverage and mutants run in CI at ``qarb`` alone, because both levels share the RTL and the testbench, and the derivative's run in ``make signoff``. The two levels run side by side in CI, each with its bench, its flow through detailed routing, ``--early``, the floorplan check, equivalence and its own checks. The two mutant proofs run beside them.
      - The time of every step and of the whole run in the CI log.
+
+   * - DR-29
+     - Copying each request bit's whole next-state cone from the patched netlist would leave the old pick driving the packet register and add a second copy of it, with new load on nets of ``qarb16``'s worst path (``u_status.requested[2]`` to ``status_data[402]``, +32.3 ps).
+     - high
+     - The edit reuses every net that the patched netlist shares with the frozen one: the keep term of each request bit, each port's packet-free net and the queue bits of the held packet and of the request. Random simulation of the start netlist finds them and the proof confirms them. Only the compare and the new terms are added, and a new load on a net with less than 100 ps of setup slack is taken through a new buffer. Start cells keep their places and footprints. ``make eco1-edit-equivalence`` proves the edit equal to the patched RTL before placement.
+     - Cells added, removed and resized against the edit's own count (goals ``cells_added``, ``cells_removed`` and ``cells_resized``), the ``[frozen]`` check, and setup on the status paths before and after the ECO (run record Release 1.4).
+   * - DR-30
+     - The ECO route would move nets that the edit did not change, because the router moves neighbouring nets and clock trunks whatever their wire type. A ``[frozen]`` check of M8 and M9 alone proves nothing, since those layers hold only the power mesh.
+     - high
+     - Only the new and changed nets are routed, on M2 to M5, in a scratch session in which every other net is special wiring copied shape by shape, and their wiring is spliced back. A changed net that reached M6 or M7 keeps that wiring and its V5 vias exactly, and its lower parts are routed again to anchors at those vias. ``[frozen]`` keeps V5 to M9. New cells are placed clear of held M1 and M2, and the whole design is extracted and timed after the ECO.
+     - The ``[frozen]`` layers and the goal ``nets_rerouted`` in the ECO configurations' sign-off, and the clock tree and rule 7 reports on the ECO databases against release 1.2's figures.
+   * - DR-31
+     - The compare with the held packet cannot see a packet in the cycle in which it is formed, so a request in the pick cycle would still give a second packet.
+     - high
+     - The pick's select of the queue (``formed[q]``, which already clears the bit) also blocks the set. A request in the cycle in which the queue's packet is taken still starts a new packet.
+     - ``make status-merge-test``: 20 checks at each size (holding, picking, taking, another queue held and an error held, on both ports). The frozen RTL fails the 8 holding and picking checks at both sizes and the patch passes all. The locked testbench's ``errors`` run on the patched RTL and both ECO netlists in the ECO configurations' sign-off.
+   * - DR-32
+     - CI cannot start the ECO from the release's database and stay within its time aim.
+     - high
+     - CI takes each level's ECO from the final database of the level's own flow in the same run, through the edit, its proof, placement and the held route, and names that database in the log (``eco1-edit: qarb_eco1 starts from build/flow/final/qarb.odb``). If CI runs well past 30 minutes, the ECO route of the larger level moves to ``make signoff``.
+     - CI's time in its log on the first landing with the ECO stage.
+   * - DR-33
+     - The ECO's own goals need figures that no run had.
+     - low
+     - The locked limits keep the frozen limits. The goals stand in each ECO configuration and were set from the edit's counts before the layout was changed. For ``qarb_eco1`` they are ``cells_moved`` 0, ``cells_added`` 33, ``cells_removed`` 0, ``cells_resized`` 0 and ``nets_rerouted`` 76 (33 new nets and 43 that gained or lost a pin), and for ``qarb16_eco1`` 0, 58, 0, 0 and 125 (58 and 67).
+     - The goals check in each ECO configuration's sign-off.
+   * - DR-34
+     - The statement that nothing changes at the ports is wrong for the function, since a consumer now sees one status packet where the frozen design sent two.
+     - low
+     - The integration notes say that no port, pin, outline or port budget changes, and give the merge rule as seen at the ports (ailanthus-qarb integration notes, section Release 1.4, and ailanthus-qarb interface, section Status requests).
+     - The integration notes read against the interface description at the release.
 
 Suspected, not shown
 --------------------

@@ -1,7 +1,7 @@
 ailanthus-qarb verification
 ===========================
 
-The block is verified at its ports by one self-checking testbench, ``qarb_tb``, written from the specification and the interface description without reference to the RTL. Every word that the testbench sends on the command, doorbell and retire ports is also given to a transaction-level reference model, which predicts every beat of both output ports. A scoreboard compares each beat that is taken with the prediction, and a set of rule checks judges what depends on arbitration timing. A run ends with ``BENCH PASS`` only when no check has failed and every predicted beat has left.
+The block is verified at its ports by one self-checking testbench, ``qarb_tb``, written from the specification and the interface description without reference to the RTL. Every word that the testbench sends on the command, doorbell and retire ports is also given to a transaction-level reference model, which predicts every beat of both output ports. A scoreboard compares each beat that is taken with the prediction, and a set of rule checks judges what depends on arbitration timing. A run ends with ``BENCH PASS`` only when no check has failed and every predicted beat has left. For the status merge ECO of release 1.4, a directed test also drives the status unit alone (see Directed status unit test).
 
 Testbench
 ---------
@@ -271,16 +271,49 @@ A check that fails is kept in its run, and is listed here and in ``tb/pending`` 
 
 One check fails on the frozen RTL, at both levels:
 
-- ``errors`` run, check "two status requests for every queue waiting for its busy port give one packet for each queue" (29,130.6 ns at 8 queues, 36,019.9 ns at 16 in the first runs of the check). Queues 0 and 2, the first queue requested on each port, each send two status packets for two requests made while another queue owns their port mid-draw or mid-dispatch. The specification merges a request into a status packet of the same queue that is still waiting. The status unit forms the first request of a port into its packet register at once, and a second request for that queue is then kept as a new request, which gives a second packet after the first has left. The second request is merged for every other queue. The ECO must make a request for a queue whose packet is formed and not yet taken merge into that packet.
+- ``errors`` run, check "two status requests for every queue waiting for its busy port give one packet for each queue" (29,130.6 ns at 8 queues, 36,019.9 ns at 16 in the first runs of the check). Queues 0 and 2, the first queue requested on each port, each send two status packets for two requests made while another queue owns their port mid-draw or mid-dispatch. The specification merges a request into a status packet of the same queue that is still waiting. The status unit forms the first request of a port into its packet register at once, and a second request for that queue is then kept as a new request, which gives a second packet after the first has left. The second request is merged for every other queue.
 
-The sign-off measures coverage and mutants only when every run passes, so both stand open while this check fails, and the gate-level simulation fails on the ``errors`` run alone, with the same check. Coverage and mutants of the renewed testbench were measured instead on a copy of it in which this one check judges nothing, with its stimulus unchanged (run record Release 1.3).
+Release 1.4 corrects the status unit by a functional ECO (``eco/status_merge.patch``). A request is now merged when its queue is being picked, or when its port's packet register holds a status packet of that queue that is not taken in the request cycle. A request in the take cycle still starts a new packet (ailanthus-qarb specification, section Status packet). The frozen RTL itself is not changed, so the check still fails on it, and its rows stay in ``tb/pending`` for the frozen levels ``qarb`` and ``qarb16``.
+
+The check passes on the patched RTL. The ECO configurations ``qarb_eco1`` and ``qarb16_eco1`` sign off the patched RTL and each level's ECO layout with the locked testbench unchanged, and ``tb/pending`` has no row for them, so there every run must pass, on the RTL and on the synthesized and final netlists, and coverage and mutants are measured as usual. Their figures come from their sign-off runs (run record Release 1.4). In CI, coverage and mutants are drawn at ``qarb_eco1`` alone, because both levels share the RTL and the testbench.
+
+On the frozen levels the sign-off measures coverage and mutants only when every run passes, so both stand open there, and the gate-level simulation of the frozen netlists fails on the ``errors`` run alone, with the same check. For release 1.3, coverage and mutants of the renewed testbench were measured instead on a copy of it in which this one check judges nothing, with its stimulus unchanged (run record Release 1.3).
+
+Directed status unit test
+-------------------------
+
+``tests/status_merge_tb.sv`` drives the status unit (``qarb_status``) alone, at the queue count set by ``QARB_NUM_QUEUES``, and stands in for the crossbar with a grant-and-take model of its own. A grant goes only to a pending packet, and the take follows two cycles after the grant, the earliest at which the crossbar takes a status item. Every queue's state inputs carry values of their own, so a packet formed from the wrong queue shows in its fields, and every packet taken is compared in full with the expected one. Errors are raised through decode's error input on the graphics port (code 6) and through the token error input on the compute port (code 4).
+
+Five cases run on each of four queues: queues 1 and 0 on the graphics port, and queue 2 and the last queue (7 or 15) on the compute port. Each case is one check, which counts the status and error packets of every queue, so a run makes 20 checks. Cycles are counted from the first request or error of the case.
+
+================  =========================================================  ============================
+Case              Stimulus                                                   Packets expected
+================  =========================================================  ============================
+holding           A second request in cycle 3, while the packet picked in    One status packet
+                  cycle 1 is held and not yet granted
+picking           A second request in cycle 1, the pick cycle                One status packet
+taking            A second request in cycle 4, the cycle in which the        Two status packets
+                  packet is taken
+other queue held  A request in cycle 3 while the port holds a status         One status packet of each
+                  packet of another queue of the port                        queue
+error held        A request in cycle 3 while the port holds an error         One error packet, then one
+                  packet of the same queue                                   status packet
+================  =========================================================  ============================
+
+``make status-merge-test`` runs the test on the patched copy of the status unit that ``make eco1-rtl`` writes to ``build/eco1_rtl``, and then on the frozen one. It passes only when the patched run passes every check and the frozen run fails with a ``status_merge: FAIL`` line. At both sizes the frozen status unit fails 8 of the 20 checks, the holding and picking checks of every queue, and the patch passes all 20. The frozen run at 8 queues ends with:
+
+.. code-block:: text
+
+   status_merge: FAIL 8 of 20 checks: holding, queue 1; picking, queue 1; holding, queue 0; picking, queue 0; holding, queue 2; picking, queue 2; holding, queue 7; picking, queue 7
+
+The target runs in ``make signoff`` with each level's ECO, and in CI at each level.
 
 Mutants
 -------
 
 The mutant check of the sign-off command draws 30 mutants over all modules and 20 more in control logic, and needs 26 and 14 of them caught. A mutant counts only against runs that pass without it, so every run must pass before the check is made.
 
-The testbench of release 1.3 has a check that fails on the frozen RTL (see Checks that fail today), so the sign-off's coverage and mutant checks stand open on it at both levels. They were run instead, with ``signoff run --only design,bench,coverage,mutants``, on a copy of the testbench of commit ``8368f56`` in which that one check judges nothing and its stimulus is unchanged (run record Release 1.3, runs B6 and B7). Every run passed there.
+The testbench of release 1.3 has a check that fails on the frozen RTL (see Checks that fail today), so the sign-off's coverage and mutant checks stand open on it at both levels. They were run instead, with ``signoff run --only design,bench,coverage,mutants``, on a copy of the testbench of commit ``8368f56`` in which that one check judges nothing and its stimulus is unchanged (run record Release 1.3, runs B6 and B7). Every run passed there. From release 1.4 the coverage and mutant checks run on the patched RTL in the sign-off of the ECO configurations, with the locked testbench as it stands (see Checks that fail today), and the table below keeps the figures of the frozen RTL.
 
 =========================  ================  ================  ================  ================
 Figure                     Release 1.2, 8    Release 1.3, 8    Release 1.2, 16   Release 1.3, 16
@@ -293,7 +326,7 @@ Survivors                  decode            decode            decode and       
                                                                  head kind         head kind
 =========================  ================  ================  ================  ================
 
-The draw is the same as in release 1.2, because the RTL is unchanged, and the survivors are the two mutants that the proofs below cover: decode's header capture (26 at 8 queues, 32 at 16) and queue 11's head kind (22, at 16 queues). The new cases cover the branch of decode that applies a waiting disable at an abort word, and 885 of 887 lines and 422 of 425 branches are reached. Three branches stay uncovered at both sizes:
+In release 1.3 the draw is the same as in release 1.2, because the RTL is unchanged, and the survivors are the two mutants that the proofs below cover: decode's header capture (26 at 8 queues, 32 at 16) and queue 11's head kind (22, at 16 queues). The new cases cover the branch of decode that applies a waiting disable at an abort word, and 885 of 887 lines and 422 of 425 branches are reached. Three branches stay uncovered at both sizes:
 
 - ``qarb_status.sv`` line 66, the saturation of a queue's 16-bit error count. It needs 65,536 errors of one queue, which takes at least 65,536 core cycles (about 60 us) of errors alone, more than the testbench's time allows.
 - ``qarb_decode.sv`` line 640, the flush step that waits for doorbells still in the doorbell FIFO. Decode takes a doorbell in every core cycle and the stream is never held, so in every run the FIFO was already empty when the three-stage synchronizer showed the fabric reset. Whether any input order leaves a doorbell there at that point was not settled.
@@ -356,3 +389,10 @@ These weaknesses are known and stay open:
 - The gate model cannot see ``scan_en``, so it counts an edge passed with the test enable high as passed while closed. This is right only because no run raises ``scan_en``. The hierarchy count also expects the design instance to be named ``dut``.
 - In the long-slice case on every queue, the slice counter runs while the testbench stalls the port, so the first owner has used about 190 of its 255 cycles when the port is released. The case keeps little margin if its stimulus grows.
 - A design that loses beats in the new cases makes each missing beat wait out the 20 us drain limit, so such a run can take up to about 210 us, still inside the 400 us watchdog.
+
+The status merge ECO of release 1.4 leaves these open:
+
+- The reference model samples a status packet's fields when the request is accepted, while the RTL and the specification sample them at the pick. A status request followed at once by a configuration of the same queue (a disable of an idle queue, for example) therefore gives a beat whose enable bit differs from the prediction, and so does a configuration between two requests that merge before the pick. The testbench never sends that sequence, and the model is locked and was not changed.
+- An optional status request that does produce its own packet must have its beat taken within the 24 core cycles that a drain waits before it forgets optional items. A consumer that holds ready low for long at that point could make a correct design fail.
+- The nets that the ECO's netlist edit reuses are found by random simulation of the start netlist (``flow/eco1_match.py``). At 16 queues the simulation alone once took a wrong net as the keep term of queue 14, and the equivalence proof of that edit rejected it, with no answer after 755 s and the point that differs named (run record Status merge ECO). Denser random vectors corrected the pick. Only a passing proof (``make eco1-edit-equivalence``) admits an edit.
+- The directed status unit test drives the status unit alone, with its own grant-and-take model in place of the crossbar, so the crossbar's own take timing is exercised only by the locked testbench.
