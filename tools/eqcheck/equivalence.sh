@@ -67,6 +67,16 @@ gatesyn ref --top qarb -D QARB_NUM_QUEUES="$num_queues" --remove-port scan_out \
 notable=$(grep -v "^\(wire\|module\|memory\|file\) \|^/\*" "$work/in/findings.txt" | awk '{print $1}' | sort | uniq -c | xargs)
 echo "equivalence: reference written, findings beyond names: ${notable:-none}"
 
+# Take a netlist as the reference where one is named
+# GOLDEN_NETLIST replaces the RTL's reference by a functional copy of that netlist, for a proof of one netlist
+# against another. The macro list of the RTL's reference stays.
+if [ -n "${GOLDEN_NETLIST:-}" ]; then
+    [ -s "$GOLDEN_NETLIST" ] || fail "no reference netlist at $GOLDEN_NETLIST"
+    python3 scripts/functional_copy.py "$GOLDEN_NETLIST" "$work/in/reference.v" --top qarb --drop scan_out --hold scan_en ||
+        fail "the reference netlist could not be copied"
+    echo "equivalence: reference is the netlist $GOLDEN_NETLIST"
+fi
+
 # Copy the netlist without scan
 # scan_en is tied low inside the copy and its scan flops become plain flops of the same function. eqcheck found no
 # register relation in 15 minutes with the scan flops in place, though the job holds scan_en, and proves the copy
@@ -92,7 +102,7 @@ echo "equivalence: eqcheck exit $status after $((SECONDS - start)) s"
 grep -h "diagnosis:" "$work/run.log" | head -3 | sed 's/.*diagnosis: /equivalence: /' | cut -c1-300
 case $status in
     0) [ -n "$verdict" ] || fail "exit 0 but no verdict in $work/run.log"
-       echo "equivalence: PASS $netlist equals the RTL" ;;
+       echo "equivalence: PASS $netlist equals ${GOLDEN_NETLIST:-the RTL}" ;;
     1) fail "not equivalent, see $work/run.log" ;;
     2) fail "no answer, see $work/run.log" ;;
     124) fail "time-out after $((budget + 300)) s" ;;
