@@ -194,7 +194,8 @@ eco1-committed-views: $(ECO_BUILD)/views/done
 # The ECO is built from the frozen level's final layout, its own checks and the directed status test run, and then
 # the whole sign-off of its configuration. Every check runs even when an earlier one fails.
 .PHONY: eco1-signoff-level eco1-signoff-run
-ECO_SIGNOFF_CHECKS := eco1-edit-equivalence eco1-checks eco1-register-count-bad status-merge-test eco1-signoff-run
+ECO_SIGNOFF_CHECKS := eco1-edit-equivalence eco1-checks eco1-synth-equivalence eco1-synth-equivalence-bad \
+	eco1-register-count-bad status-merge-test eco1-signoff-run
 eco1-signoff-level: $(ECO_FINAL)/qarb.gds $(ECO_BUILD)/views/done
 	@failed=""; \
 	for check in $(ECO_SIGNOFF_CHECKS); do \
@@ -214,3 +215,22 @@ eco1-doc-picture: $(ECO_FINAL)/qarb.def scripts/unit_picture.py
 	DEF_FILE=$< IMAGE_FILE=doc/layout.png $${PYTHON_EXE:-python3} scripts/unit_picture.py > $(ECO_BUILD)/doc_picture.log 2>&1 \
 	    || { tail -5 $(ECO_BUILD)/doc_picture.log; exit 1; }
 	@grep "^unit_picture: \(group\|grey\|wrote\)" $(ECO_BUILD)/doc_picture.log
+
+# Prove the ECO netlist against the patched copy's synthesized netlist
+# This is the sign-off's own pairing of the final netlist with the synthesized one, proved by the equivalence tool.
+# The bad case pairs the frozen level's final netlist, which lacks the fix, with the same synthesized netlist.
+.PHONY: eco1-synth-equivalence eco1-synth-equivalence-bad
+eco1-synth-equivalence: $(ECO_FINAL)/qarb.v $(ECO_NETLIST) $(ECO_RTL_FILES)
+	GOLDEN_NETLIST=$(ECO_NETLIST) DESIGN=$(ECO_DESIGN) $(call prove,$(ECO_FINAL)/qarb.v,$(ECO_BUILD)/checks/synth_equivalence)
+
+eco1-synth-equivalence-bad: $(FINAL)/qarb.v $(ECO_NETLIST) $(ECO_RTL_FILES)
+	@mkdir -p $(ECO_BUILD)/bad
+	@if GOLDEN_NETLIST=$(ECO_NETLIST) DESIGN=$(ECO_DESIGN) $(call prove,$(FINAL)/qarb.v,$(ECO_BUILD)/bad/synth_equivalence) \
+		> $(ECO_BUILD)/bad/synth_equivalence.log 2>&1; then \
+		cat $(ECO_BUILD)/bad/synth_equivalence.log; echo "eco1-synth-equivalence-bad: the proof passed the frozen netlist"; exit 1; \
+	else \
+		grep "^equivalence:" $(ECO_BUILD)/bad/synth_equivalence.log | tail -3; \
+		grep -q "^equivalence: FAIL not equivalent" $(ECO_BUILD)/bad/synth_equivalence.log || \
+			{ echo "eco1-synth-equivalence-bad: the proof stopped for another reason"; exit 1; }; \
+		echo "eco1-synth-equivalence-bad: the proof failed on the frozen netlist as it must"; \
+	fi
