@@ -76,16 +76,58 @@ proc new_cell {master name connections} {
     return $inst
 }
 
-# Take a load through a buffer where the net is on a worst path
+# Estimate where a new gate will sit
+# The placement seeds a gate at the pin, among those on its reused nets, from which the other nets are nearest in
+# sum. A reused net whose nearest pin lies more than 15 um from that point would carry a long new branch, which a
+# flop's output cannot drive within the slew limit, so that load is taken through a buffer too.
+set far_um 15.0
+proc pin_points {net} {
+    set points {}
+    foreach iterm [$net getITerms] {
+        if {[string match eco1_merge_* [[$iterm getInst] getName]]} continue
+        lassign [$iterm getAvgXY] found x y
+        if {$found} { lappend points [list $x $y] }
+    }
+    return $points
+}
+proc nearest {points x y} {
+    set best 1e18
+    foreach point $points {
+        lassign $point px py
+        set best [expr {min($best, abs($px - $x) + abs($py - $y))}]
+    }
+    return $best
+}
+proc far_nets {nets} {
+    global far_um
+    set best {}
+    foreach net $nets {
+        foreach candidate [pin_points $net] {
+            lassign $candidate x y
+            set cost 0
+            foreach other $nets { set cost [expr {$cost + [nearest [pin_points $other] $x $y]}] }
+            if {![llength $best] || $cost < [lindex $best 0]} { set best [list $cost $x $y] }
+        }
+    }
+    lassign $best - x y
+    set units [[ord::get_db_tech] getDbUnitsPerMicron]
+    set far {}
+    foreach net $nets {
+        if {[nearest [pin_points $net] $x $y] > $far_um * $units} { lappend far $net }
+    }
+    return $far
+}
+
+# Take a load through a buffer where the net is on a worst path or the load is far
 # Slack is read for every reused net before the first edit, since new cells are unplaced until the next step.
 set buffered {}
-proc reused {net name} {
+proc reused {net name {far 0}} {
     global worst_path_ps buffered start_slack
     set slack $start_slack([$net getName])
-    if {$slack >= $worst_path_ps} { return $net }
+    if {$slack >= $worst_path_ps && !$far} { return $net }
     set copy [new_net ${name}_buffered]
     new_cell BUFx2_ASAP7_75t_L ${name}_buffer [list A $net Y $copy]
-    lappend buffered [format "%s (%.1f ps)" [$net getName] $slack]
+    lappend buffered [format "%s (%.1f ps%s)" [$net getName] $slack [expr {$far ? ", far" : ""}]]
     return $copy
 }
 
@@ -125,8 +167,9 @@ foreach port {0 1} {
     set matches {}
     for {set bit 0} {$bit < 5} {incr bit} {
         set data [register "u_status.status_data\\\[[expr {256 * $port + $bit}]\\\]"]
-        set data_net [reused [pin_net $data QN] p${port}_queue$bit]
-        set queue_net [reused [lindex $request_queue $bit] p${port}_request$bit]
+        set far [far_nets [list [pin_net $data QN] [lindex $request_queue $bit]]]
+        set data_net [reused [pin_net $data QN] p${port}_queue$bit [expr {[pin_net $data QN] in $far}]]
+        set queue_net [reused [lindex $request_queue $bit] p${port}_request$bit [expr {[lindex $request_queue $bit] in $far}]]
         set match [new_net p${port}_match$bit]
         new_cell XNOR2x1_ASAP7_75t_L p${port}_match${bit}_gate [list A $data_net B $queue_net Y $match]
         lappend matches $match

@@ -36,8 +36,11 @@ foreach inst [$block getInsts] {
 puts "eco1_place: [llength $start_cells] start cells locked, [llength $new_cells] new cells to place"
 
 # Seed each new cell at its neighbours
-# A new cell starts at the mean of the placed pins on its nets. New cells that feed one another are seeded in
-# rounds, each round using the cells that the last one placed.
+# A new cell starts at the placed pin, among those on its nets, from which the other nets are nearest in sum, each
+# net counted at its nearest placed pin. A mean of all pins would pull a cell between the far ends of a long net.
+# Buffers are seeded after the gates that they feed, so that each lands at the pin of its net nearest its load, and
+# driver pins are tried first. New cells that feed one another are seeded in rounds, each round using the cells that
+# the last one placed.
 proc pin_center {iterm} {
     lassign [$iterm getAvgXY] found x y
     if {$found} { return [list $x $y] }
@@ -48,23 +51,44 @@ set seeded {}
 for {set round 0} {$round < 4 && [llength $seeded] < [llength $new_cells]} {incr round} {
     foreach inst $new_cells {
         if {$inst in $seeded} continue
-        set xs {}
-        set ys {}
+        if {$round == 0 && [string match *_buffer [$inst getName]]} continue
+        set net_pins {}
+        set candidates {}
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            set points {}
             foreach other [$net getITerms] {
                 set neighbour [$other getInst]
                 if {$neighbour eq $inst} continue
                 if {[string match eco1_merge_* [$neighbour getName]] && $neighbour ni $seeded} continue
-                lassign [pin_center $other] x y
-                lappend xs $x
-                lappend ys $y
+                set point [pin_center $other]
+                lappend points $point
+                if {[$other isOutputSignal]} {
+                    set candidates [linsert $candidates 0 $point]
+                } else {
+                    lappend candidates $point
+                }
             }
+            if {[llength $points]} { lappend net_pins $points }
         }
-        if {![llength $xs]} continue
-        set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
-        set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+        if {![llength $candidates]} continue
+        set best {}
+        foreach candidate $candidates {
+            lassign $candidate cx cy
+            set cost 0
+            foreach points $net_pins {
+                set nearest {}
+                foreach point $points {
+                    lassign $point px py
+                    set distance [expr {abs($px - $cx) + abs($py - $cy)}]
+                    if {![llength $nearest] || $distance < $nearest} { set nearest $distance }
+                }
+                incr cost $nearest
+            }
+            if {![llength $best] || $cost < [lindex $best 0]} { set best [list $cost $cx $cy] }
+        }
+        lassign $best - x y
         $inst setLocation $x $y
         $inst setPlacementStatus PLACED
         set target([$inst getName]) [list $x $y]
