@@ -18,17 +18,19 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 
 # Goals of the ECO
-# They were set from the netlist edit before the layout was changed. The edit adds 33 cells (the compare and
-# hold terms of both ports, two gates for each request bit and the buffers on worst-path nets), removes none and
-# resizes none, and each of its new nets and of the nets that gained or lost a pin is routed again, 76 in all.
-# No start cell may move.
+# They are the counts of the netlist edit (make eco1-edit, which writes them to eco1_edit.txt), set before the
+# layout was changed. At 8 queues the edit adds 41 cells: the compare and hold terms of both ports (five XNOR2, an
+# AND3, an AND5, and an inverter where the netlist has no net of the busy term), a NAND2 and an OA211 for each
+# request bit, and a buffer for each of the 9 loads that it puts on a worst-path net or far from the net's other
+# pins. It removes none and resizes none. Its 41 new nets and the 43 nets that gained or lost a pin are routed
+# again, 84 in all. No start cell may move.
 [[goal]]
 figure = "cells_moved"
 max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 33
+max = 41
 
 [[goal]]
 figure = "cells_removed"
@@ -40,7 +42,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 76
+max = 84
 
 # State banks, with a model that has the LEF's pins
 [[macro]]
