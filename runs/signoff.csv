@@ -31,3 +31,19 @@ qarb16,setup_slack_ns,0.032344
 qarb16,synth_cells,89523
 qarb16,timed_endpoints,91460
 qarb16,wire_length_um,1.19485e+06
+qarb16_eco1,bench_commands_per_kilocycle,1000
+qarb16_eco1,bench_context_load_cycles,32
+qarb16_eco1,bench_switch_idle_cycles,2
+qarb16_eco1,cell_area_um2,15979.7
+qarb16_eco1,core_area_um2,48977.6
+qarb16_eco1,die_area_um2,50961.4
+qarb16_eco1,excepted_endpoints,476
+qarb16_eco1,exceptions,17
+qarb16_eco1,hold_slack_ns,0.009306
+qarb16_eco1,max_delays_ns,0.909
+qarb16_eco1,period_ns,0.909
+qarb16_eco1,power_mw,144.265
+qarb16_eco1,setup_slack_ns,0.025248
+qarb16_eco1,synth_cells,89792
+qarb16_eco1,timed_endpoints,91460
+qarb16_eco1,wire_length_um,1.19607e+06
