@@ -158,7 +158,7 @@ The plan of ailanthus-qarb was reviewed against the requirements before design w
      - Copying each request bit's whole next-state cone from the patched netlist would leave the old pick driving the packet register and add a second copy of it, with new load on nets of ``qarb16``'s worst path (``u_status.requested[2]`` to ``status_data[402]``, +32.3 ps).
      - high
      - The edit reuses every net that the patched netlist shares with the frozen one: the keep term of each request bit, each port's packet-free net and the queue bits of the held packet and of the request. Random simulation of the start netlist finds them and the proof confirms them. Only the compare and the new terms are added, and a new load on a net with less than 100 ps of setup slack is taken through a new buffer. Start cells keep their places and footprints. ``make eco1-edit-equivalence`` proves the edit equal to the patched RTL before placement.
-     - Cells added, removed and resized against the edit's own count (goals ``cells_added``, ``cells_removed`` and ``cells_resized``), the ``[frozen]`` check, and setup on the status paths before and after the ECO (run record Release 1.4).
+     - Cells added, removed and resized against the edit's own count (goals ``cells_added``, ``cells_removed`` and ``cells_resized``), the ``[frozen]`` check, and setup on the status paths before and after the ECO (run record Status merge ECO).
    * - DR-30
      - The ECO route would move nets that the edit did not change, because the router moves neighbouring nets and clock trunks whatever their wire type. A ``[frozen]`` check of M8 and M9 alone proves nothing, since those layers hold only the power mesh.
      - high

@@ -275,7 +275,7 @@ One check fails on the frozen RTL, at both levels:
 
 Release 1.4 corrects the status unit by a functional ECO (``eco/status_merge.patch``). A request is now merged when its queue is being picked, or when its port's packet register holds a status packet of that queue that is not taken in the request cycle. A request in the take cycle still starts a new packet (ailanthus-qarb specification, section Status packet). The frozen RTL itself is not changed, so the check still fails on it, and its rows stay in ``tb/pending`` for the frozen levels ``qarb`` and ``qarb16``.
 
-The check passes on the patched RTL. The ECO configurations ``qarb_eco1`` and ``qarb16_eco1`` sign off the patched RTL and each level's ECO layout with the locked testbench unchanged, and ``tb/pending`` has no row for them, so there every run must pass, on the RTL and on the synthesized and final netlists, and coverage and mutants are measured as usual. Their figures come from their sign-off runs (run record Release 1.4). In CI, coverage and mutants are drawn at ``qarb_eco1`` alone, because both levels share the RTL and the testbench.
+The check passes on the patched RTL. The ECO configurations ``qarb_eco1`` and ``qarb16_eco1`` sign off the patched RTL and each level's ECO layout with the locked testbench unchanged, and ``tb/pending`` has no bench row for them, so there every run must pass, on the RTL and on the synthesized and final netlists, and coverage and mutants are measured as usual. In the whole sign-off run of ``qarb16_eco1`` at commit ``4adf6e9``, bench, coverage, mutants and the gate-level simulation of both netlists passed (run record Status merge ECO). Its one row in ``tb/pending`` is the sign-off's equivalence check, which leaves four rename registers undecided between two syntheses; that is a limit of the check, not a failing test. In CI, coverage and mutants are drawn at ``qarb_eco1`` alone, because both levels share the RTL and the testbench.
 
 On the frozen levels the sign-off measures coverage and mutants only when every run passes, so both stand open there, and the gate-level simulation of the frozen netlists fails on the ``errors`` run alone, with the same check. For release 1.3, coverage and mutants of the renewed testbench were measured instead on a copy of it in which this one check judges nothing, with its stimulus unchanged (run record Release 1.3).
 

@@ -3,7 +3,7 @@ Status merge ECO
 
 This record covers the functional ECO of release 1.4 at both levels: the fault, the steps that make builds, the
 goals, and the trials that shaped the scripts. The release run itself, its verdicts and its figures before and after
-are in the record Release 1.4.
+are to be in the record Release 1.4, which is not written yet, since release 1.4's release run has not been made.
 
 The fault and the fix
 ---------------------
@@ -98,4 +98,28 @@ qarb16     +7.4 / +27.7 ps      +158.1 / +10.1 ps    0 violations, 0 open  +238.
 The frozen layouts read +20.6 and +10.5 ps of slow setup in the same view. At ``qarb16`` the worst path after
 the ECO runs from ``u_status.requested[2]`` to ``u_status.status_data[413]`` and passes no new cell; which net on it
 gained a load or lost drive strength was not traced. The sign-off's figures before
-and after are in the record Release 1.4.
+and after are to be in the record Release 1.4, which is not written yet, since release 1.4's release run has not been made.
+
+Whole sign-off runs
+-------------------
+
+All at commit ``4adf6e9`` in the working checkout, outside release mode, on the layouts that ``make eco1-final``
+builds at that commit (the frozen layouts rebuilt byte-identical to release 1.2's first: DEF MD5 ``15fe325a...``
+and ``b9aefbca...``).
+
+- ``qarb16_eco1``, ``-j 4 --record``: 29 groups passed, ``equiv`` ERROR, SIGNOFF FAIL. The equivalence check left
+  4 of 21,469 registers' next states undecided, ``u_rename.free_slots[1]`` to ``[4]``: the ECO's final netlist keeps
+  the frozen synthesis of the rename unit's 32-bit population count, and the patched copy's synthesis maps it
+  differently, since the whole design goes through one mapping. The same four stayed undecided in two earlier runs,
+  one at patience 10. The project's equivalence proof of the ECO final netlist against the patched copy's
+  synthesized netlist passes (``make eco1-synth-equivalence``), and the item stands as a tool row in
+  ``tb/pending``. Setup +25.2 ps and hold +9.3 ps (release 1.2: +32.3 and +9.3), ``[frozen]`` 14 of 14, goals 14 of
+  14, routing, DRC, LVS, coverage, mutants and the gate-level simulation passed, workload power 144.3 mW
+  (estimate). Its figures are recorded in ``runs/signoff.csv``.
+- ``qarb_eco1``, ``-j 4 --record``: run beside an unfinished release run, it was ended by the machine's memory limit
+  in DRC, after lock, rebuilt, size, structure, design, placement, crossings, coverage, grid, frozen (14 of 14),
+  bench, equiv, lvs, macros, rtl, electrical, parasitics, corners, slack, power, exceptions, clocks, constrained,
+  sdc and IR had passed. A second whole run followed; see the README for its outcome. An earlier layout of the same
+  ECO, without the far-load buffers, gave SIGNOFF PASS in a whole run.
+- The project's own checks on the ECO databases (``make eco1-checks``): ``qarb`` passed every check, with 15,046
+  registers in both the frozen and the ECO netlist.
