@@ -121,5 +121,5 @@ and ``b9aefbca...``).
   bench, equiv, lvs, macros, rtl, electrical, parasitics, corners, slack, power, exceptions, clocks, constrained,
   sdc and IR had passed. A second whole run followed; see the README for its outcome. An earlier layout of the same
   ECO, without the far-load buffers, gave SIGNOFF PASS in a whole run.
-- The project's own checks on the ECO databases (``make eco1-checks``): ``qarb`` passed every check, with 15,046
-  registers in both the frozen and the ECO netlist.
+- The project's own checks on the ECO databases (``make eco1-checks``, run after these layouts were built): both
+  levels passed every check, with 15,046 and 21,453 registers in the frozen and the ECO netlists alike.

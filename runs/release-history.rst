@@ -2,7 +2,7 @@ Release history
 ===============
 
 This record keeps the status, figures and lists of closed and open items that the README gave up to release 1.3,
-as they stood before release 1.4. Release 1.4 and its figures are in the records Release 1.4 and Status merge ECO.
+as they stood before release 1.4. The ECO of release 1.4 is in the record Status merge ECO.
 The tables below come from the release runs named in them; figures that involve the SRAMs rest on their
 typical-only timing views and are estimates.
 
