@@ -49,7 +49,7 @@ The built views are written to ``build/flow/views``. ``make committed-views`` co
 Release 1.4
 -----------
 
-Take release 1.4's views, which are written from each level's ECO database, the routed layout with the status unit corrected. No port, pin, pin order, outline or port budget changes, and the LEF abstract is expected to equal release 1.2's.
+Take release 1.4's views, which are written from each level's ECO database, the routed layout with the status unit corrected. No port, pin, pin order, outline or port budget changes: the ECO's LEF abstract equals release 1.2's byte for byte (``views/qarb.lef``, ``views/qarb16.lef``, compared by ``make eco1-committed-views`` at commit ``4adf6e9``), and the timing models to take are ``views/qarb_eco1_slow.lib`` and ``views/qarb_eco1_fast.lib`` (``qarb16_eco1`` for the derivative). Release 1.4's release run has not been made yet, so these views are not yet signed off as a release.
 
 What changes at the ports is the merge rule for status requests. A request of a queue joins that queue's status packet for as long as the packet waits in the block, and starts a new packet once the packet has left for the port. The frozen design of releases 1.0 to 1.3 could send two packets where the rule gives one, most visibly for two requests of a queue made while another queue owns the port mid-draw or mid-dispatch, which now give one status beat. The rule as seen at the ports, with its edge counts, is in the interface description (ailanthus-qarb interface, section Status requests).
 
