@@ -47,3 +47,19 @@ qarb16_eco1,setup_slack_ns,0.025248
 qarb16_eco1,synth_cells,89792
 qarb16_eco1,timed_endpoints,91460
 qarb16_eco1,wire_length_um,1.19607e+06
+qarb_eco1,bench_commands_per_kilocycle,1000
+qarb_eco1,bench_context_load_cycles,32
+qarb_eco1,bench_switch_idle_cycles,2
+qarb_eco1,cell_area_um2,10410.9
+qarb_eco1,core_area_um2,38664.8
+qarb_eco1,die_area_um2,40429.3
+qarb_eco1,excepted_endpoints,476
+qarb_eco1,exceptions,17
+qarb_eco1,hold_slack_ns,0.010524
+qarb_eco1,max_delays_ns,0.909
+qarb_eco1,period_ns,0.909
+qarb_eco1,power_mw,116
+qarb_eco1,setup_slack_ns,0.035803
+qarb_eco1,synth_cells,56714
+qarb_eco1,timed_endpoints,64502
+qarb_eco1,wire_length_um,703568
