@@ -172,12 +172,12 @@ The plan of ailanthus-qarb was reviewed against the requirements before design w
    * - DR-32
      - CI cannot start the ECO from the release's database and stay within its time aim.
      - high
-     - CI takes each level's ECO from the final database of the level's own flow in the same run, through the edit, its proof, placement and the held route, and names that database in the log (``eco1-edit: qarb_eco1 starts from build/flow/final/qarb.odb``). If CI runs well past 30 minutes, the ECO route of the larger level moves to ``make signoff``.
-     - CI's time in its log on the first landing with the ECO stage.
+     - CI takes each level's ECO from the final database of the level's own flow in the same run, through the edit, its proof and placement, and names that database in the log (``eco1-edit: qarb_eco1 starts from build/flow/final/qarb.odb``). The first landing with the ECO stage, with the held route at both levels, took CI 3,606 s, well past 30 minutes, so ``qarb16``'s ECO route now runs in ``make signoff`` only, and CI runs the held route at ``qarb`` and ``--early`` on ``qarb16``'s placed ECO database.
+     - CI's time in its log: 3,606 s at the first landing with the ECO stage; the time after the move is in the run record Release 1.4.
    * - DR-33
      - The ECO's own goals need figures that no run had.
      - low
-     - The locked limits keep the frozen limits. The goals stand in each ECO configuration and were set from the edit's counts before the layout was changed. For ``qarb_eco1`` they are ``cells_moved`` 0, ``cells_added`` 33, ``cells_removed`` 0, ``cells_resized`` 0 and ``nets_rerouted`` 76 (33 new nets and 43 that gained or lost a pin), and for ``qarb16_eco1`` 0, 58, 0, 0 and 125 (58 and 67).
+     - The locked limits keep the frozen limits. The goals stand in each ECO configuration and were set from the edit's counts before the layout was changed. For ``qarb_eco1`` they are ``cells_moved`` 0, ``cells_added`` 41, ``cells_removed`` 0, ``cells_resized`` 0 and ``nets_rerouted`` 84 (41 new nets and 43 that gained a pin), and for ``qarb16_eco1`` 0, 63, 0, 0 and 130 (63 and 67). They were first set at 33 and 76 (58 and 125) for an edit without the far-load buffers, and set again from the edit's counts when the edit changed, before its layout was rebuilt.
      - The goals check in each ECO configuration's sign-off.
    * - DR-34
      - The statement that nothing changes at the ports is wrong for the function, since a consumer now sees one status packet where the frozen design sent two.
