@@ -8,7 +8,7 @@ Unless a section names another run, the figures here come from the whole sign-of
 Levels
 ------
 
-The same RTL and flow build two blocks. ``qarb`` is the block of the desktop GPU, with 8 queues and 16 SRAMs, and is the one signed off. ``qarb16`` is its derivative at 16 queues (two graphics and fourteen compute) with 24 SRAMs. It has the same ports, pin edges, clocks, budgets and rules, and is signed off in release 1.2 beside ``qarb``. Its own figures are in section The derivative qarb16.
+The same RTL and flow build two blocks. ``qarb`` is the block of the desktop GPU, with 8 queues and 16 SRAMs, and is the one signed off. ``qarb16`` is its derivative at 16 queues (two graphics and fourteen compute) with 24 SRAMs. It has the same ports, pin edges, clocks, budgets and rules, and is signed off in release 1.2 beside ``qarb``. In release 1.4, ``qarb``'s ECO database is signed off and ``qarb16``'s is open on one check of the sign-off tool (section Release 1.4). Its own figures are in section The derivative qarb16.
 
 ==========  ======  ======  ========================  ==============================================
 Level       Queues  SRAMs   Die (um)                  Views
@@ -49,7 +49,7 @@ The built views are written to ``build/flow/views``. ``make committed-views`` co
 Release 1.4
 -----------
 
-Take release 1.4's views, which are written from each level's ECO database, the routed layout with the status unit corrected. No port, pin, pin order, outline or port budget changes: the ECO's LEF abstract equals release 1.2's byte for byte (``views/qarb.lef``, ``views/qarb16.lef``, compared by ``make eco1-committed-views`` at commit ``4adf6e9``), and the timing models to take are ``views/qarb_eco1_slow.lib`` and ``views/qarb_eco1_fast.lib`` (``qarb16_eco1`` for the derivative). Release 1.4's release run has not been made yet, so these views are not yet signed off as a release.
+Take release 1.4's views, which are written from each level's ECO database, the routed layout with the status unit corrected. No port, pin, pin order, outline or port budget changes: the ECO's LEF abstract equals release 1.2's byte for byte (``views/qarb.lef``, ``views/qarb16.lef``, compared by ``make eco1-committed-views`` at commit ``4adf6e9``, and held equal to the views built in release 1.4's release run by its sign-off), and the timing models to take are ``views/qarb_eco1_slow.lib`` and ``views/qarb_eco1_fast.lib`` (``qarb16_eco1`` for the derivative). The ECO's GDS, netlist and parasitics are ``build/qarb_eco1/final/qarb.gds``, ``qarb.v`` and ``qarb.spef`` (``build/qarb16_eco1/final`` for the derivative), whose MD5s are in the run record Release 1.4. Release 1.4 signs off ``qarb``'s ECO database (``qarb_eco1``, SIGNOFF PASS in release mode). ``qarb16``'s ECO database passed every group of its release run but the sign-off's equivalence check, which left four registers of the rename unit undecided between two syntheses and stands open as a limit of that check; the project's own equivalence proofs of that database passed (run record Release 1.4). In the ECO databases, setup slack is +35.8 ps at ``qarb`` and +25.2 ps at ``qarb16`` (release 1.2: +36.0 and +32.3 ps), and hold, clock insertion, skew and IR drop are as in release 1.2 to within 0.1 ps and 0.01%; the figures of the sections below, from release 1.2, still hold for them unless that record says otherwise.
 
 What changes at the ports is the merge rule for status requests. A request of a queue joins that queue's status packet for as long as the packet waits in the block, and starts a new packet once the packet has left for the port. The frozen design of releases 1.0 to 1.3 could send two packets where the rule gives one, most visibly for two requests of a queue made while another queue owns the port mid-draw or mid-dispatch, which now give one status beat. The rule as seen at the ports, with its edge counts, is in the interface description (ailanthus-qarb interface, section Status requests).
 

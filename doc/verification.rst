@@ -275,7 +275,7 @@ One check fails on the frozen RTL, at both levels:
 
 Release 1.4 corrects the status unit by a functional ECO (``eco/status_merge.patch``). A request is now merged when its queue is being picked, or when its port's packet register holds a status packet of that queue that is not taken in the request cycle. A request in the take cycle still starts a new packet (ailanthus-qarb specification, section Status packet). The frozen RTL itself is not changed, so the check still fails on it, and its rows stay in ``tb/pending`` for the frozen levels ``qarb`` and ``qarb16``.
 
-The check passes on the patched RTL. The ECO configurations ``qarb_eco1`` and ``qarb16_eco1`` sign off the patched RTL and each level's ECO layout with the locked testbench unchanged, and ``tb/pending`` has no bench row for them, so there every run must pass, on the RTL and on the synthesized and final netlists, and coverage and mutants are measured as usual. In the whole sign-off run of ``qarb16_eco1`` at commit ``4adf6e9``, bench, coverage, mutants and the gate-level simulation of both netlists passed (run record Status merge ECO). Its one row in ``tb/pending`` is the sign-off's equivalence check, which leaves four rename registers undecided between two syntheses; that is a limit of the check, not a failing test. In CI, coverage and mutants are drawn at ``qarb_eco1`` alone, because both levels share the RTL and the testbench.
+The check passes on the patched RTL. The ECO configurations ``qarb_eco1`` and ``qarb16_eco1`` sign off the patched RTL and each level's ECO layout with the locked testbench unchanged, and ``tb/pending`` has no bench row for them, so there every run must pass, on the RTL and on the synthesized and final netlists, and coverage and mutants are measured as usual. In release 1.4's release run (commit ``c129aa5``), bench, coverage, mutants and the gate-level simulation of both netlists passed in both ECO configurations, in release mode (run record Release 1.4). ``qarb16_eco1``'s one row in ``tb/pending`` is the sign-off's equivalence check, which leaves four rename registers undecided between two syntheses; that is a limit of the check, not a failing test. In CI, coverage and mutants are drawn at ``qarb_eco1`` alone, because both levels share the RTL and the testbench.
 
 On the frozen levels the sign-off measures coverage and mutants only when every run passes, so both stand open there, and the gate-level simulation of the frozen netlists fails on the ``errors`` run alone, with the same check. For release 1.3, coverage and mutants of the renewed testbench were measured instead on a copy of it in which this one check judges nothing, with its stimulus unchanged (run record Release 1.3).
 
@@ -313,7 +313,7 @@ Mutants
 
 The mutant check of the sign-off command draws 30 mutants over all modules and 20 more in control logic, and needs 26 and 14 of them caught. A mutant counts only against runs that pass without it, so every run must pass before the check is made.
 
-The testbench of release 1.3 has a check that fails on the frozen RTL (see Checks that fail today), so the sign-off's coverage and mutant checks stand open on it at both levels. They were run instead, with ``signoff run --only design,bench,coverage,mutants``, on a copy of the testbench of commit ``8368f56`` in which that one check judges nothing and its stimulus is unchanged (run record Release 1.3, runs B6 and B7). Every run passed there. From release 1.4 the coverage and mutant checks run on the patched RTL in the sign-off of the ECO configurations, with the locked testbench as it stands (see Checks that fail today), and the table below keeps the figures of the frozen RTL.
+The testbench of release 1.3 has a check that fails on the frozen RTL (see Checks that fail today), so the sign-off's coverage and mutant checks stand open on it at both levels. They were run instead, with ``signoff run --only design,bench,coverage,mutants``, on a copy of the testbench of commit ``8368f56`` in which that one check judges nothing and its stimulus is unchanged (run record Release 1.3, runs B6 and B7). Every run passed there. From release 1.4 the coverage and mutant checks run on the patched RTL in the sign-off of the ECO configurations, with the locked testbench as it stands (see Checks that fail today), and the table below keeps the figures of the frozen RTL. In release 1.4's release run, on the patched RTL, coverage reached 99.77% of lines and 99.29% of branches at both levels, and the mutant check caught 29 of 30 at ``qarb_eco1`` (survivor: the decode mutant) and 28 of 30 at ``qarb16_eco1`` (survivors: the decode and head-kind mutants), 20 of 20 in control logic at each (run record Release 1.4).
 
 =========================  ================  ================  ================  ================
 Figure                     Release 1.2, 8    Release 1.3, 8    Release 1.2, 16   Release 1.3, 16
@@ -395,4 +395,5 @@ The status merge ECO of release 1.4 leaves these open:
 - The reference model samples a status packet's fields when the request is accepted, while the RTL and the specification sample them at the pick. A status request followed at once by a configuration of the same queue (a disable of an idle queue, for example) therefore gives a beat whose enable bit differs from the prediction, and so does a configuration between two requests that merge before the pick. The testbench never sends that sequence, and the model is locked and was not changed.
 - An optional status request that does produce its own packet must have its beat taken within the 24 core cycles that a drain waits before it forgets optional items. A consumer that holds ready low for long at that point could make a correct design fail.
 - The nets that the ECO's netlist edit reuses are found by random simulation of the start netlist (``flow/eco1_match.py``). At 16 queues the simulation alone once took a wrong net as the keep term of queue 14, and the equivalence proof of that edit rejected it, with no answer after 755 s and the point that differs named (run record Status merge ECO). Denser random vectors corrected the pick. Only a passing proof (``make eco1-edit-equivalence``) admits an edit.
+- At ``qarb16_eco1`` the sign-off's equivalence check of the ECO's final netlist against the patched copy's synthesized netlist has not decided four registers, ``u_rename.free_slots[1]`` to ``[4]``, in any of four whole runs, release 1.4's release run among them, so that configuration is not signed off. The project's own proofs stand in: the ECO's final netlist equals the patched copy's synthesized netlist and the patched RTL, and the edited netlist equals the patched RTL, all three proved in the release run by the project's equivalence flow, which is a different tool from the sign-off's check.
 - The directed status unit test drives the status unit alone, with its own grant-and-take model in place of the crossbar, so the crossbar's own take timing is exercised only by the locked testbench.

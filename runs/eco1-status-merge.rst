@@ -3,7 +3,7 @@ Status merge ECO
 
 This record covers the functional ECO of release 1.4 at both levels: the fault, the steps that make builds, the
 goals, and the trials that shaped the scripts. The release run itself, its verdicts and its figures before and after
-are to be in the record Release 1.4, which is not written yet, since release 1.4's release run has not been made.
+are in the run record Release 1.4.
 
 The fault and the fix
 ---------------------
@@ -96,9 +96,10 @@ qarb16     +7.4 / +27.7 ps      +158.1 / +10.1 ps    0 violations, 0 open  +238.
 =========  ===================  ===================  ====================  ==================================
 
 The frozen layouts read +20.6 and +10.5 ps of slow setup in the same view. At ``qarb16`` the worst path after
-the ECO runs from ``u_status.requested[2]`` to ``u_status.status_data[413]`` and passes no new cell; which net on it
-gained a load or lost drive strength was not traced. The sign-off's figures before
-and after are to be in the record Release 1.4, which is not written yet, since release 1.4's release run has not been made.
+the ECO runs from ``u_status.requested[2]`` to ``u_status.status_data[413]`` and passes no new cell. In the sign-off
+of release 1.4's release run the same register starts the worst path, and the load on its output net is the edit's
+buffer ``eco1_merge_q2_state_buffer``, whose input and wire cost that path 7.1 ps in all (run record Release 1.4). The sign-off's figures before and
+after are in the run record Release 1.4.
 
 Whole sign-off runs
 -------------------
