@@ -15,16 +15,16 @@ every 10 s, peaked at 41.7 GB, while ``qarb_eco1``'s sign-off at eight jobs ran 
 Verdicts
 --------
 
-==============  ==========================================================================================
-Configuration   Verdict in release mode
-==============  ==========================================================================================
-``qarb``        SIGNOFF FAIL: 26 passed; failed bench, coverage, mutants and gatesim, each only on its row
-                of ``tb/pending`` (the status merge miss of the frozen RTL)
-``qarb_eco1``   **SIGNOFF PASS**: 31 passed; not applicable antenna, levels, faults
-``qarb16``      SIGNOFF FAIL: 26 passed; failed bench, coverage, mutants and gatesim, each only on its row
-                of ``tb/pending``
-``qarb16_eco1`` SIGNOFF FAIL: 30 passed; failed equiv alone, on its tool row of ``tb/pending``
-==============  ==========================================================================================
+================  ==========================================================================================
+Configuration     Verdict in release mode
+================  ==========================================================================================
+``qarb``          SIGNOFF FAIL: 26 passed; failed bench, coverage, mutants and gatesim, each only on its row
+                  of ``tb/pending`` (the status merge miss of the frozen RTL)
+``qarb_eco1``     **SIGNOFF PASS**: 31 passed; not applicable antenna, levels, faults
+``qarb16``        SIGNOFF FAIL: 26 passed; failed bench, coverage, mutants and gatesim, each only on its row
+                  of ``tb/pending``
+``qarb16_eco1``   SIGNOFF FAIL: 30 passed; failed equiv alone, on its tool row of ``tb/pending``
+================  ==========================================================================================
 
 ``qarb_eco1``::
 
@@ -97,16 +97,16 @@ File                                          ``qarb_eco1`` MD5                 
 Each ECO started from its level's final database of the same run (``eco1-edit: qarb_eco1 starts from
 build/flow/final/qarb.odb``, ``qarb16_eco1 starts from build/qarb16/final/qarb.odb``).
 
-=======================  =============  =============
-ECO figure (sign-off)    ``qarb_eco1``  ``qarb16_eco1``
-=======================  =============  =============
-Cells added              41             63
-Cells removed            0              0
-Cells resized            0              0
-Cells moved              0              0
-Nets routed again        84             130
-Registers, frozen / ECO  15,046 / 15,046  21,453 / 21,453
-=======================  =============  =============
+=======================  ================  ================
+ECO figure (sign-off)    ``qarb_eco1``     ``qarb16_eco1``
+=======================  ================  ================
+Cells added              41                63
+Cells removed            0                 0
+Cells resized            0                 0
+Cells moved              0                 0
+Nets routed again        84                130
+Registers, frozen / ECO  15,046 / 15,046   21,453 / 21,453
+=======================  ================  ================
 
 Each figure equals its goal, set from the edit's counts before the layout was changed (run record Status merge ECO,
 section Goals). The register counts come from ``make eco1-register-count``, which compares the two final netlists
