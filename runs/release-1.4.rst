@@ -64,6 +64,10 @@ eco1-edit-equivalence`` (the edited netlist equals the patched RTL), ``make eco1
 final netlist equals the patched copy's synthesized netlist) and the equivalence of the ECO's final netlist with the
 patched RTL in ``make eco1-checks``.
 
+After the release, the equivalence group alone ran once more on the release run's databases, with sign-off 1.6d
+(``signoff run --only equiv -j 4`` on an uncommitted copy of ``signoff/qarb16_eco1.toml`` at patience 20, 118 s):
+the same four registers stayed undecided, so a longer patience does not decide them either.
+
 The mutant check caught 29 of 30 at ``qarb_eco1`` and 28 of 30 at ``qarb16_eco1``, 20 of 20 in control logic at
 each; the survivors are decode's header capture and, at 16 queues, queue 11's head kind, the two that ``make
 decode-mutant-proof`` and ``make head-kind-mutant-proof`` prove to change no output. Coverage on the patched RTL is
