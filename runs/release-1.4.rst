@@ -68,7 +68,8 @@ After the release, the equivalence group alone ran once more on the release run'
 (``signoff run --only equiv -j 4`` on an uncommitted copy of ``signoff/qarb16_eco1.toml`` at patience 20, 118 s):
 the same four registers stayed undecided, so a longer patience does not decide them either. A sixth attempt ran the
 same group with the committed configuration on the same databases (127 s, with sign-off 1.6d unchanged): the same four
-registers stayed undecided.
+registers stayed undecided. A seventh, the same command again in a later session with sign-off 1.6d still unchanged
+(108 s for the group), left the same four undecided.
 
 The mutant check caught 29 of 30 at ``qarb_eco1`` and 28 of 30 at ``qarb16_eco1``, 20 of 20 in control logic at
 each; the survivors are decode's header capture and, at 16 queues, queue 11's head kind, the two that ``make
@@ -226,4 +227,4 @@ bench step. In the release run, ``qarb16``'s held ECO route with
 its splice took 18 s as well (placed DEF written at 20:12:11, routed DEF at 20:12:29). On this machine the move
 therefore saves well under a minute, and the steps of the first landing would have taken about 1,610 s, less than half of the
 CI service's 3,606 s. The CI service's first landing after the move, of commit ``ad8135e``, passed in 1,554 s,
-and the landing of commit ``217accd`` in 1,672 s, both within the aim of 30 minutes.
+the landing of commit ``217accd`` in 1,672 s, and that of commit ``c2824ce`` in 1,688 s, all within the aim of 30 minutes.
