@@ -173,7 +173,7 @@ The plan of ailanthus-qarb was reviewed against the requirements before design w
      - CI cannot start the ECO from the release's database and stay within its time aim.
      - high
      - CI takes each level's ECO from the final database of the level's own flow in the same run, through the edit, its proof and placement, and names that database in the log (``eco1-edit: qarb_eco1 starts from build/flow/final/qarb.odb``). The first landing with the ECO stage, with the held route at both levels, took CI 3,606 s, well past 30 minutes, so ``qarb16``'s ECO route now runs in ``make signoff`` only, and CI runs the held route at ``qarb`` and ``--early`` on ``qarb16``'s placed ECO database.
-     - CI's time in its log: 3,606 s at the first landing with the ECO stage, and 1,554 s, 1,672 s, 1,688 s, 1,507 s and 1,449 s at the landings of commits ``ad8135e``, ``217accd``, ``c2824ce``, ``9fc94a8`` and ``14fca38``, after the move (run record Release 1.4, section CI).
+     - CI's time in its log: 3,606 s at the first landing with the ECO stage, and 1,554 s, 1,672 s, 1,688 s, 1,507 s, 1,449 s and 1,470 s at the landings of commits ``ad8135e``, ``217accd``, ``c2824ce``, ``9fc94a8``, ``14fca38`` and ``3c751c3``, after the move (run record Release 1.4, section CI).
    * - DR-33
      - The ECO's own goals need figures that no run had.
      - low

@@ -227,4 +227,4 @@ bench step. In the release run, ``qarb16``'s held ECO route with
 its splice took 18 s as well (placed DEF written at 20:12:11, routed DEF at 20:12:29). On this machine the move
 therefore saves well under a minute, and the steps of the first landing would have taken about 1,610 s, less than half of the
 CI service's 3,606 s. The CI service's first landing after the move, of commit ``ad8135e``, passed in 1,554 s,
-the landing of commit ``217accd`` in 1,672 s, that of commit ``c2824ce`` in 1,688 s, that of commit ``9fc94a8`` in 1,507 s, and that of commit ``14fca38`` in 1,449 s, all within the aim of 30 minutes.
+the landing of commit ``217accd`` in 1,672 s, that of commit ``c2824ce`` in 1,688 s, that of commit ``9fc94a8`` in 1,507 s, that of commit ``14fca38`` in 1,449 s, and that of commit ``3c751c3`` in 1,470 s, all within the aim of 30 minutes.
