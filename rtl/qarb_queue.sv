@@ -172,9 +172,10 @@ module qarb_queue #(
 
     // Open the gate while anything can change
     // A grant only comes with head_eligible high, so the late grant is kept out of the enable.
-    // A refill needs no term of its own. Eight entries always hold a whole packet after a grant, so the gate stays open, or reopens with the doorbell, until a read starts, and a read in flight keeps it open.
+    // A refill that has become possible keeps the gate open too. A packet's last word can be written after the head
+    // buffer has drained, and the read that it allows only starts in the next cycle, when no other term may hold.
     assign active = reset || write_hit || rollback_hit || doorbell_hit || rebase_valid
-                    || head_eligible || read_issued || read_returned;
+                    || head_eligible || refill_possible || read_issued || read_returned;
 
     qarb_clock_gate u_clock_gate (
         .clk         (clk),
