@@ -38,11 +38,11 @@ set_false_path -hold -from [get_clocks fabric_clk] \
                    u_reset_control.u_fabric_down_sync.stage1*/D}]
 
 # Reset handshake into the fabric domain
-# Stop, clear request and flush done are single levels, bounded like those into the core.
+# Stop, clear request, flush done and the core's port hold are single levels, bounded like those into the core.
 set_max_delay 909 -ignore_clock_latency -from [get_clocks core_clk] \
     -to [get_pins {u_reset_control.u_stop_sync.stage1*/D u_reset_control.u_clear_request_sync.stage1*/D
-                   u_reset_control.u_flush_done_sync.stage1*/D}]
+                   u_reset_control.u_flush_done_sync.stage1*/D u_reset_control.u_core_hold_sync.stage1*/D}]
 # The synchronizer resolves whatever it samples, so a hold check means nothing here.
 set_false_path -hold -from [get_clocks core_clk] \
     -to [get_pins {u_reset_control.u_stop_sync.stage1*/D u_reset_control.u_clear_request_sync.stage1*/D
-                   u_reset_control.u_flush_done_sync.stage1*/D}]
+                   u_reset_control.u_flush_done_sync.stage1*/D u_reset_control.u_core_hold_sync.stage1*/D}]

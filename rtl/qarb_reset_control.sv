@@ -42,6 +42,7 @@ module qarb_reset_control (
     logic       stop_synced;
     logic       clear_request_synced;
     logic       done_synced;
+    logic       core_hold_synced;
 
     // Cross into the core domain
     qarb_sync u_acknowledge_sync (
@@ -79,6 +80,12 @@ module qarb_reset_control (
         .clk      (fabric_clk),
         .data_in  (flush_reported),
         .data_out (done_synced)
+    );
+
+    qarb_sync u_core_hold_sync (
+        .clk      (fabric_clk),
+        .data_in  (core_hold),
+        .data_out (core_hold_synced)
     );
 
     // Decide when the core may leave reset
@@ -216,7 +223,10 @@ module qarb_reset_control (
         clear_acknowledge <= clear_request_synced && fabric_reset;
     end
 
-    assign fabric_hold = fabric_reset_request || reset_hold || fabric_reset || stop_synced;
+    // Hold the writer while the core holds its ports
+    // The stop request falls as the core leaves reset, and a new request can raise it again only after the old
+    // acknowledgement has fallen. The core's hold rises at once with the new request, so it covers that round trip.
+    assign fabric_hold = fabric_reset_request || reset_hold || fabric_reset || stop_synced || core_hold_synced;
     assign fabric_clear = clear_request_synced && fabric_reset;
 
 endmodule

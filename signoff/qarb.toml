@@ -36,7 +36,7 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 # Ingress FIFO pointers and the reset handshake
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_command_fifo.write_gray", "u_command_fifo.read_gray", "u_doorbell_fifo.write_gray", "u_doorbell_fifo.read_gray", "u_reset_control.acknowledge", "u_reset_control.clear_acknowledge", "u_reset_control.reset_hold", "u_reset_control.stop", "u_reset_control.clear_request", "u_reset_control.flush_reported"]
+from = ["u_command_fifo.write_gray", "u_command_fifo.read_gray", "u_doorbell_fifo.write_gray", "u_doorbell_fifo.read_gray", "u_reset_control.acknowledge", "u_reset_control.clear_acknowledge", "u_reset_control.reset_hold", "u_reset_control.stop", "u_reset_control.clear_request", "u_reset_control.flush_reported", "u_reset_control.core_hold"]
 reason = "Gray pointers of the ingress FIFOs and the single levels of the reset handshake, each through a two-stage synchronizer"
 
 # Ingress FIFO words
