@@ -62,6 +62,7 @@ module qarb_rename #(
     logic                      old_mapped;
     logic [4:0]                old_slot;
     logic                      previous_reset;
+    logic                      cleared_in_reset;
     logic                      resolved;
     logic                      resolved_last_use;
     logic [4:0]                resolved_slot;
@@ -250,15 +251,25 @@ module qarb_rename #(
 
     // Generation
     // It counts up as each core reset ends, except a reset during which both domains were down, which clears it.
+    // The clear can end before the core reset does, when the fabric comes back first, so a flag keeps the count off.
     always_ff @(posedge clk) begin
         previous_reset <= reset;
     end
 
     always_ff @(posedge clk) begin
         if (core_clear) begin
+            cleared_in_reset <= 1'b1;
+        end
+        else if (!reset) begin
+            cleared_in_reset <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (core_clear) begin
             generation <= 3'd0;
         end
-        else if (previous_reset && !reset) begin
+        else if (previous_reset && !reset && !cleared_in_reset) begin
             generation <= generation + 3'd1;
         end
     end
