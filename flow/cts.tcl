@@ -246,11 +246,19 @@ estimate_parasitics -placement
 # corner, so that hold into its pins needs few buffers. That lead is the SRAMs' share of the 60 ps skew, and setup
 # into the SRAMs pays for it. An SRAM that comes later than planned takes the next faster step: a stronger buffer,
 # and then the net one buffer higher in its tree, until it arrives in time or reaches the top of its tree.
+# The climb stops below a clock gate's output. That net is driven by the queue's ICGx1 alone, and an SRAM buffer
+# with its wire there delayed every register behind the gate by some 37 ps, which also moved the plan itself later.
 set sram_lead 10.0
 set sram_tolerance 5.0
 set sram_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 proc pin_arrival {iterm} {
     get_property [sta::db_to_sta_pin $iterm] arrival_max_rise
+}
+proc gate_output {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [regexp {^ICG} [[[$iterm getInst] getMaster] getName]]} { return 1 }
+    }
+    return 0
 }
 proc median {values} {
     set sorted [lsort -real $values]
@@ -290,7 +298,7 @@ for {set round 0} {$round < 16} {incr round} {
         foreach iterm [$feed getITerms] {
             if {[$iterm isOutputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
                 set above [[[$iterm getInst] findITerm A] getNet]
-                if {[dict exists $nets [$above getName]]} { set parent $above }
+                if {[dict exists $nets [$above getName]] && ![gate_output $above]} { set parent $above }
             }
         }
         if {$parent eq ""} continue
