@@ -87,9 +87,10 @@ proc reroute_nets {nets} {
     detailed_route -output_drc $::env(OUT_DIR)/eco_drc.rpt -droute_end_iter 64 -verbose 1
 }
 
-# List the signal nets beside a trunk's low pieces
-# Every signal net of a cell within a micron and a half of such a piece is returned.
-proc nets_beside {net {scale 1}} {
+# List the nets beside a trunk's low pieces
+# Every signal net of a cell within a micron and a half of such a piece is returned, and with with_clocks the
+# clock nets of those cells as well.
+proc nets_beside {net {scale 1} {with_clocks 0}} {
     set block [ord::get_db_block]
     set limit [expr {round(0.5 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
     set margin [expr {3 * $limit * $scale}]
@@ -111,7 +112,9 @@ proc nets_beside {net {scale 1}} {
             if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} continue
             foreach iterm [$inst getITerms] {
                 set other [$iterm getNet]
-                if {$other ne "NULL" && [$other getSigType] eq "SIGNAL"} { dict set nets [$other getName] $other }
+                if {$other eq "NULL" || $other eq $net} continue
+                set type [$other getSigType]
+                if {$type eq "SIGNAL" || ($with_clocks && $type eq "CLOCK")} { dict set nets [$other getName] $other }
             }
         }
     }
@@ -123,6 +126,9 @@ proc nets_beside {net {scale 1}} {
 # that keeps its low piece through a round is routed again together with the signal nets beside that piece, which
 # may hold the tracks that its pin needs: those within 1.5 um the first time, and a band 1.5 um wider each time the
 # same trunk is found off its layers again, since the tracks that it needs can be held by nets further out.
+# From the second time on, the clock nets of the cells in the band go with them. Where several gates' trunks meet in
+# the east column, the double-spaced M6 and M7 tracks beside a pin can all be held by other trunks, and a trunk
+# kept a 0.9 um M5 jog at its root buffer through six rounds that moved only signal nets.
 proc settle_layers {} {
     set seen {}
     for {set round 0} {$round < 8} {incr round} {
@@ -132,8 +138,8 @@ proc settle_layers {} {
         foreach net $strays {
             if {[dict exists $seen [$net getName]] && [low_pieces $net]} {
                 set scale [dict get $seen [$net getName]]
-                set beside [nets_beside $net $scale]
-                puts "eco: [$net getName] is routed again with [llength $beside] signal nets within [expr {1.5 * $scale}] um"
+                set beside [nets_beside $net $scale [expr {$scale >= 2}]]
+                puts "eco: [$net getName] is routed again with [llength $beside] nets within [expr {1.5 * $scale}] um"
                 lappend nets {*}$beside
             }
             dict incr seen [$net getName]
