@@ -75,7 +75,9 @@
       "+test=core_reset",
       "+test=fabric_reset",
       "+test=fabric_abort",
-      "+test=priority"
+      "+test=priority",
+      "+test=doorbell_ahead",
+      "+test=reset_overlap"
     ],
     "timescale": "1ns/1ps"
   },

@@ -153,6 +153,7 @@ package qarb_model_pkg;
     int slot_count[NUM_SLOTS];
     logic [63:0] slot_data[NUM_SLOTS][CONTEXT_WORDS];
     int generation;
+    bit cleared_in_reset;
     int write_slot;
     int last_write_slot;
 
@@ -237,6 +238,7 @@ package qarb_model_pkg;
     function void power_up();
       clear_core();
       generation = 0;
+      cleared_in_reset = 0;
       words.delete();
       words_needed = 0;
       packet_discard = 0;
@@ -656,8 +658,16 @@ package qarb_model_pkg;
         packet_discard = 1;
     endfunction
 
+    // Both domains seen in reset at once
+    function void both_in_reset();
+      generation = 0;
+      cleared_in_reset = 1;
+    endfunction
+
     function void core_reset_end();
-      generation = (generation + 1) % 8;
+      if (!cleared_in_reset)
+        generation = (generation + 1) % 8;
+      cleared_in_reset = 0;
       ignore_tokens = 0;
     endfunction
 
@@ -672,6 +682,10 @@ package qarb_model_pkg;
     // Drop the partial packet, abort open draws and move the bases
     function void fabric_reset(realtime t, realtime t_flush);
       if (words.size() != 0) begin
+        // Keep the count of a dropped packet cut short
+        if (!packet_discard && words[0][7:5] inside {TYPE_COMMAND, TYPE_CONTEXT_LOAD} && words[0][4:0] < NUM_QUEUES &&
+            !accepting[words[0][4:0]])
+          dropped[words[0][4:0]] = saturate(dropped[words[0][4:0]] + words.size());
         if (!packet_discard && words[0][7:5] == TYPE_CONTEXT_WRITE && words[0][4:0] < NUM_QUEUES && write_slot >= 0) begin
           slot_filling[write_slot] = 0;
           write_slot = -1;

@@ -363,6 +363,10 @@ module qarb_tb;
     core_cycle++;
     core_edge_time = $realtime;
 
+    // Note both domains in reset
+    if ((core_reset_phase == 1 || core_reset_phase == 2) && fabric_reset_phase == 1)
+      model.both_in_reset();
+
     // Core reset in progress
     if (core_reset_phase == 1) begin
       core_reset_edges++;
@@ -754,6 +758,8 @@ module qarb_tb;
       end
       "fabric_abort": run_fabric_abort();
       "priority": run_priority();
+      "doorbell_ahead": run_doorbell_ahead();
+      "reset_overlap": run_reset_overlap();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
 

@@ -2406,3 +2406,524 @@
     $display("qarb_tb: %0t ns: first tenures of %0d to %0d beats", $realtime, shortest, longest);
     end_check(wrong_tenures == 0, $sformatf("%0d queues kept the port outside 92 to 113 beats", wrong_tenures));
   endtask
+
+  // Doorbell ahead of a late packet
+  // A late packet must leave within 40 core cycles of its last word or its
+  // doorbell, whichever is accepted later. That covers the FIFO crossing,
+  // decode, the write bus, the grant and the four registers to the port
+  // (about 11 cycles), up to four packets ahead of it at one beat a cycle,
+  // and refills of up to four words from the bank.
+  localparam int LATE_PACKET_CYCLES = 40;
+  localparam int LATE_HEADER_GAP = 3;
+  localparam int LATE_IDLE_CYCLES = 60;
+
+  int late_cases;
+  int late_stranded;
+  int late_worst;
+
+  // Note the fabric edges at which the late header, its payload word and the
+  // doorbell are taken, polling between edges so that the driver has taken them
+  task automatic wait_late_words(realtime limit, output realtime header_time, output realtime last_time,
+                                 output realtime doorbell_time);
+    realtime deadline;
+    deadline = $realtime + limit;
+    header_time = -1;
+    last_time = -1;
+    doorbell_time = -1;
+    while ((stim.command_items.size() != 0 || stim.doorbell_items.size() != 0) && $realtime < deadline) begin
+      @(negedge fabric_clk);
+      if (stim.command_items.size() <= 1 && header_time < 0)
+        header_time = fabric_edge_time;
+      if (stim.command_items.size() == 0 && last_time < 0)
+        last_time = fabric_edge_time;
+      if (stim.doorbell_items.size() == 0 && doorbell_time < 0)
+        doorbell_time = fabric_edge_time;
+    end
+    if (stim.command_items.size() != 0 || stim.doorbell_items.size() != 0)
+      fail($sformatf("%0d command words and %0d doorbells not accepted in %0.1f ns",
+                     stim.command_items.size(), stim.doorbell_items.size(), limit));
+  endtask
+
+  // One case: words waiting without a doorbell, then a doorbell that covers
+  // them and a late two-word packet, offset by whole fabric edges
+  task automatic late_packet_case(int qid, int offset, int spacing, int waiting, bit owned);
+    realtime header_time;
+    realtime doorbell_time;
+    realtime last_time;
+    realtime start;
+    realtime deadline;
+    logic [63:0] word;
+    int packets;
+    int cycles;
+    string what;
+    what = $sformatf("queue %0d, %0d words waiting%s, doorbell %0d fabric edges from the header, words %0d edges apart",
+                     qid, waiting, owned ? {" in an open ", draw_name(qid)} : "", offset, spacing);
+    late_cases++;
+
+    // Take the port with an open draw or dispatch
+    if (owned) begin
+      send_command(qid, 0, 0);
+      ring(qid);
+      wait_sent();
+      wait_queue_out(qid, 2000.0);
+    end
+
+    // Leave whole packets waiting without a doorbell
+    send_command(qid, 3, 0);
+    send_command(qid, 3, waiting == 8);
+    packets = 2;
+    if (waiting > 8) begin
+      send_command(qid, waiting - 9, 1);
+      packets++;
+    end
+    wait_sent();
+    wait_core(LATE_IDLE_CYCLES);
+    if (model.ring[qid].items.size() != packets)
+      fail($sformatf("%s: %0d of %0d uncovered packets waiting", what, model.ring[qid].items.size(), packets));
+
+    // Send the header, its payload word and the doorbell past both
+    @(negedge fabric_clk);
+    word = header(qid, TYPE_COMMAND, 1, 1);
+    word[63:24] = random_word();
+    push_word(word, LATE_HEADER_GAP, 1);
+    push_word(random_word(), spacing - 1);
+    stim.planned[qid] += 2;
+    ring(qid, LATE_HEADER_GAP + offset);
+    wait_late_words(200.0, header_time, last_time, doorbell_time);
+    if (header_time < 0 || last_time < 0 || doorbell_time < 0)
+      fail($sformatf("%s: stimulus not accepted", what));
+    else if (int'((doorbell_time - header_time) / fabric_period) != offset ||
+             int'((last_time - header_time) / fabric_period) != spacing)
+      fail($sformatf("%s: doorbell taken %0.3f ns and payload %0.3f ns after the header, off plan",
+                     what, doorbell_time - header_time, last_time - header_time));
+
+    // Require every packet to leave within the bound
+    start = (doorbell_time > last_time) ? doorbell_time : last_time;
+    deadline = start + LATE_PACKET_CYCLES * core_period;
+    while (model.ring[qid].items.size() != 0 && $realtime < deadline)
+      @(negedge core_clk);
+    if (model.ring[qid].items.size() != 0) begin
+      late_stranded++;
+      fail($sformatf("%s: %0d packets still waiting %0d core cycles after the last word and the doorbell",
+                     what, model.ring[qid].items.size(), LATE_PACKET_CYCLES));
+
+      // Release it with a second doorbell at the same position
+      ring(qid);
+      wait_sent();
+      wait_queue_out(qid, 2000.0);
+    end else begin
+      cycles = int'($ceil((((port_of(qid) == PORT_GFX) ? gfx_check.last_left[qid] : cmp_check.last_left[qid]) - start) / core_period));
+      if (cycles > late_worst)
+        late_worst = cycles;
+      if (trace)
+        $display("qarb_tb: %0t ns: %s: last packet left %0d core cycles after its last word", $realtime, what, cycles);
+    end
+    drain(what);
+  endtask
+
+  task automatic late_packet_sweep(int qid, bit full);
+    int index;
+    index = 0;
+    for (int owned = 0; owned < 2; owned++)
+      for (int spacing = 2; spacing <= 3; spacing++)
+        for (int offset = -3; offset <= 2; offset++)
+          if (full)
+            for (int waiting = 8; waiting <= 12; waiting++)
+              late_packet_case(qid, offset, spacing, waiting, owned);
+          else begin
+            late_packet_case(qid, offset, spacing, 8 + (index + qid) % 5, owned);
+            index++;
+          end
+    $display("qarb_tb: %0t ns: queue %0d done, %0d of %0d cases stranded so far", $realtime, qid, late_stranded, late_cases);
+  endtask
+
+  task automatic run_doorbell_ahead();
+    late_cases = 0;
+    late_stranded = 0;
+    late_worst = 0;
+
+    begin_check("a doorbell taken with a late packet's header on an empty ring sends the packet once its last word is written");
+    late_packet_case(3, 0, 3, 8, 0);
+    if (late_stranded == 0)
+      $display("qarb_tb: %0t ns: late packet left within %0d core cycles", $realtime, late_worst);
+    end_check();
+
+    begin_check("doorbell -3 to +2 fabric edges from a late header, words 2 or 3 edges apart, 8 to 12 words waiting, port owned or free, on queue 3");
+    late_packet_sweep(3, 1);
+    $display("qarb_tb: %0t ns: %0d cases, %0d stranded, slowest late packet %0d core cycles",
+             $realtime, late_cases, late_stranded, late_worst);
+    end_check();
+
+    begin_check("late packets behind an early doorbell on every other queue, 24 cases each");
+    for (int q = 0; q < NUM_QUEUES; q++)
+      if (q != 3)
+        late_packet_sweep(q, 0);
+    $display("qarb_tb: %0t ns: %0d cases, %0d stranded, slowest late packet %0d core cycles",
+             $realtime, late_cases, late_stranded, late_worst);
+    end_check(late_worst <= LATE_PACKET_CYCLES, "late packet slower than the bound");
+  endtask
+
+  // Resets that meet
+  localparam real FIRST_PULSE_NS = 3.25;
+  localparam real SECOND_PULSE_NS = 2.9;
+  localparam int QUEUE_AFTER_RESET = 3;
+
+  bit watch_readies = 0;
+  int ready_violations;
+  realtime first_violation;
+  realtime latest_core_fall;
+
+  // Drive core_rst_n low and follow the reset as start_core_reset does
+  function automatic void core_pin_fall();
+    core_rst_n = 0;
+    latest_core_fall = $realtime;
+    core_reset_time = $realtime;
+    core_reset_edges = 0;
+    core_reset_phase = 1;
+    model.core_reset_begin();
+    token_pool.delete();
+    token_extra.delete();
+    pause_request = 0;
+    pause_until = 0;
+    stim.restart_positions();
+  endfunction
+
+  // Count fabric edges with a ready high from four core and three fabric
+  // cycles after the latest fall of core_rst_n until the core is back
+  always @(posedge fabric_clk)
+    if (watch_readies && (core_reset_phase == 1 || core_reset_phase == 2) &&
+        $realtime > latest_core_fall + 4 * core_period + 3 * fabric_period &&
+        (cmd_ready !== 1'b0 || doorbell_ready !== 1'b0)) begin
+      if (ready_violations == 0)
+        first_violation = $realtime;
+      ready_violations++;
+    end
+
+  // Time after which both clocks repeat their phases
+  function automatic realtime joint_period();
+    longint core_ps;
+    longint fabric_ps;
+    longint a;
+    longint b;
+    longint r;
+    core_ps = longint'(core_high * 1000.0) + longint'((core_period - core_high) * 1000.0);
+    fabric_ps = longint'(fabric_high * 1000.0) + longint'((fabric_period - fabric_high) * 1000.0);
+    a = core_ps;
+    b = fabric_ps;
+    while (b != 0) begin
+      r = a % b;
+      a = b;
+      b = r;
+    end
+    return (core_ps / a * fabric_ps) / 1000.0;
+  endfunction
+
+  // Wait for a time to drive core_rst_n, moved off a core edge by 5 ps where
+  // it meets one, because the simulator would then decide the sampled value
+  task automatic wait_pin_time(realtime t);
+    real cycles;
+    cycles = (t - core_edge_time) / core_period;
+    if ((cycles - $floor(cycles + 0.5)) * core_period < 0.002 && (cycles - $floor(cycles + 0.5)) * core_period > -0.002)
+      t += 0.005;
+    if (t > $realtime)
+      #(t - $realtime);
+  endtask
+
+  // First core edge with retire_ready high after the latest fall, or -1
+  task automatic wait_core_back(realtime limit, output realtime back);
+    realtime deadline;
+    deadline = $realtime + limit;
+    while (core_reset_phase != 0 && core_reset_phase != 3 && $realtime < deadline)
+      @(negedge core_clk);
+    back = (core_reset_phase == 0 || core_reset_phase == 3) ? core_edge_time : -1;
+    if (back < 0)
+      fail($sformatf("core not back %0.1f ns after core_rst_n fell", limit));
+  endtask
+
+  // Two core resets, the second falling second_fall after the first, with a
+  // packet and a doorbell offered once the readies must be low for it
+  task automatic double_core_reset(realtime reference, realtime period, realtime second_fall, output bit lost);
+    longint words_before;
+    int beats_before;
+    int violations;
+    realtime offer;
+    realtime anchor;
+    string what;
+    what = $sformatf("second fall of core_rst_n %0.3f ns after the first", second_fall);
+
+    // Offer the new stream once the readies must be low for the second
+    // pulse, with half a cycle of each clock for sampling
+    offer = 4.5 * core_period + 3.5 * fabric_period;
+
+    // Start at the clock phase of the reference pulse
+    clean_slate();
+    anchor = reference + $ceil(($realtime + 1.0 - reference) / period) * period;
+    #(anchor - $realtime);
+    ready_violations = 0;
+    watch_readies = 1;
+    words_before = words_accepted;
+    beats_before = cmp_check.beats_seen;
+
+    // Drive both pulses and the new stream
+    core_pin_fall();
+    wait_pin_time(anchor + FIRST_PULSE_NS);
+    core_rst_n = 1;
+    wait_pin_time(anchor + second_fall);
+    core_pin_fall();
+    fork
+      begin
+        wait_pin_time(latest_core_fall + SECOND_PULSE_NS);
+        core_rst_n = 1;
+      end
+      begin
+        #(offer);
+        send_command(QUEUE_AFTER_RESET, 0, 1);
+        ring(QUEUE_AFTER_RESET);
+      end
+    join
+    finish_core_reset();
+    watch_readies = 0;
+    violations = ready_violations;
+    wait_sent(2000.0);
+    drain(what, 2000.0);
+
+    // Judge the readies and the packet
+    lost = model.written[QUEUE_AFTER_RESET] != 1 || cmp_check.beats_seen != beats_before + 1;
+    if (violations != 0)
+      fail($sformatf("%s: cmd_ready or doorbell_ready high at %0d fabric edges from %0.3f ns after the second fall, before the core was back",
+                     what, violations, first_violation - latest_core_fall));
+    if (words_accepted != words_before + 1)
+      fail($sformatf("%s: %0d command words accepted, 1 sent", what, words_accepted - words_before));
+    else if (model.written[QUEUE_AFTER_RESET] != 1)
+      fail($sformatf("%s: the packet for queue %0d was taken while the core was in reset", what, QUEUE_AFTER_RESET));
+    else if (cmp_check.beats_seen != beats_before + 1)
+      fail($sformatf("%s: %0d beats on the compute port, 1 expected", what, cmp_check.beats_seen - beats_before));
+  endtask
+
+  // Sweep the second fall in fifths of a core cycle around the core's
+  // return, at the clock phase given by a shift of the first fall. Each case
+  // starts a whole number of joint clock periods after the reference pulse,
+  // so every case sees the same return.
+  task automatic second_reset_sweep(int shift);
+    realtime period;
+    realtime anchor;
+    realtime back;
+    int lost_count;
+    bit lost;
+    begin_check($sformatf("a second core reset at -35 to +10 fifths of a core cycle from the core's return keeps the readies low and loses no packet, first pulse %0d core cycles later in the joint clock period",
+                          shift));
+    period = joint_period();
+    clean_slate();
+    wait_core(10);
+    @(negedge core_clk);
+    wait_core(shift);
+    @(negedge core_clk);
+    anchor = $realtime;
+    ready_violations = 0;
+    core_pin_fall();
+    wait_pin_time(anchor + FIRST_PULSE_NS);
+    core_rst_n = 1;
+    wait_core_back(2000.0, back);
+    back -= anchor;
+    finish_core_reset();
+    $display("qarb_tb: %0t ns: core back %0.3f ns after a single pulse, cases every %0.3f ns", $realtime, back, period);
+
+    lost_count = 0;
+    for (int k = -35; k <= 10; k++) begin
+      double_core_reset(anchor, period, back + (2 * k - 1) * core_period / 10.0, lost);
+      if (lost || trace)
+        $display("qarb_tb: %0t ns: second fall at %0d fifths of a core cycle from the return: packet %s",
+                 $realtime, k, lost ? "lost" : "sent");
+      lost_count += lost;
+    end
+    $display("qarb_tb: %0t ns: %0d of 46 offsets lost the packet", $realtime, lost_count);
+    end_check();
+  endtask
+
+  // Generation read from a status packet, judged here and not by the model
+  task automatic read_generation(int qid, output int generation);
+    realtime deadline;
+    bit [2:0] index;
+    beat_t beat;
+    bit found;
+    index = model.list(port_of(qid), SOURCE_STREAM);
+    generation = -1;
+    send_status(qid);
+    deadline = $realtime + 2000.0;
+    while (stim.command_items.size() != 0 && $realtime < deadline)
+      @(negedge fabric_clk);
+
+    // Unmask the model's generation before the beat can leave
+    found = 0;
+    foreach (model.oob[index].items[i])
+      if (model.oob[index].items[i].beat.kind == KIND_STATUS && model.oob[index].items[i].beat.qid == qid) begin
+        model.oob[index].items[i].mask[198 +: 3] = '0;
+        found = 1;
+      end
+    if (!found) begin
+      fail($sformatf("status request for queue %0d not taken", qid));
+      return;
+    end
+    while (generation < 0 && $realtime < deadline) begin
+      @(posedge core_clk);
+      if (port_transfer(port_of(qid), beat) && beat.kind == KIND_STATUS && beat.qid == qid)
+        generation = beat.data[198 +: 3];
+    end
+    if (generation < 0)
+      fail($sformatf("no status beat for queue %0d within 2000 ns", qid));
+    else
+      model.generation = generation;
+    drain("status read");
+  endtask
+
+  // A token of the old generation and one of the new for an idle slot
+  task automatic tokens_after_generation(int qid, int old_generation);
+    logic [15:0] token;
+    token = '0;
+    token[12:8] = qid[4:0];
+    token[7:5] = old_generation[2:0];
+    token_extra.push_back(token);
+    token[7:5] = model.generation[2:0];
+    token_extra.push_back(token);
+    settle_tokens(2000.0);
+    drain("tokens after the reset");
+  endtask
+
+  // Core reset that meets the end of a fabric reset
+  // The fabric reset is 16 fabric cycles (20 ns), and core_rst_n falls at
+  // offset ns from the rise of fabric_rst_n, low for 3.7 ns. A shift in core
+  // cycles before the fabric reset moves the core clock against its edges.
+  localparam int OVERLAP_FABRIC_CYCLES = 16;
+  localparam real OVERLAP_PULSE_NS = 3.7;
+
+  // Fabric edge after which cmd_ready is high, or -1
+  task automatic wait_ready_rise(realtime limit, output realtime rise);
+    realtime deadline;
+    deadline = $realtime + limit;
+    rise = -1;
+    while ((core_reset_phase != 0 || fabric_reset_phase != 0) && $realtime < deadline) begin
+      @(negedge fabric_clk);
+      if (rise < 0 && cmd_ready === 1'b1)
+        rise = fabric_edge_time;
+    end
+    if (core_reset_phase != 0 || fabric_reset_phase != 0)
+      fail($sformatf("block not back from reset in %0.1f ns", limit));
+  endtask
+
+  // Drop fabric_rst_n at the next fabric edge and return its rise time
+  task automatic fabric_pulse_start(output realtime rise);
+    @(negedge fabric_clk);
+    fabric_reset_request = 1;
+    @(posedge fabric_clk);
+    rise = $realtime + OVERLAP_FABRIC_CYCLES * fabric_period;
+  endtask
+
+  task automatic fabric_pulse_end();
+    repeat (OVERLAP_FABRIC_CYCLES) @(posedge fabric_clk);
+    fabric_rst_n <= 1;
+    fabric_reset_phase = 2;
+  endtask
+
+  task automatic core_reset_at_fabric_release(int resets, realtime offset, int shift, bit tokens,
+                                              output int old_generation, output int new_generation);
+    realtime rise;
+    realtime ready_rise;
+    int qid;
+    qid = 2 + (resets + shift + int'(offset * 10.0) + 100) % (NUM_QUEUES - 2);
+    clean_slate();
+    for (int i = 0; i < resets; i++) begin
+      start_core_reset(4);
+      finish_core_reset();
+    end
+    read_generation(qid, old_generation);
+    if (old_generation != resets)
+      fail($sformatf("generation %0d after %0d core resets alone", old_generation, resets));
+
+    // Fabric reset, and the core pulse against its release
+    wait_core(shift);
+    fabric_pulse_start(rise);
+    fork
+      fabric_pulse_end();
+      begin
+        wait_pin_time(rise + offset);
+        core_pin_fall();
+        wait_pin_time(latest_core_fall + OVERLAP_PULSE_NS);
+        core_rst_n = 1;
+      end
+    join
+    wait_ready_rise(5000.0, ready_rise);
+    read_generation(qid, new_generation);
+    if (tokens)
+      tokens_after_generation(qid, old_generation);
+    if (trace)
+      $display("qarb_tb: %0t ns: core_rst_n fell %0.3f ns from the rise of fabric_rst_n, cmd_ready first high %0.3f ns after it: generation %0d, then %0d",
+               $realtime, latest_core_fall - rise, ready_rise - rise, old_generation, new_generation);
+  endtask
+
+  task automatic run_reset_overlap();
+    int old_generation;
+    int new_generation;
+    int wrong;
+    realtime rise;
+    realtime ready_rise;
+    realtime release_delay;
+    realtime latest_zero;
+    realtime earliest_next;
+
+    second_reset_sweep(0);
+    second_reset_sweep(2);
+
+    // Time the readies after a fabric reset alone
+    clean_slate();
+    fabric_pulse_start(rise);
+    fabric_pulse_end();
+    wait_ready_rise(5000.0, ready_rise);
+    release_delay = ready_rise - rise;
+    $display("qarb_tb: %0t ns: cmd_ready rises %0.3f ns after fabric_rst_n in a 20 ns fabric reset alone", $realtime, release_delay);
+
+    // Stated case from generations 2 and 1, at five clock phases
+    for (int resets = 2; resets >= 1; resets--) begin
+      begin_check($sformatf("a core reset falling 1 ns before the rise of a 20 ns fabric reset clears generation %0d to 0 at five clock phases, and old tokens are stale",
+                            resets));
+      wrong = 0;
+      for (int shift = 0; shift < 5; shift++) begin
+        core_reset_at_fabric_release(resets, -1.0, shift, 1, old_generation, new_generation);
+        $display("qarb_tb: %0t ns: generation %0d, then %0d", $realtime, old_generation, new_generation);
+        if (new_generation != 0) begin
+          wrong++;
+          fail($sformatf("generation %0d after the reset, 0 expected", new_generation));
+        end
+      end
+      end_check(wrong == 0, $sformatf("%0d of 5 cases did not clear the generation", wrong));
+    end
+
+    // Sweep the fall across the release, twice at different clock phases
+    begin_check("a core reset falling 6 ns before to 8 ns after the rise of fabric_rst_n leaves the generation at 0 or one more");
+    wrong = 0;
+    latest_zero = -100;
+    earliest_next = 100;
+    for (int pass = 0; pass < 2; pass++)
+      for (int step = -60; step <= 80; step++) begin
+        realtime offset;
+        offset = step / 10.0 + pass * 0.05;
+        core_reset_at_fabric_release(2, offset, pass, 0, old_generation, new_generation);
+        if (new_generation == 0) begin
+          if (offset > latest_zero)
+            latest_zero = offset;
+        end else if (new_generation == (old_generation + 1) % 8) begin
+          if (offset < earliest_next)
+            earliest_next = offset;
+        end else begin
+          wrong++;
+          fail($sformatf("core_rst_n fell %0.2f ns from the rise of fabric_rst_n: generation %0d, then %0d",
+                         offset, old_generation, new_generation));
+        end
+        if (step % 20 == 0)
+          $display("qarb_tb: %0t ns: pass %0d at %0.2f ns, %0d wrong so far", $realtime, pass, offset, wrong);
+      end
+    $display("qarb_tb: %0t ns: one more from a fall at %0.2f ns on and 0 up to a fall at %0.2f ns, from the rise of fabric_rst_n",
+             $realtime, earliest_next, latest_zero);
+    $display("qarb_tb: %0t ns: one more from a fall at %0.2f ns on and 0 up to a fall at %0.2f ns, from the rise of cmd_ready after a fabric reset alone",
+             $realtime, earliest_next - release_delay, latest_zero - release_delay);
+    end_check(wrong == 0, $sformatf("%0d falls gave a generation other than 0 or one more", wrong));
+  endtask
