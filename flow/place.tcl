@@ -28,6 +28,14 @@ source flow/padding.tcl
 # has the stitch stage's tree.
 buffer_ports -inputs -outputs
 
+# Keep the port nets as buffered
+# Setup and hold repair rebuffered some command inputs of qarb16, so that cmd_data bits met logic beside their port
+# buffer. The net between each functional port and its buffer is not touched again. Clock and scan ports are left
+# free, because the tree and the chain stitching connect to them later.
+set port_nets [get_nets -of_objects [get_ports -quiet {cmd_* doorbell_* retire_* gfx_* cmp_* core_rst_n fabric_rst_n}]]
+set_dont_touch $port_nets
+puts "place: [llength $port_nets] port nets kept as buffered"
+
 # Repair design rules
 estimate_parasitics -placement
 repair_design_rules
