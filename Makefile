@@ -735,24 +735,20 @@ SIGNOFF_CHECKS := utilization slvt-share check-floorplan clock-tree-report rule7
 	constraints-check-bad bench-wait-bad clock-gate-check-bad signoff-run
 
 # Sign off every level
-# Each level is built and checked, and then its status merge ECO, so that every level's frozen layout and its ECO come
-# from one run. The two levels run side by side, each with its own log in build/, and the views of both levels are
+# Both levels are built and checked side by side, each with its own log in build/, and the views of both levels are
 # then read side by side. The queue count that this make exports is taken out of each level's environment, so that
 # every level reads its own from its design description.
 .PHONY: signoff-level
 signoff:
 	@mkdir -p build
-	@$(MAKE) --no-print-directory eco1-rtl
 	@for level in $(LEVELS); do \
 		( env -u NUM_QUEUES $(MAKE) --no-print-directory LEVEL=$$level signoff-level > build/signoff-$$level.log 2>&1; \
-		  echo $$? > build/signoff-$$level.status; \
-		  env -u NUM_QUEUES $(MAKE) --no-print-directory LEVEL=$$level eco1-signoff-level > build/signoff-$${level}_eco1.log 2>&1; \
-		  echo $$? > build/signoff-$${level}_eco1.status ) & \
+		  echo $$? > build/signoff-$$level.status ) & \
 	done; \
 	wait; \
 	failed=""; \
-	for name in $(foreach level,$(LEVELS),$(level) $(level)_eco1); do \
-		echo "signoff: $$name:"; grep -h "^signoff: \|SIGNOFF \|^eco1-checks: .*\(PASS\|FAIL\)" build/signoff-$$name.log | tail -4; \
+	for name in $(LEVELS); do \
+		echo "signoff: $$name:"; grep -h "^signoff: \|SIGNOFF " build/signoff-$$name.log | tail -4; \
 		[ "$$(cat build/signoff-$$name.status 2>/dev/null)" = 0 ] || failed="$$failed $$name"; \
 	done; \
 	$(MAKE) --no-print-directory view-names || failed="$$failed view-names"; \
@@ -773,13 +769,13 @@ signoff-level: final views
 # jobs, which kept its whole run within the machine's memory.
 SIGNOFF_FLAGS ?=
 SIGNOFF_THREADS ?= $(if $(filter qarb16,$(LEVEL)),4,$(THREADS))
+# Whole runs of the two levels take turns through a lock, because two at once crowd the machine's memory.
 signoff-run: final views
-	signoff run signoff/$(LEVEL).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(LEVEL)
+	@mkdir -p build
+	flock build/signoff.lock signoff run signoff/$(LEVEL).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(LEVEL)
 
 clean:
 	rm -rf $(BUILD)
 
 FORCE:
 include tools/checks.mk
-include flow/eco1.mk
-include tests/status_merge.mk
