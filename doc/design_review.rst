@@ -173,7 +173,7 @@ The plan of ailanthus-qarb was reviewed against the requirements before design w
      - CI cannot start the ECO from the release's database and stay within its time aim.
      - high
      - CI takes each level's ECO from the final database of the level's own flow in the same run, through the edit, its proof and placement, and names that database in the log (``eco1-edit: qarb_eco1 starts from build/flow/final/qarb.odb``). The first landing with the ECO stage, with the held route at both levels, took CI 3,606 s, well past 30 minutes, so ``qarb16``'s ECO route now runs in ``make signoff`` only, and CI runs the held route at ``qarb`` and ``--early`` on ``qarb16``'s placed ECO database.
-     - CI's time in its log: 3,606 s at the first landing with the ECO stage, and 1,554 s, 1,672 s, 1,688 s, 1,507 s, 1,449 s and 1,470 s at the landings of commits ``ad8135e``, ``217accd``, ``c2824ce``, ``9fc94a8``, ``14fca38`` and ``3c751c3``, after the move (run record Release 1.4, section CI).
+     - CI's time in its log: 3,606 s at the first landing with the ECO stage, and 1,554 s, 1,672 s, 1,688 s, 1,507 s, 1,449 s and 1,470 s at the landings of commits ``ad8135e``, ``217accd``, ``c2824ce``, ``9fc94a8``, ``14fca38`` and ``3c751c3``, after the move (run record Release 1.4, section CI). From release 1.5 the ECO is no longer part of CI.
    * - DR-33
      - The ECO's own goals need figures that no run had.
      - low
@@ -182,7 +182,7 @@ The plan of ailanthus-qarb was reviewed against the requirements before design w
    * - DR-34
      - The statement that nothing changes at the ports is wrong for the function, since a consumer now sees one status packet where the frozen design sent two.
      - low
-     - The integration notes say that no port, pin, outline or port budget changes, and give the merge rule as seen at the ports (ailanthus-qarb integration notes, section Release 1.4, and ailanthus-qarb interface, section Status requests).
+     - The integration notes say that no port, pin, outline or port budget changes, and give the merge rule as seen at the ports (integration notes of release 1.4, commit ``c129aa5``). From release 1.5 the RTL carries the merge, and its rule stands in the specification (section Status packet) and the interface description (section Status requests).
      - The integration notes read against the interface description at the release.
 
 Suspected, not shown

@@ -3,12 +3,12 @@ ailanthus-qarb integration notes
 
 ``qarb`` is a hard block of 252.936 x 159.840 um on ASAP7 that you place once in the GPU's front end, between command fetch and its two consumers. It takes the command and doorbell streams on ``fabric_clk`` at its west edge, returns retire tokens on ``core_clk`` at its south edge, and drives the graphics and compute ports on ``core_clk`` at its east edge. Signals use M1 to M7, and the block's supplies enter on M9. This guide gives what you need to place, power, clock, reset, time and test it. The port list and the behaviour at the ports are in the interface description (ailanthus-qarb interface), and the formats in the specification (ailanthus-qarb specification, section Packets).
 
-Unless a section names another run, the figures here come from the whole sign-off run and the project's own checks on the layout of release 1.2, which signs off both blocks (run record Release 1.2). Release 1.3 renews only the testbench and builds byte-identical layouts, but a new check of its testbench fails on the frozen RTL: two status requests for the first queue requested on a busy port can give two status packets where the interface description promises one (run record Release 1.3). Release 1.4 corrects the status unit by a functional ECO, and its views are the ones to take (section Release 1.4).
+Unless a section names another run, the figures here come from the whole sign-off run and the project's own checks on the layout of release 1.2, which signs off both blocks (run record Release 1.2).
 
 Levels
 ------
 
-The same RTL and flow build two blocks. ``qarb`` is the block of the desktop GPU, with 8 queues and 16 SRAMs, and is the one signed off. ``qarb16`` is its derivative at 16 queues (two graphics and fourteen compute) with 24 SRAMs. It has the same ports, pin edges, clocks, budgets and rules, and is signed off in release 1.2 beside ``qarb``. In release 1.4, ``qarb``'s ECO database is signed off and ``qarb16``'s is open on one check of the sign-off tool (section Release 1.4). Its own figures are in section The derivative qarb16.
+The same RTL and flow build two blocks. ``qarb`` is the block of the desktop GPU, with 8 queues and 16 SRAMs, and is the one signed off. ``qarb16`` is its derivative at 16 queues (two graphics and fourteen compute) with 24 SRAMs. It has the same ports, pin edges, clocks, budgets and rules, and is signed off in release 1.2 beside ``qarb``. Its own figures are in section The derivative qarb16.
 
 ==========  ======  ======  ========================  ==============================================
 Level       Queues  SRAMs   Die (um)                  Views
@@ -34,8 +34,9 @@ Layout                 ``qarb.gds``                 ``make views``    all       
                                                                                               release record
 LEF abstract           ``views/qarb.lef``           ``make views``    all                     yes
 Timing model, slow     ``views/qarb_slow.lib``      ``make views``    SS, 0.63 V, 100 C,      yes
-                                                                      max RC, mode func
-Timing model, fast     ``views/qarb_fast.lib``      ``make views``    FF, min RC, mode func   yes
+                                                                      nominal RC, mode func
+Timing model, fast     ``views/qarb_fast.lib``      ``make views``    FF, nominal RC, mode    yes
+                                                                      func
 Netlist                ``qarb.v``                   ``make views``    all                     no, hash in the
                                                                                               release record
 Parasitics             ``qarb.spef``                ``make views``    one extraction for      no, hash in the
@@ -46,12 +47,7 @@ Constraints, shift     ``qarb_shift.sdc``           ``make views``    shift     
 
 The built views are written to ``build/flow/views``. ``make committed-views`` copies the LEF and the two timing models into ``views/``. Each timing model was written in a session that had only its own corner loaded, from constraints without port driving cells, so the fast model carries the fast clock-to-output. The SDC of each mode is written flat by the timer and reads on its own, with no sourced file and no path of the build machine (run record Hand-off views).
 
-Release 1.4
------------
-
-Take release 1.4's views, which are written from each level's ECO database, the routed layout with the status unit corrected. No port, pin, pin order, outline or port budget changes: the ECO's LEF abstract equals release 1.2's byte for byte (``views/qarb.lef``, ``views/qarb16.lef``, compared by ``make eco1-committed-views`` at commit ``4adf6e9``, and held equal to the views built in release 1.4's release run by its sign-off), and the timing models to take are ``views/qarb_eco1_slow.lib`` and ``views/qarb_eco1_fast.lib`` (``qarb16_eco1`` for the derivative). The ECO's GDS, netlist and parasitics are ``build/qarb_eco1/final/qarb.gds``, ``qarb.v`` and ``qarb.spef`` (``build/qarb16_eco1/final`` for the derivative), whose MD5s are in the run record Release 1.4. Release 1.4 signs off ``qarb``'s ECO database (``qarb_eco1``, SIGNOFF PASS in release mode). ``qarb16``'s ECO database passed every group of its release run but the sign-off's equivalence check, which left four registers of the rename unit undecided between two syntheses and stands open as a limit of that check; the project's own equivalence proofs of that database passed (run record Release 1.4). In the ECO databases, setup slack is +35.8 ps at ``qarb`` and +25.2 ps at ``qarb16`` (release 1.2: +36.0 and +32.3 ps), and hold, clock insertion, skew and IR drop are as in release 1.2 to within 0.1 ps and 0.01%; the figures of the sections below, from release 1.2, still hold for them unless that record says otherwise.
-
-What changes at the ports is the merge rule for status requests. A request of a queue joins that queue's status packet for as long as the packet waits in the block, and starts a new packet once the packet has left for the port. The frozen design of releases 1.0 to 1.3 could send two packets where the rule gives one, most visibly for two requests of a queue made while another queue owns the port mid-draw or mid-dispatch, which now give one status beat. The rule as seen at the ports, with its edge counts, is in the interface description (ailanthus-qarb interface, section Status requests).
+Both timing models, and the sign-off timing, read the one extraction that the layout flow makes with nominal RC from the kit's only rules file. Neither model carries an RC corner, so add your own RC margin at the chip, in particular where you take hold from the fast model. The ``views/*_eco1_*.lib`` models in the tree describe the layouts of release 1.4 and are not built by make (run record Release 1.4).
 
 Outline and pins
 ----------------
@@ -162,22 +158,22 @@ Case                   What you must do
 =====================  ==================================================================
 Power-up               Hold both resets low together for at least four cycles of the
                        slower clock (5 ns) with both clocks running
-Core reset alone       Nothing at the command side, except that command fetch numbers every
-                       queue's ring positions from 0 afterwards. The block finishes the
-                       packet that was being received by dropping its remaining words
+Core reset alone       Command fetch starts its new stream only once ``cmd_ready`` is high
+                       late enough after the last fall of ``core_rst_n``, and numbers
+                       every queue's ring positions from 0. The block discards the words
+                       and doorbells taken after the fall and drops the rest of a packet
+                       that was being received
+Core reset that        The shader engines drop every token that they hold and return none
+overlaps a fabric      issued before the reset
+reset
+Every core reset       The shader engines return no token issued eight or more core
+                       resets back
 Fabric reset alone     Command fetch, reset with the fabric domain, must offer nothing while
                        ``fabric_rst_n`` is low
 Functional mode        Hold ``scan_en`` at 0
 =====================  ==================================================================
 
-A core reset alone is a handshake with the fabric side. At the ports you see this:
-
-1. Within four core cycles of ``core_rst_n`` falling, ``retire_ready``, ``gfx_valid`` and ``cmp_valid`` fall.
-2. Within three fabric cycles after that, ``cmd_ready`` and ``doorbell_ready`` fall.
-3. The core logic stays in reset while ``core_rst_n`` is low, until the ingress FIFOs are empty, and for at least four core cycles. Every ring, context slot and configuration register is cleared, and the generation carried in retire tokens counts up.
-4. After the core leaves reset, ``retire_ready`` rises and the output ports may send again. ``cmd_ready`` and ``doorbell_ready`` rise once the fabric side has seen the release.
-
-A fabric reset alone drops ``cmd_ready`` and ``doorbell_ready`` within three fabric cycles, while the core side keeps sending every complete packet and doorbell that it had accepted. A packet that was only partly accepted is discarded, and a queue whose draw or dispatch was cut short sends one error beat (code 9) with the boundary flag, which frees its port. ``cmd_ready`` rises one fabric cycle after the block leaves reset. The exact cycle counts are in the specification (ailanthus-qarb specification, section Clocks, resets and modes).
+What each reset does at the ports, when the resets count as overlapping and how late the new stream may start are given in the interface description (ailanthus-qarb interface, section Resets), and the cycle counts inside the block in the specification (ailanthus-qarb specification, section Clocks, resets and modes).
 
 Port budgets
 ------------

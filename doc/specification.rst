@@ -72,6 +72,8 @@ status request     0                one status packet on the queue's port, or me
 reserved (5 to 7)  0                dropped and reported
 =================  ===============  =======================================================
 
+A header whose queue is ``NUM_QUEUES`` or more is one word, whatever its type and length field, so the words that follow it are taken as headers.
+
 Only command and context load packets, the ring packets, take part in draws and dispatches. The boundary flag of the other types is ignored, and they may arrive for any queue at any time.
 
 No-interleaving rule
@@ -92,6 +94,8 @@ Bits      Field      Meaning
 ========  =========  ====================================================
 
 A ring position is the pair (wrap, row) and counts 0 to 239 as ``wrap * 120 + row``. Two positions with the same row and different wrap bits mark a full ring, equal positions an empty one. A doorbell with a row of 120 or more is dropped and reported (code 6). Command fetch numbers each queue's positions from 0 after any reset of the block (see Resets), and the block adds that queue's doorbell base to every doorbell. A packet becomes eligible for scheduling once all its words are written and the queue's doorbell position has passed its last word, so a doorbell that arrives ahead of its commands waits for them.
+
+The queue compares its doorbell pointer with the position of the packet at its head, modulo 240, so a doorbell is read correctly only while it lies less than 240 positions past that packet. Counting from the first word of that packet, up to 137 words of the queue can have been sent: 120 in the ring, 8 in the head buffer or on their way to it from the state bank, 8 in the command FIFO and 1 held by decode. Words on the ring write bus are already counted in the ring, because decode judges room by its own copy of the write pointer. A doorbell may therefore lie at most 239 - 137 = 102 positions past the position just after the last word sent to its queue, and a doorbell behind the previous one would be read as far ahead. These limits are stated for command fetch in the interface description (ailanthus-qarb interface, section Normal operation).
 
 Retire token
 ------------
@@ -148,7 +152,7 @@ Word    Bits    Field
 3       8:6     generation
 ======  ======  ====================================================
 
-Each pointer field holds a position as the doorbell word does, the row in its low seven bits and the wrap bit above them. All other bits are zero.
+Each pointer field holds a position as the doorbell word does, the row in its low seven bits and the wrap bit above them. All other bits are zero. The read pointer passes a word when its refill from the state bank starts, and the head-buffer count takes the word two cycles later, so the read pointer less the count can lie up to two positions past the start of the packet at the head. Words dropped while the queue is disabled are counted one at a time as decode drops them, and the words of a dropped packet that a fabric reset cuts short stay counted.
 
 Decode hands a status request to the status unit in the core cycle after the one in which it takes the header word, the request cycle, and the queue's request bit is set at the end of that cycle. In any cycle in which no error packet waits for the port and the port's packet register is empty or its packet is being taken, the status unit picks the lowest-numbered queue of the port whose bit is set. The fields are sampled in the pick cycle, the packet is formed in the register at its end, and the bit is cleared. The port arbiter grants the packet while no draw or dispatch is open on the port, at the earliest in the cycle after the pick. The final crossbar stage takes it two cycles after the grant at the earliest, later while that stage is busy. The beat is on the port's valid two cycles after it is taken, or later while beats ahead of it wait in the output port. Counting the cycle in which decode takes the header as cycle 0, the request cycle is cycle 1, and at the earliest the pick is in cycle 2, the grant in cycle 3, the take by the final stage in cycle 5 and the beat on valid from cycle 7.
 
@@ -159,16 +163,14 @@ Queue's status in the request cycle             Request
 ==============================================  ==========================================================
 Request bit set, queue not picked               Merged. The bit stays set
 Queue picked                                    Merged, since the fields are sampled in this cycle
-Packet in the register, not granted             Merged. The fields keep the values of the pick
-Packet granted, not taken in this cycle         Merged. The fields keep the values of the pick
+Status packet in the register, not granted      Merged. The fields keep the values of the pick
+Status packet granted, not taken in this cycle  Merged. The fields keep the values of the pick
 Packet taken in this cycle                      A new packet. The bit is set, and the queue can be
                                                 picked from the next cycle
 No bit set and no packet in the register        A new packet
 ==============================================  ==========================================================
 
 A queue never has its bit set while its packet is in the register, so at most one status packet of a queue waits at a time, and each packet answers a run of consecutive requests of its queue.
-
-Releases 1.0 to 1.3 have a known fault in this rule. Their status unit merges a request only while the queue's bit is set and the queue is not being picked, so a request in the pick cycle or while the register holds the queue's packet sets the bit again, and the queue sends a second packet after the first is taken. The fault shows on the first queue requested on a port while another queue owns the port mid-draw or mid-dispatch.
 
 Error packet
 ------------
@@ -188,7 +190,7 @@ Code   Name                           Raised when
 9      abort                          a fabric reset cut a draw or dispatch short
 =====  =============================  ======================================================
 
-Error packets go to the port of the queue that they name, and a queue number out of range goes to the compute port. Token errors always go to the compute port, whichever queue the token names, and carry the token's queue field as their queue. Each port holds up to four error packets waiting, and sends them ahead of status packets. An error that finds the list full is dropped but still counted in the queue's status. Word 1 of an error beat for code 8 or 9 is the ring word as stored, and an unmapped load's ring word has bits 21:16 zero.
+Error packets go to the port of the queue that they name, and a queue number out of range goes to the compute port. Token errors always go to the compute port, whichever queue the token names, and carry the token's queue field as their queue. Each port holds up to four error packets, the one in its packet register included, and forms them into that register ahead of status packets. An error that finds the port full is dropped but still counted in the queue's status. Word 1 of an error beat for code 8 or 9 is the ring word as stored. An unmapped load's ring word has bits 21:16 zero, and an abort word holds the queue in bits 4:0, the value 5 in bits 7:5, the boundary flag in bit 10 and zeros elsewhere.
 
 Units and pipeline
 ==================
@@ -239,12 +241,12 @@ Rows 0 to 119 of the state bank hold the ring. Rows 120 to 127 are kept for save
 
 The head buffer is refilled from the queue's own read port, so refills never contend between queues. The read data is registered next to the macro, so a refill takes two cycles. When the ring is empty and the head buffer has room, a new word is written straight into the head buffer as well as its row, and R moves past it. No row is read in the cycle in which it is written, because only rows between R and W are read.
 
-A packet at the head of the head buffer is eligible when all its words are in the head buffer and the doorbell pointer has passed its last word. Each queue presents its eligibility, its head packet's boundary flag, type and slot beside its arbiter, from registers that already describe the next packet in the cycle after a grant. A queue's clock gate is open while its ring, head buffer or pointers can change.
+A packet at the head of the head buffer is eligible when all its words are in the head buffer and the doorbell pointer has passed its last word. Each queue presents its eligibility, its head packet's boundary flag, type and slot beside its arbiter, from registers that already describe the next packet in the cycle after a grant. A queue's clock gate is open in every cycle in which the write bus writes, rolls back or rings that queue, a rebase is made, its head packet is eligible, a refill is possible (the ring holds words and the head buffer has room) or a refill is in flight. The refill term lets a packet whose last word is written after the head buffer has drained be read at once and become eligible.
 
 Scheduler
 ---------
 
-Each port arbiter picks at most one packet a cycle for its port, in a one-cycle loop: eligibility, priority and age compare, grant, head-pointer update. The arbiter keeps its port for the owning queue until that queue sends a packet with the boundary flag. At a boundary, the arbiter gives the port to the eligible queue of the highest priority, and among equals to the oldest. The owning queue keeps the port past a boundary only while it has an eligible packet, its time slice has not run out and no eligible queue has a higher priority. The slice counter starts when a queue takes the port from another. A time slice of 0 never keeps the port past a boundary against an eligible queue of equal priority. Age is an age matrix in which a queue becomes the youngest when it is granted. After a reset no queue owns a port, and lower-numbered queues count as older. The slice counter is loaded when a queue takes the port from another and counts down every core cycle. Status and error packets waiting for a port are sent at a boundary ahead of any queue, error packets first.
+Each port arbiter picks at most one packet a cycle for its port, in a one-cycle loop: eligibility, priority and age compare, grant, head-pointer update. The arbiter keeps its port for the owning queue until that queue sends a packet with the boundary flag. At a boundary, the arbiter gives the port to the eligible queue of the highest priority, and among equals to the oldest. The owning queue keeps the port past a boundary only while it has an eligible packet, its time slice has not run out and no eligible queue has a higher priority. A time slice of 0 never keeps the port past a boundary against an eligible queue of equal priority. Age is an age matrix in which a queue becomes the youngest when it is granted. After a reset no queue owns a port, and lower-numbered queues count as older. The slice counter is loaded from the queue's slice register when the queue takes the port from another, and counts down every core cycle. At a boundary, the status or error packet in the port's packet register is granted ahead of any queue. The status unit forms the next packet only after that one is taken, so further status and error packets go at later boundaries.
 
 Rename and context slots
 ------------------------
@@ -253,7 +255,9 @@ The rename unit maps each (queue, context) pair to one of 32 physical slots. Eac
 
 A context write takes a free slot at its header and fills it through a 1,024-bit assembly register, one wide write for every 16 payload words. After its last word, the pair is mapped to the new slot and the old slot's mapped bit is cleared. A write finds no slot when no slot is free, or when the pair is unmapped and only one slot is free, so that a rewrite of a mapped pair always finds one unless releases still wait for tokens. Such a write is dropped with error code 3, its payload is discarded, and its pair's mapping is cleared, so that a later load of the pair gets an error beat rather than old state.
 
-Decode resolves the slot of every context load in stream order and stores it in the load's ring word (bits 20:16, with bit 21 set when the pair was mapped). It also adds one to that slot's count. A load with the last-use flag clears its pair's mapping and the slot's mapped bit once it is resolved, so that the slot returns when its last token does. A retire token takes one from its slot's count. A token of another generation is dropped with code 5, and otherwise a token whose slot count is zero is dropped with code 4. The count is 8 bits, so at most 255 loads of one slot may wait for their tokens. A context load waits in decode while a context write is unfinished, and a context write's header waits until the previous write is done. The generation is 3 bits, counts up at the end of every core reset alone, and is cleared while both domains are in reset, so a core reset that overlaps a fabric reset leaves it at 0.
+Decode resolves the slot of every context load in stream order and stores it in the load's ring word (bits 20:16, with bit 21 set when the pair was mapped). It also adds one to that slot's count. A load with the last-use flag clears its pair's mapping and the slot's mapped bit once it is resolved, so that the slot returns when its last token does. A retire token takes one from its slot's count. A token of another generation is dropped with code 5, and otherwise a token whose slot count is zero is dropped with code 4. The count is 8 bits, so at most 255 loads of one slot may wait for their tokens. A context load waits in decode while a context write is unfinished, and a context write's header waits until the previous write is done. The generation is 3 bits. It is cleared one cycle after every core cycle in which the core logic is in reset and the core sees the fabric side in reset, through the third stage of its synchronizer. It counts up by one at the end of every core reset during which no such clear took place. A core reset that overlaps a fabric reset therefore leaves it at 0, whichever domain comes back first.
+
+A token issued before a core reset carries the generation of that time. After a reset that overlapped a fabric reset, a token issued when the generation was 0 carries the new generation, and so does a token issued eight core resets back. The block cannot tell such a token from one of the new epoch. Returned, it retires a load of the new epoch, and the slot can be rewritten while that load is still streaming. The shader engines must therefore never return these tokens (ailanthus-qarb interface, section Resets).
 
 Context store
 -------------
@@ -295,11 +299,11 @@ Core reset alone
 
 The core reset is a handshake with the fabric writer, so that no word enters the FIFOs while the core logic is in reset and no short reset is missed.
 
-1. ``core_rst_n`` is sampled by a two-stage synchronizer. In the next cycle the core holds its ports: ``retire_ready``, ``gfx_valid`` and ``cmp_valid`` fall, and a stop request is sent to the fabric side.
-2. The fabric side sees the request after its two-stage synchronizer and drops ``cmd_ready`` and ``doorbell_ready`` at the next fabric edge, so within three fabric cycles. It freezes its write pointers and, one fabric cycle later, returns an acknowledgement.
+1. ``core_rst_n`` is sampled by a two-stage synchronizer. In the next cycle the core raises its port hold, which drops ``gfx_valid`` and ``cmp_valid`` at once and ``retire_ready`` one cycle later, and a stop request is sent to the fabric side.
+2. The fabric side sees the stop request and the port hold, each through a two-stage synchronizer, and drops ``cmd_ready`` and ``doorbell_ready`` at the next fabric edge, so within three fabric cycles. It freezes its write pointers and, one fabric cycle later, returns an acknowledgement.
 3. The core sees the acknowledgement after two core cycles and resets its logic: all queues, the scheduler, the rename table, the context store's control, status and the output ports. A context load in progress ends without its last beat. The FIFO readers drain and discard every word in the FIFOs, one Gray step a cycle.
-4. The core logic stays in reset while ``core_rst_n`` is low, until the FIFOs are empty, and for at least four core cycles. It then leaves reset, counts the generation up, and one cycle later raises ``retire_ready`` and may send beats again.
-5. The stop request falls. After its synchronizer the fabric side raises ``cmd_ready`` and ``doorbell_ready``. If a packet was being received when the writer stopped, the fabric side accepts and drops the rest of it, following the header's length, so that decode restarts on a header.
+4. The core logic stays in reset while ``core_rst_n`` is low, until the FIFOs are empty, and for at least four core cycles after the synchronizer's output falls. A ``core_rst_n`` pulse that reaches the synchronizer's output before the core leaves reset extends the reset, and the four cycles start again. The core then leaves reset, lowers the stop request and counts the generation up. One cycle later it drops its port hold, so the output ports may send beats again, and ``retire_ready`` rises in the cycle after that. A pulse that reaches the core after it has left reset starts a new reset, and the port hold need not fall between the two.
+5. The fabric writer stays held while it sees the port hold, that is from the request of each ``core_rst_n`` pulse until the core is back from the latest one. ``cmd_ready`` and ``doorbell_ready`` rise at the third fabric edge after the core edge at which the port hold falls: two synchronizer stages and the ready register. If a packet was being received when the writer stopped, the fabric side accepts and drops the rest of it, following the header's length, so that decode restarts on a header.
 
 Every word in the FIFOs, every ring and every context slot is discarded. Command fetch is told of the reset by the GPU's reset controller and numbers every queue's ring positions from 0 again.
 

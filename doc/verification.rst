@@ -1,7 +1,7 @@
 ailanthus-qarb verification
 ===========================
 
-The block is verified at its ports by one self-checking testbench, ``qarb_tb``, written from the specification and the interface description without reference to the RTL. Every word that the testbench sends on the command, doorbell and retire ports is also given to a transaction-level reference model, which predicts every beat of both output ports. A scoreboard compares each beat that is taken with the prediction, and a set of rule checks judges what depends on arbitration timing. A run ends with ``BENCH PASS`` only when no check has failed and every predicted beat has left. For the status merge ECO of release 1.4, a directed test also drives the status unit alone (see Directed status unit test).
+The block is verified at its ports by one self-checking testbench, ``qarb_tb``, written from the specification and the interface description without reference to the RTL. Every word that the testbench sends on the command, doorbell and retire ports is also given to a transaction-level reference model, which predicts every beat of both output ports. A scoreboard compares each beat that is taken with the prediction, and a set of rule checks judges what depends on arbitration timing. A run ends with ``BENCH PASS`` only when no check has failed and every predicted beat has left.
 
 Testbench
 ---------
@@ -41,7 +41,7 @@ Status and error packets are predicted in three ordered lists for each port: tho
 
 A status request for a queue whose status packet is still waiting is merged into that packet. The model marks such a request as optional, because the earlier packet may already have left in the cycles before the request was decoded. A status beat may then stand for any run of requests of its queue, and optional requests that no beat took are forgotten at the end of each drain. Where the port is owned mid-dispatch for the whole time, the ``errors`` run counts the status beats of the queue and requires exactly one.
 
-Tokens are returned by the retire agent with random delays and in random order. Whether a token frees a slot before or after a context write takes one depends on timing, so the agent returns no token from just before a context write header until 64 core cycles after its last payload word. Tokens that are wrong on purpose (returned twice, of another generation, or for an idle slot) are sent only when the command stream is idle.
+Tokens are returned by the retire agent with random delays and in random order. The agent drops every token that it holds at each core reset and before each reset of both domains, so it returns no token issued before a reset, except the old token that the ``core_reset`` run offers on purpose after a core reset alone. Whether a token frees a slot before or after a context write takes one depends on timing, so the agent returns no token from just before a context write header until 64 core cycles after its last payload word. Tokens that are wrong on purpose (returned twice, of another generation, or for an idle slot) are sent only when the command stream is idle.
 
 What is judged by rule
 ----------------------
@@ -53,7 +53,7 @@ Where the order of beats on a port depends on arbitration timing, the scoreboard
 - Once a context load has started, a state beat is taken in every cycle in which ready is high, as long as ready has not fallen since the load's first beat.
 - At a boundary, no queue wins against a queue of higher priority that was eligible, and no queue wins against an older eligible queue of equal priority. The owner does not keep the port past its slice against an eligible queue of equal priority, never keeps it with a slice of 0, and does not give it up while it has an eligible packet and slice left.
 - A switch to a queue that was eligible takes at most two idle cycles.
-- A status or error packet that has waited is sent ahead of the next queue at a boundary.
+- At a boundary, the status or error packet in the port's packet register is sent ahead of any queue. The next one is formed only after that packet is taken and may go at a later boundary, so a port that has just sent one is not judged.
 - No packet leaves before a doorbell has covered it.
 
 A queue counts as eligible for these rules only when its head packet and the doorbell that covers it were accepted at least 30 core cycles earlier, and only decisions made after at least eight cycles of ready are judged, so that pipeline latency is never taken for a fault. The owner's claim to keep the port is judged only when it took the port with a full head buffer and has sent single words since, because the head buffer refills one word a cycle. The summary line of each run gives the number of boundary decisions that were judged.
@@ -206,6 +206,19 @@ priority          ``+test=priority``      DR-4 (owner with nothing eligible), pr
                                           queue, and a slice of 100 cycles against eligible queues of equal
                                           priority, in which each queue's first tenure must last 92 to 113
                                           beats
+doorbell_ahead    ``+test=``              A doorbell taken with the header of a late two-word packet on
+                  ``doorbell_ahead``      queue 3 directly after power-up, 8 words waiting (row 10, wrap
+                                          0). Then 120 cases on queue 3 (doorbell -3 to +2 fabric edges
+                                          from the header, payload 2 or 3 edges after it, 8 to 12 words
+                                          waiting, port owned or free) and 24 on every other queue. Every
+                                          packet must leave within 40 core cycles of the later of its last
+                                          word and the doorbell
+reset_overlap     ``+test=``              A second core reset falling at -35 to +10 fifths of a core cycle
+                  ``reset_overlap``       from the core's return from the first, at two clock phases. Then
+                                          a core reset falling 1 ns before the rise of a 20 ns fabric reset,
+                                          from generations 2 and 1 at five clock phases, followed by an old
+                                          and a new token, and that fall swept from 6 ns before to 8 ns
+                                          after the rise
 ================  ======================  ==================================================================
 
 The checks of the ``fabric_reset`` and ``fabric_abort`` runs are separated by a reset of both domains, so a fault in one case is not carried into the next. The resets of the refill sweep, 32 on queue 1 and five on each other queue, follow each other without one.
@@ -236,7 +249,7 @@ Running one run
 
 Set ``QARB_NUM_QUEUES=16`` for the derivative. The four-state simulator takes the same file list, define and plusargs (see tools/). Add ``+trace`` to print every beat taken and every packet the model completes. The watchdog ends a run with ``BENCH FAIL`` after 400 us of simulated time, or after ``+watchdog_ns=N``.
 
-All twelve runs together simulate about 114 us at 8 queues and 146 us at 16, and took about 0.7 s of Verilator time at 8 queues and 1.2 to 1.8 s at 16, depending on the machine's load (figure ``rtl_simulation_s`` of the sign-off's bench check, against its aim of 40 s). No run simulates more than 24 us. A build takes about 45 s.
+All fourteen runs together simulate about 321 us at 8 queues and 376 us at 16, and took about 4.5 s and 7.6 s of Verilator time in the sign-off's bench check, against its aim of 40 s for each run. The longest run, ``reset_overlap``, simulates 171 us, inside the 400 us watchdog. A build takes about 45 s.
 
 Bad cases of the testbench's checks
 -----------------------------------
@@ -264,56 +277,17 @@ Target                          Patch                            Expected failur
                                                                  not counted as a queue gate
 ==============================  ===============================  ==========================================================
 
-Checks that fail today
-----------------------
+Checks that fail
+----------------
 
-A check that fails is kept in its run, and is listed here and in ``tb/pending`` with the time, what was observed and the rule it breaks, until the RTL is corrected. The RTL is frozen, so a correction comes as a functional ECO on the released layout.
-
-One check fails on the frozen RTL, at both levels:
-
-- ``errors`` run, check "two status requests for every queue waiting for its busy port give one packet for each queue" (29,130.6 ns at 8 queues, 36,019.9 ns at 16 in the first runs of the check). Queues 0 and 2, the first queue requested on each port, each send two status packets for two requests made while another queue owns their port mid-draw or mid-dispatch. The specification merges a request into a status packet of the same queue that is still waiting. The status unit forms the first request of a port into its packet register at once, and a second request for that queue is then kept as a new request, which gives a second packet after the first has left. The second request is merged for every other queue.
-
-Release 1.4 corrects the status unit by a functional ECO (``eco/status_merge.patch``). A request is now merged when its queue is being picked, or when its port's packet register holds a status packet of that queue that is not taken in the request cycle. A request in the take cycle still starts a new packet (ailanthus-qarb specification, section Status packet). The frozen RTL itself is not changed, so the check still fails on it, and its rows stay in ``tb/pending`` for the frozen levels ``qarb`` and ``qarb16``.
-
-The check passes on the patched RTL. The ECO configurations ``qarb_eco1`` and ``qarb16_eco1`` sign off the patched RTL and each level's ECO layout with the locked testbench unchanged, and ``tb/pending`` has no bench row for them, so there every run must pass, on the RTL and on the synthesized and final netlists, and coverage and mutants are measured as usual. In release 1.4's release run (commit ``c129aa5``), bench, coverage, mutants and the gate-level simulation of both netlists passed in both ECO configurations, in release mode (run record Release 1.4). ``qarb16_eco1``'s one row in ``tb/pending`` is the sign-off's equivalence check, which leaves four rename registers undecided between two syntheses; that is a limit of the check, not a failing test. In CI, coverage and mutants are drawn at ``qarb_eco1`` alone, because both levels share the RTL and the testbench.
-
-On the frozen levels the sign-off measures coverage and mutants only when every run passes, so both stand open there, and the gate-level simulation of the frozen netlists fails on the ``errors`` run alone, with the same check. For release 1.3, coverage and mutants of the renewed testbench were measured instead on a copy of it in which this one check judges nothing, with its stimulus unchanged (run record Release 1.3).
-
-Directed status unit test
--------------------------
-
-``tests/status_merge_tb.sv`` drives the status unit (``qarb_status``) alone, at the queue count set by ``QARB_NUM_QUEUES``, and stands in for the crossbar with a grant-and-take model of its own. A grant goes only to a pending packet, and the take follows two cycles after the grant, the earliest at which the crossbar takes a status item. Every queue's state inputs carry values of their own, so a packet formed from the wrong queue shows in its fields, and every packet taken is compared in full with the expected one. Errors are raised through decode's error input on the graphics port (code 6) and through the token error input on the compute port (code 4).
-
-Five cases run on each of four queues: queues 1 and 0 on the graphics port, and queue 2 and the last queue (7 or 15) on the compute port. Each case is one check, which counts the status and error packets of every queue, so a run makes 20 checks. Cycles are counted from the first request or error of the case.
-
-================  =========================================================  ============================
-Case              Stimulus                                                   Packets expected
-================  =========================================================  ============================
-holding           A second request in cycle 3, while the packet picked in    One status packet
-                  cycle 1 is held and not yet granted
-picking           A second request in cycle 1, the pick cycle                One status packet
-taking            A second request in cycle 4, the cycle in which the        Two status packets
-                  packet is taken
-other queue held  A request in cycle 3 while the port holds a status         One status packet of each
-                  packet of another queue of the port                        queue
-error held        A request in cycle 3 while the port holds an error         One error packet, then one
-                  packet of the same queue                                   status packet
-================  =========================================================  ============================
-
-``make status-merge-test`` runs the test on the patched copy of the status unit that ``make eco1-rtl`` writes to ``build/eco1_rtl``, and then on the frozen one. It passes only when the patched run passes every check and the frozen run fails with a ``status_merge: FAIL`` line. At both sizes the frozen status unit fails 8 of the 20 checks, the holding and picking checks of every queue, and the patch passes all 20. The frozen run at 8 queues ends with:
-
-.. code-block:: text
-
-   status_merge: FAIL 8 of 20 checks: holding, queue 1; picking, queue 1; holding, queue 0; picking, queue 0; holding, queue 2; picking, queue 2; holding, queue 7; picking, queue 7
-
-The target runs in ``make signoff`` with each level's ECO, and in CI at each level.
+A check that fails is kept in its run and is listed in ``tb/pending`` with the time, what was observed and the rule it breaks, until the RTL is corrected. The sign-off measures coverage and mutants only when every run passes. Every run passes on the RTL at both levels.
 
 Mutants
 -------
 
 The mutant check of the sign-off command draws 30 mutants over all modules and 20 more in control logic, and needs 26 and 14 of them caught. A mutant counts only against runs that pass without it, so every run must pass before the check is made.
 
-The testbench of release 1.3 has a check that fails on the frozen RTL (see Checks that fail today), so the sign-off's coverage and mutant checks stand open on it at both levels. They were run instead, with ``signoff run --only design,bench,coverage,mutants``, on a copy of the testbench of commit ``8368f56`` in which that one check judges nothing and its stimulus is unchanged (run record Release 1.3, runs B6 and B7). Every run passed there. From release 1.4 the coverage and mutant checks run on the patched RTL in the sign-off of the ECO configurations, with the locked testbench as it stands (see Checks that fail today), and the table below keeps the figures of the frozen RTL. In release 1.4's release run, on the patched RTL, coverage reached 99.77% of lines and 99.29% of branches at both levels, and the mutant check caught 29 of 30 at ``qarb_eco1`` (survivor: the decode mutant) and 28 of 30 at ``qarb16_eco1`` (survivors: the decode and head-kind mutants), 20 of 20 in control logic at each (run record Release 1.4).
+In release 1.4's release run, coverage reached 99.77% of lines and 99.29% of branches at both levels, and the mutant check caught 29 of 30 at 8 queues (survivor: the decode mutant) and 28 of 30 at 16 queues (survivors: the decode and head-kind mutants), 20 of 20 in control logic at each (run record Release 1.4). The table gives the figures of the two releases before it.
 
 =========================  ================  ================  ================  ================
 Figure                     Release 1.2, 8    Release 1.3, 8    Release 1.2, 16   Release 1.3, 16
@@ -363,17 +337,7 @@ In mutant 22, the queue's head kind register takes 0 where the RTL gives 2, for 
 What is not checked
 -------------------
 
-The scan outputs are not checked, because they are tied low in the RTL and carry the chains in the routed netlist. The clock gate check is not made on a gate-level netlist, which holds no instance of the cell model. The release after a fabric reset is predicted to the edge only on an idle block, because with traffic the flush time is not known at the ports. The order of status packets of different queues is free. Positions that the sender counts include words dropped for a disabled queue, as the interface description states, so the doorbell pointer of such a queue runs ahead of its write pointer.
-
-These weaknesses of release 1.2's testbench are closed in release 1.3:
-
-- A disable still waiting for its boundary when a fabric reset writes an abort word is specified and modelled. It takes effect at the abort word, the ``fabric_abort`` run makes the case on graphics and compute queues, with and without the port owned and with the abort word waiting for room, and the decode branch that handles it is covered.
-- The DR-3 case of the ``errors`` run no longer waits for a packet that no doorbell covers. It checks that the packet stays while uncovered and leaves within 35 core cycles once covered, and every other wait of the testbench fails at its limit or checks a stated outcome.
-- The clock gate check holds every instance of the gate model to the same rules and counts the queue gates by their place in the hierarchy.
-- Refill cancellation at a rollback, the slice cases, merged status requests, the full error list and error codes 4, 5 and 7 run on every queue at both sizes.
-- DR-8's fabric reset is made at every fill level of the command FIFO, from the held header alone to the full FIFO behind it.
-
-Three faults of the testbench itself were found while this was done, and are closed too. The model skipped the no-interleaving rule for a dropped packet and cleared the status enable bit at the disable request, where the specification judges a dropped header like any other and shows the queue enabled until the disable takes effect. The ``fabric_reset`` case named "with the stream held" never held the stream, because every word fitted behind the stalled port, and it now holds it for 20 fabric cycles before the reset. The specification's sentence on the port of token errors had been reworded to follow the token's queue field, while the RTL, the model and the testbench send every token error to the compute port, as the earlier text stated, and the sentence is corrected.
+The scan outputs are not checked, because they are tied low in the RTL and carry the chains in the routed netlist. The clock gate check is not made on a gate-level netlist, which holds no instance of the cell model. The release after a fabric reset is predicted to the edge only on an idle block, because with traffic the flush time is not known at the ports. The order of status packets of different queues is free. Word 1 of an abort beat is not compared, because the model leaves it out.
 
 These weaknesses are known and stay open:
 
@@ -381,19 +345,19 @@ These weaknesses are known and stay open:
 - Code 3 is raised on queue 3 alone, in the ``rename`` run.
 - The fill levels of the command FIFO are set behind a header held for room, because the core drains the FIFO faster than the fabric fills it. Below a full FIFO ``cmd_ready`` stays high, so the level follows from the words offered and is not seen at the ports. The sweep runs on one queue with one ending of the words.
 - With ``fabric_rst_n`` low for 40 fabric cycles the pin alone keeps the readies low while the port stays stalled, so the 40-cycle held cases cannot show that the flush waits for room. The short resets show it.
-- Error packets leave one every three core cycles, so the new code 7 and token cases space their headers three fabric cycles apart and their tokens four core cycles apart, because the model does not predict errors dropped from a full list by timing. The specification gives no rate for error packets.
+- Error packets leave one every three core cycles, so the code 7 and token cases space their headers three fabric cycles apart and their tokens four core cycles apart, because the model does not predict errors dropped from a full list by timing. The specification gives no rate for error packets.
 - The exact word counts of the full-ring check (157 and 154), which the held-stream cases of ``fabric_reset`` also use, depend on the five beat registers between a queue and its port, so a change to that pipeline changes them.
 - A status request for a queue that owns its port while its disable waits is not made, because that packet leaves only after the queue's boundary beat and the ports do not show whether it was formed before the boundary packet was decoded.
 - In the held case of the ``fabric_abort`` run, the wait of the held packet and that of the abort word look the same at the ports, so the case does not tell them apart.
 - The checks of the ``disable`` run are separated by a reset of both domains only before its last block, so a failure there can upset the later checks of the run.
 - The gate model cannot see ``scan_en``, so it counts an edge passed with the test enable high as passed while closed. This is right only because no run raises ``scan_en``. The hierarchy count also expects the design instance to be named ``dut``.
 - In the long-slice case on every queue, the slice counter runs while the testbench stalls the port, so the first owner has used about 190 of its 255 cycles when the port is released. The case keeps little margin if its stimulus grows.
-- A design that loses beats in the new cases makes each missing beat wait out the 20 us drain limit, so such a run can take up to about 210 us, still inside the 400 us watchdog.
-
-The status merge ECO of release 1.4 leaves these open:
-
-- The reference model samples a status packet's fields when the request is accepted, while the RTL and the specification sample them at the pick. A status request followed at once by a configuration of the same queue (a disable of an idle queue, for example) therefore gives a beat whose enable bit differs from the prediction, and so does a configuration between two requests that merge before the pick. The testbench never sends that sequence, and the model is locked and was not changed.
+- A design that loses beats makes each missing beat wait out the 20 us drain limit, so such a run can take up to about 210 us, still inside the 400 us watchdog.
+- The reference model samples a status packet's fields when the request is accepted, while the RTL and the specification sample them at the pick. A status request followed at once by a configuration of the same queue (a disable of an idle queue, for example) therefore gives a beat whose enable bit differs from the prediction, and so does a configuration between two requests that merge before the pick. The testbench never sends that sequence, and the model is locked.
 - An optional status request that does produce its own packet must have its beat taken within the 24 core cycles that a drain waits before it forgets optional items. A consumer that holds ready low for long at that point could make a correct design fail.
-- The nets that the ECO's netlist edit reuses are found by random simulation of the start netlist (``flow/eco1_match.py``). At 16 queues the simulation alone once took a wrong net as the keep term of queue 14, and the equivalence proof of that edit rejected it, with no answer after 755 s and the point that differs named (run record Status merge ECO). Denser random vectors corrected the pick. Only a passing proof (``make eco1-edit-equivalence``) admits an edit.
-- At ``qarb16_eco1`` the sign-off's equivalence check of the ECO's final netlist against the patched copy's synthesized netlist has not decided four registers, ``u_rename.free_slots[1]`` to ``[4]``, in any of four whole runs, release 1.4's release run among them, so that configuration is not signed off. The project's own proofs stand in: the ECO's final netlist equals the patched copy's synthesized netlist and the patched RTL, and the edited netlist equals the patched RTL, all three proved in the release run by the project's equivalence flow, which is a different tool from the sign-off's check.
-- The directed status unit test drives the status unit alone, with its own grant-and-take model in place of the crossbar, so the crossbar's own take timing is exercised only by the locked testbench.
+- The stimulus counts the words of dropped packets in its ring positions, so after a queue has dropped words its doorbells lie that many positions past its written words. That is within the reach that the interface allows, and the model covers packets by the words written, as the block does, but a later packet of such a queue can leave before the doorbell that the stimulus meant for it.
+- The testbench tells the model that both domains were in reset when a core edge finds ``core_rst_n`` fallen, with ``retire_ready`` not yet back, while ``fabric_rst_n`` is low. Inside the window of the interface description where either outcome may occur, that test can miss an overlap that the block sees, so the ``reset_overlap`` run reads the generation back and gives it to the model. The testbench ends a core reset in the model when ``retire_ready`` rises, so two core resets with ``retire_ready`` low between them would be counted once.
+- The slice rules judge an owner against the slice in the model's configuration at the time of the decision, while the block uses the slice loaded when the queue took the port. A configuration of the owner's slice during its tenure and more than 30 core cycles before a decision would be judged against the new slice. The testbench never sends that sequence.
+- The late-packet cases of ``doorbell_ahead`` run at the nominal clock ratio with both ports always ready. Whether a late packet strands depends on the clock phase, so one case alone can pass on a design with that fault. The directed case and the sweeps together failed on such a design at core periods of 0.5, 0.909 and 1.24 ns, run by hand with ``+period_ns``.
+- The second-reset cases of ``reset_overlap`` run on an idle block at two clock phases and offer no word between the two pulses, so what becomes of a word that the readies take there is not checked.
+- In the last core cycle of the window in which a core reset may or may not overlap a fabric reset, the core logic can clear the FIFO read pointers after the fabric side has left reset, while the write pointers keep their value. That was seen on an idle block without a fault, found by reading the reset control, and is not tested with traffic.
