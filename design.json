@@ -75,9 +75,7 @@
       "+test=core_reset",
       "+test=fabric_reset",
       "+test=fabric_abort",
-      "+test=priority",
-      "+test=doorbell_ahead",
-      "+test=reset_overlap"
+      "+test=priority"
     ],
     "timescale": "1ns/1ps"
   },

@@ -206,15 +206,16 @@ priority          ``+test=priority``      DR-4 (owner with nothing eligible), pr
                                           queue, and a slice of 100 cycles against eligible queues of equal
                                           priority, in which each queue's first tenure must last 92 to 113
                                           beats
-doorbell_ahead    ``+test=``              A doorbell taken with the header of a late two-word packet on
-                  ``doorbell_ahead``      queue 3 directly after power-up, 8 words waiting (row 10, wrap
+errors, end       ``+test=errors``        After a reset of both domains, a doorbell taken with the header of
+                                          a late two-word packet on queue 3, 8 words waiting (row 10, wrap
                                           0). Then 120 cases on queue 3 (doorbell -3 to +2 fabric edges
                                           from the header, payload 2 or 3 edges after it, 8 to 12 words
                                           waiting, port owned or free) and 24 on every other queue. Every
                                           packet must leave within 40 core cycles of the later of its last
                                           word and the doorbell
-reset_overlap     ``+test=``              A second core reset falling at -35 to +10 fifths of a core cycle
-                  ``reset_overlap``       from the core's return from the first, at two clock phases. Then
+core_reset, end   ``+test=core_reset``    After a reset of both domains, a second core reset falling at -35
+                                          to +10 fifths of a core cycle from the core's return from the
+                                          first, at two clock phases. Then
                                           a core reset falling 1 ns before the rise of a 20 ns fabric reset,
                                           from generations 2 and 1 at five clock phases, followed by an old
                                           and a new token, and that fall swept from 6 ns before to 8 ns
@@ -249,7 +250,7 @@ Running one run
 
 Set ``QARB_NUM_QUEUES=16`` for the derivative. The four-state simulator takes the same file list, define and plusargs (see tools/). Add ``+trace`` to print every beat taken and every packet the model completes. The watchdog ends a run with ``BENCH FAIL`` after 400 us of simulated time, or after ``+watchdog_ns=N``.
 
-All fourteen runs together simulate about 321 us at 8 queues and 376 us at 16, and took about 4.5 s and 7.6 s of Verilator time in the sign-off's bench check, against its aim of 40 s for each run. The longest run, ``reset_overlap``, simulates 171 us, inside the 400 us watchdog. A build takes about 45 s.
+All twelve runs together simulate about 321 us at 8 queues and 376 us at 16, and took about 4.5 s and 7.6 s of Verilator time in the sign-off's bench check, against its aim of 40 s for all runs together. The longest run, ``core_reset``, simulates about 175 us, inside the 400 us watchdog. The sign-off allows twelve runs, so the late-packet cases end the ``errors`` run and the reset cases end the ``core_reset`` run, each after a reset of both domains. A build takes about 45 s.
 
 Bad cases of the testbench's checks
 -----------------------------------
@@ -356,8 +357,8 @@ These weaknesses are known and stay open:
 - The reference model samples a status packet's fields when the request is accepted, while the RTL and the specification sample them at the pick. A status request followed at once by a configuration of the same queue (a disable of an idle queue, for example) therefore gives a beat whose enable bit differs from the prediction, and so does a configuration between two requests that merge before the pick. The testbench never sends that sequence, and the model is locked.
 - An optional status request that does produce its own packet must have its beat taken within the 24 core cycles that a drain waits before it forgets optional items. A consumer that holds ready low for long at that point could make a correct design fail.
 - The stimulus counts the words of dropped packets in its ring positions, so after a queue has dropped words its doorbells lie that many positions past its written words. That is within the reach that the interface allows, and the model covers packets by the words written, as the block does, but a later packet of such a queue can leave before the doorbell that the stimulus meant for it.
-- The testbench tells the model that both domains were in reset when a core edge finds ``core_rst_n`` fallen, with ``retire_ready`` not yet back, while ``fabric_rst_n`` is low. Inside the window of the interface description where either outcome may occur, that test can miss an overlap that the block sees, so the ``reset_overlap`` run reads the generation back and gives it to the model. The testbench ends a core reset in the model when ``retire_ready`` rises, so two core resets with ``retire_ready`` low between them would be counted once.
+- The testbench tells the model that both domains were in reset when a core edge finds ``core_rst_n`` fallen, with ``retire_ready`` not yet back, while ``fabric_rst_n`` is low. Inside the window of the interface description where either outcome may occur, that test can miss an overlap that the block sees, so the overlap cases of the ``core_reset`` run read the generation back and gives it to the model. The testbench ends a core reset in the model when ``retire_ready`` rises, so two core resets with ``retire_ready`` low between them would be counted once.
 - The slice rules judge an owner against the slice in the model's configuration at the time of the decision, while the block uses the slice loaded when the queue took the port. A configuration of the owner's slice during its tenure and more than 30 core cycles before a decision would be judged against the new slice. The testbench never sends that sequence.
-- The late-packet cases of ``doorbell_ahead`` run at the nominal clock ratio with both ports always ready. Whether a late packet strands depends on the clock phase, so one case alone can pass on a design with that fault. The directed case and the sweeps together failed on such a design at core periods of 0.5, 0.909 and 1.24 ns, run by hand with ``+period_ns``.
-- The second-reset cases of ``reset_overlap`` run on an idle block at two clock phases and offer no word between the two pulses, so what becomes of a word that the readies take there is not checked.
+- The late-packet cases at the end of the ``errors`` run run at the nominal clock ratio with both ports always ready. Whether a late packet strands depends on the clock phase, so one case alone can pass on a design with that fault. The directed case and the sweeps together failed on such a design at core periods of 0.5, 0.909 and 1.24 ns, run by hand with ``+period_ns``.
+- The second-reset cases at the end of the ``core_reset`` run run on an idle block at two clock phases and offer no word between the two pulses, so what becomes of a word that the readies take there is not checked.
 - In the last core cycle of the window in which a core reset may or may not overlap a fabric reset, the core logic can clear the FIFO read pointers after the fabric side has left reset, while the write pointers keep their value. That was seen on an idle block without a fault, found by reading the reset control, and is not tested with traffic.

@@ -745,9 +745,17 @@ module qarb_tb;
       "workload": run_workload();
       "random": run_random();
       "rename": run_rename();
-      "errors": run_errors();
+      "errors": begin
+        run_errors();
+        clean_slate();
+        run_doorbell_ahead();
+      end
       "disable": run_disable();
-      "core_reset": run_core_reset();
+      "core_reset": begin
+        run_core_reset();
+        clean_slate();
+        run_reset_overlap();
+      end
       "fabric_reset": begin
         run_fabric_reset();
         clean_slate();
@@ -758,8 +766,6 @@ module qarb_tb;
       end
       "fabric_abort": run_fabric_abort();
       "priority": run_priority();
-      "doorbell_ahead": run_doorbell_ahead();
-      "reset_overlap": run_reset_overlap();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
 
