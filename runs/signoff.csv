@@ -5,7 +5,7 @@ qarb,bench_switch_idle_cycles,2
 qarb,cell_area_um2,10406.3
 qarb,core_area_um2,38664.8
 qarb,die_area_um2,40429.3
-qarb,excepted_endpoints,476
+qarb,excepted_endpoints,480
 qarb,exceptions,17
 qarb,hold_slack_ns,0.010524
 qarb,max_delays_ns,0.909
