@@ -3,12 +3,12 @@ ailanthus-qarb integration notes
 
 ``qarb`` is a hard block of 252.936 x 159.840 um on ASAP7 that you place once in the GPU's front end, between command fetch and its two consumers. It takes the command and doorbell streams on ``fabric_clk`` at its west edge, returns retire tokens on ``core_clk`` at its south edge, and drives the graphics and compute ports on ``core_clk`` at its east edge. Signals use M1 to M7, and the block's supplies enter on M9. This guide gives what you need to place, power, clock, reset, time and test it. The port list and the behaviour at the ports are in the interface description (ailanthus-qarb interface), and the formats in the specification (ailanthus-qarb specification, section Packets).
 
-Unless a section names another run, the figures here come from the whole sign-off run and the project's own checks on the layout of release 1.2, which signs off both blocks (run record Release 1.2).
+Unless a section names another run, the figures here come from the release run of release 1.5 at commit ``3403c28`` (run record Release 1.5). That run built both levels' layouts and views, ran the project's own checks on them and ran ``qarb``'s whole sign-off, which passed every check but the comparison with the recorded figures, since these still held release 1.2's. ``qarb16``'s whole sign-off did not run, so its power, IR drop and mean clock arrivals are still those of release 1.2's layout (section The derivative qarb16).
 
 Levels
 ------
 
-The same RTL and flow build two blocks. ``qarb`` is the block of the desktop GPU, with 8 queues and 16 SRAMs, and is the one signed off. ``qarb16`` is its derivative at 16 queues (two graphics and fourteen compute) with 24 SRAMs. It has the same ports, pin edges, clocks, budgets and rules, and is signed off in release 1.2 beside ``qarb``. Its own figures are in section The derivative qarb16.
+The same RTL and flow build two blocks. ``qarb`` is the block of the desktop GPU, with 8 queues and 16 SRAMs. ``qarb16`` is its derivative at 16 queues (two graphics and fourteen compute) with 24 SRAMs. It has the same ports, pin edges, clocks, budgets and rules, and is laid out and checked beside ``qarb`` in every release. Its own figures are in section The derivative qarb16.
 
 ==========  ======  ======  ========================  ==============================================
 Level       Queues  SRAMs   Die (um)                  Views
@@ -66,7 +66,7 @@ South        M5      53     ``core_clk``, ``core_rst_n`` at the centre, ``retire
 North        none    0
 ===========  ======  =====  ================================================================
 
-Supply pins ``VDD`` and ``VSS`` are 12 straps each on M9, running the full height of the block. Connect the chip's supply grid to them on M9.
+Supply pins ``VDD`` and ``VSS`` are 12 straps each on M9, running the height of the core. Connect the chip's supply grid to them on M9. The layout flow places the signal pins of each group along their edge, and their positions in this release differ from those of release 1.2, so take them from the abstract (``views/qarb.lef``).
 
 Reserved tracks
 ~~~~~~~~~~~~~~~
@@ -99,53 +99,53 @@ Insertion delay and skew inside the block, from the clock port to the register a
 ==============  =====  ======  =====  ==============  =========
 Clock           Mode   Corner  Sinks  Insertion (ps)  Skew (ps)
 ==============  =====  ======  =====  ==============  =========
-``core_clk``    func   slow    14245  273.5           43.7
-``core_clk``    func   fast    14245  164.3           28.0
-``core_clk``    shift  slow    14245  273.5           43.7
-``core_clk``    shift  fast    14245  164.3           28.0
-``fabric_clk``  func   slow    825    143.4           14.5
-``fabric_clk``  func   fast    825    84.6            8.8
-``fabric_clk``  shift  slow    825    143.4           14.5
-``fabric_clk``  shift  fast    825    84.6            8.8
+``core_clk``    func   slow    14246  291.4           43.2
+``core_clk``    func   fast    14246  176.1           30.4
+``core_clk``    shift  slow    14246  291.4           43.2
+``core_clk``    shift  fast    14246  176.1           30.4
+``fabric_clk``  func   slow    827    136.5           7.4
+``fabric_clk``  func   fast    827    81.4            4.6
+``fabric_clk``  shift  slow    827    136.5           7.4
+``fabric_clk``  shift  fast    827    81.4            4.6
 ==============  =====  ======  =====  ==============  =========
 
-The ``core_clk`` sinks are 14,221 registers and the 24 clock pins of the 16 SRAMs, and the ``fabric_clk`` sinks are 825 registers. They include every sink behind a clock gate: the eight per-queue gates and the 151 gates that synthesis infers for groups of 16 to 64 registers, each one level deep. Insertion delay is the latest arrival at a sink, and skew is the latest less the earliest, both taken late with the 5% derate. Each SRAM's clock is planned 10 ps ahead of the registers that drive it, and that lead is counted in the skew. The specification caps the core insertion delay at 380 ps and the skew of both trees at 60 ps. The fabric tree has no cap.
+The ``core_clk`` sinks are 14,222 registers and the 24 clock pins of the 16 SRAMs, and the ``fabric_clk`` sinks are 827 registers. They include every sink behind a clock gate: the eight per-queue gates and the 151 gates that synthesis infers for groups of 16 to 64 registers, each one level deep. Insertion delay is the latest arrival at a sink, and skew is the latest less the earliest, both taken late with the 5% derate. Each SRAM's clock is planned 10 ps ahead of the registers that drive it, and that lead is counted in the skew. The specification caps the core insertion delay at 380 ps and the skew of both trees at 60 ps. The fabric tree has no cap.
 
 Use the insertion delay to balance the block on the spine with the geometry front end and the dispatcher. The port budgets below count from the mean clock arrival at the block's port registers, not from its clock pins:
 
 ==============  ===============  ===============  ===============
 Clock           Slow (ps)        Typical (ps)     Fast (ps)
 ==============  ===============  ===============  ===============
-``core_clk``    233.1            173.0            139.6
-``fabric_clk``  127.5            94.3             75.6
+``core_clk``    255.3            189.2            152.2
+``fabric_clk``  121.1            89.8             72.3
 ==============  ===============  ===============  ===============
 
-Deliver each clock to the block's clock pin earlier by these figures than to the registers on the other side of each interface, and the budgets hold as stated. In the timing models the clock trees are folded into every arc, so you time the block with its clock pins as the reference and need no latency of your own for it. Each clock pin also carries the tree's least and greatest latency (for ``core_clk`` at the slow corner 190.5 and 241.4 ps without derates, at the sharpest edge), which an ideal-clock top uses to move the pin's edge. No port driving cell is counted into any arc. The setup and hold arcs carry the block's 5% derates, while the clock-to-output arcs and the clock-tree figures are written without them. Derate the block's instance like any cell at your level (``set_timing_derate -cell_delay``), and put no ``-cell_check`` derate on it, and the model gives the block's own figures within 2 ps (run record Timing model check).
+Deliver each clock to the block's clock pin earlier by these figures than to the registers on the other side of each interface, and the budgets hold as stated. In the timing models the clock trees are folded into every arc, so you time the block with its clock pins as the reference and need no latency of your own for it. Each clock pin also carries the tree's least and greatest latency (for ``core_clk`` at the slow corner 201.3 and 253.4 ps without derates, at the sharpest edge), which an ideal-clock top uses to move the pin's edge. No port driving cell is counted into any arc. The setup and hold arcs carry the block's 5% derates, while the clock-to-output arcs and the clock-tree figures are written without them. Derate the block's instance like any cell at your level (``set_timing_derate -cell_delay``), and put no ``-cell_check`` derate on it, and the model gives the block's own figures within 2 ps (run record Timing model check).
 
 Timing models
 -------------
 
-The timing models were held against the routed block's own timing on the same parasitics (``make model-check``, run record Timing model check), and the check passed again in the release run. The table gives a few of the 85 arcs compared at each corner, in ps for a rising port, with the models timed under the block's 5% derates. Setup and hold are the requirements at the port against the clock pin's edge, and late and early the clock-to-output delays. No arc differs by more than 1.0 ps.
+The timing models were held against the routed block's own timing on the same parasitics (``make model-check``, run record Timing model check), and the check passed again in the release run. The table gives a few of the 85 arcs compared at each corner, in ps for a rising port, with the models timed under the block's 5% derates. Setup and hold are the requirements at the port against the clock pin's edge, and late and early the clock-to-output delays. No arc differs by more than 1.1 ps.
 
 ==================  ==============  =====  ===========  ===========  ===========  ===========
 Port                Clock           Arc    Slow, model  Slow, block  Fast, model  Fast, block
 ==================  ==============  =====  ===========  ===========  ===========  ===========
-``cmd_valid``       ``fabric_clk``  setup  162.4        162.4        90.8         90.8
-``cmd_valid``       ``fabric_clk``  hold   30.3         30.3         22.5         22.5
-``cmd_ready``       ``fabric_clk``  late   262.9        262.7        146.8        146.6
-``doorbell_valid``  ``fabric_clk``  setup  161.8        161.8        90.4         90.4
-``doorbell_ready``  ``fabric_clk``  late   289.4        289.2        157.1        157.0
-``retire_valid``    ``core_clk``    setup  47.6         47.6         20.8         20.8
-``retire_valid``    ``core_clk``    hold   96.8         96.8         65.2         65.2
-``retire_ready``    ``core_clk``    late   448.6        448.5        245.8        245.7
-``gfx_valid``       ``core_clk``    late   552.6        552.0        325.3        324.8
-``gfx_data[0]``     ``core_clk``    late   391.9        391.5        219.8        219.7
-``gfx_ready``       ``core_clk``    setup  160.7        160.7        65.5         65.5
-``cmp_valid``       ``core_clk``    late   568.2        567.7        333.8        333.4
-``cmp_data[0]``     ``core_clk``    early  420.2        420.5        235.3        235.4
-``cmp_ready``       ``core_clk``    hold   118.8        118.7        80.7         80.7
-``scan_in[0]``      ``core_clk``    setup  -58.1        -58.1        -50.3        -50.3
-``scan_out[15]``    ``fabric_clk``  late   267.9        267.7        151.9        151.7
+``cmd_valid``       ``fabric_clk``  setup  168.8        168.8        94.6         94.6
+``cmd_valid``       ``fabric_clk``  hold   30.9         30.9         22.5         22.5
+``cmd_ready``       ``fabric_clk``  late   260.9        260.8        147.6        147.5
+``doorbell_valid``  ``fabric_clk``  setup  146.0        146.0        82.3         82.3
+``doorbell_ready``  ``fabric_clk``  late   251.6        251.3        141.2        141.0
+``retire_valid``    ``core_clk``    setup  80.9         80.9         31.5         31.5
+``retire_valid``    ``core_clk``    hold   67.0         67.0         51.5         51.5
+``retire_ready``    ``core_clk``    late   439.8        439.6        246.6        246.4
+``gfx_valid``       ``core_clk``    late   621.8        620.8        359.9        359.4
+``gfx_data[0]``     ``core_clk``    late   416.0        415.7        231.0        230.8
+``gfx_ready``       ``core_clk``    setup  114.0        114.0        50.8         50.7
+``cmp_valid``       ``core_clk``    late   588.0        587.0        351.2        350.7
+``cmp_data[0]``     ``core_clk``    early  386.9        386.9        217.9        218.0
+``cmp_ready``       ``core_clk``    hold   105.9        105.5        73.3         73.2
+``scan_in[0]``      ``core_clk``    setup  -89.3        -89.3        -63.3        -63.3
+``scan_out[15]``    ``fabric_clk``  late   253.1        253.0        145.5        145.3
 ==================  ==============  =====  ===========  ===========  ===========  ===========
 
 Resets
@@ -194,16 +194,17 @@ The block assumes that every input is driven by ``BUFx2_ASAP7_75t_L`` (the clock
 Scan
 ----
 
-The block has 16 scan chains of mux-D scan flops. They are stitched by location after placement and again in leaf-buffer order after the clock tree, so that neighbours on a chain mostly share a clock leaf: 833 of the 15,030 links join flops on different leaves. Each scan flop has only an inverted output, so every chain inverts at each flop, and a chain of odd length returns its input inverted.
+The block has 16 scan chains of mux-D scan flops. They are stitched by location after placement and again in leaf-buffer order after the clock tree, so that neighbours on a chain mostly share a clock leaf: 837 of the 15,033 links join flops on different leaves. Each scan flop has only an inverted output, so every chain inverts at each flop, and a chain of odd length returns its input inverted.
 
-======  =====  ==============  ======================================================
-Chain   Flops  Clock           Contents
-======  =====  ==============  ======================================================
-0-13    948    ``core_clk``    Core registers, one strip of leaves each, west to east
-14      949    ``core_clk``    Core registers, the easternmost strip
-15      825    ``fabric_clk``  Every fabric register: the FIFOs' write sides, the
-                               length tracker and the fabric half of reset control
-======  =====  ==============  ======================================================
+======  ==========  ==============  ======================================================
+Chain   Flops       Clock           Contents
+======  ==========  ==============  ======================================================
+0-13    948 or 949  ``core_clk``    Core registers, one strip of leaves each, west to
+                                    east (949 on chain 7)
+14      949         ``core_clk``    Core registers, the easternmost strip
+15      827         ``fabric_clk``  Every fabric register: the FIFOs' write sides, the
+                                    length tracker and the fabric half of reset control
+======  ==========  ==============  ======================================================
 
 ``scan_en`` selects the scan input of every flop and is also the test enable of every clock gate, the per-queue gates and the inferred ones, so every gated clock runs while it is high. The chain list of the final layout is ``build/flow/scan_chains.txt``, written by ``make``. Shift at up to 100 MHz (both clocks at 10 ns), with both resets held inactive. No chain crosses a clock domain, and none ends on a synchronizer's first stage. The scan shift simulation (``make scan-shift``) shifts a pattern through every chain of the routed netlist.
 
@@ -212,13 +213,13 @@ Neither sign-off mode times ``scan_en``, because each holds it constant, so you 
 ======  ===========  ======  ===========  =============  ================  ===============
 Corner  Group        Pins    Latest (ps)  Earliest (ps)  Setup slack (ps)  Hold slack (ps)
 ======  ===========  ======  ===========  =============  ================  ===============
-Slow    Scan flops   15046   1778.2       91.9           8358.3            -180.8
-Slow    Clock gates  159     1608.5       167.2          8458.1            64.3
-Fast    Scan flops   15046   949.3        53.2           9123.2            -109.9
-Fast    Clock gates  159     853.2        95.1           9187.4            26.8
+Slow    Scan flops   15049   1430.4       64.7           8722.7            -224.2
+Slow    Clock gates  159     1424.4       200.2          8667.8            82.6
+Fast    Scan flops   15049   790.6        37.4           9285.5            -134.5
+Fast    Clock gates  159     784.0        118.0          9269.3            35.9
 ======  ===========  ======  ===========  =============  ================  ===============
 
-Slack is against the 10 ns shift period, with the capturing cell's own SE setup or hold, its clock arrival, the 5% derate and the uncertainties of the constraints. The tree reaches every SE pin through buffers and delay cells only. Change ``scan_en`` no earlier than 180.8 ps after a shift clock edge at the block's clock ports and no later than 8,358.3 ps after it. The negative hold slack means that ``scan_en`` must not change at the clock edge itself: give it a minimum input delay of at least 180.8 ps against the shift clock. The earliest pin, the SE pin of ``g_queue[5].u_queue.entry[1][61]``, lies near the port and takes ``scan_en`` 91.9 ps after the port at the slow corner, while its clock arrives at 255.3 ps.
+Slack is against the 10 ns shift period, with the capturing cell's own SE setup or hold, its clock arrival, the 5% derate and the uncertainties of the constraints. The tree reaches every SE pin through buffers and delay cells only. Change ``scan_en`` no earlier than 224.2 ps after a shift clock edge at the block's clock ports and no later than 8,667.8 ps after it. The negative hold slack means that ``scan_en`` must not change at the clock edge itself: give it a minimum input delay of at least 224.2 ps against the shift clock. The earliest pin, the SE pin of ``g_queue[2].u_queue.entry[2][22]``, lies near the port and takes ``scan_en`` 64.7 ps after the port at the slow corner, while its clock arrives at 272.4 ps.
 
 Power
 -----
@@ -229,15 +230,15 @@ Item                      Figure
 Supply pins               ``VDD`` and ``VSS``, 12 straps each on M9
 Static IR drop            1.43% on ``VDD`` and 1.41% on ``VSS`` (10.0 mV and 9.9 mV of 700 mV), estimate
 Macro power assumed       3 mW per state bank (8), 6 mW per context bank (8), 72 mW
-Workload power            116.0 mW at the typical corner in the ``workload`` run (estimate): 44.0 mW timed from the run's activity and the 72 mW assumed for the macros
+Workload power            115.8 mW at the typical corner in the ``workload`` run (estimate): 43.8 mW timed from the run's activity and the 72 mW assumed for the macros
 ========================  =============================================================
 
-Of the 44.0 mW timed from the activity, the SRAMs take 32.4 mW (the context banks 24.7 mW on the ungated core clock, the state banks 7.7 mW), the logic of the units 6.7 mW, the clock trees 3.9 mW and the cells added by layout 1.0 mW (``make power-breakdown``, run record Release 1.2). The SRAM views charge 1.345 pJ on every clock edge whatever the enables, so SRAM power falls only where a macro's clock is gated. The drop was computed with the supplies ideal at the block's M9 pins. The chip's own drop in its grid down to those pins adds to the block's, and the two together must stay within the 3% of the supply that the specification allows per rail.
+Of the 43.8 mW timed from the activity, the SRAMs take 32.4 mW (the context banks 24.7 mW on the ungated core clock, the state banks 7.7 mW), the logic of the units 6.7 mW, the clock trees 3.8 mW and the cells added by layout 1.0 mW (``make power-breakdown``, run record Release 1.5). The SRAM views charge 1.345 to 1.347 pJ on every clock edge whatever the enables, so SRAM power falls only where a macro's clock is gated. The drop was computed with the supplies ideal at the block's M9 pins. The chip's own drop in its grid down to those pins adds to the block's, and the two together must stay within the 3% of the supply that the specification allows per rail.
 
 The derivative qarb16
 ---------------------
 
-``qarb16`` has the same ports, pin edges and layers, clocks, budgets, reset and scan scheme and rules as ``qarb``, and its views are read the same way. These figures are its own, from the layout and the whole sign-off run of release 1.2.
+``qarb16`` has the same ports, pin edges and layers, clocks, budgets, reset and scan scheme and rules as ``qarb``, and its views are read the same way. These figures are its own, from the release run of release 1.5, except the mean arrivals, workload power and IR drop of ``qarb16``, which come from the whole sign-off run of release 1.2's layout.
 
 ================================  =====================================  =====================================
 Figure                            ``qarb``                               ``qarb16``
@@ -249,21 +250,22 @@ Pins                              721 signal pins: west 102, east 566,   721 sig
                                   south 53                               layers; see below
 Supply straps on M9               12 ``VDD``, 12 ``VSS``                 13 ``VDD``, 14 ``VSS`` shapes
 Reserved tracks                   625 on M6, 988 on M7                   701 on M6, 1,111 on M7
-Core insertion, slow / fast       273.5 / 164.3 ps                       314.0 / 199.9 ps
-Core skew, slow / fast            43.7 / 28.0 ps                         53.9 / 46.3 ps
-Fabric insertion, slow / fast     143.4 / 84.6 ps                        145.9 / 86.7 ps
-Mean core arrival, slow/typ/fast  233.1 / 173.0 / 139.6 ps               260.8 / 194.3 / 157.4 ps
-Mean fabric arrival               127.5 / 94.3 / 75.6 ps                 129.9 / 96.0 / 76.9 ps
-Core latency in the slow model    190.5 to 241.4 ps                      211.2 to 276.7 ps
-Scan chains                       0-14 of 948 or 949 flops, 15 of 825    0-14 of 1,375 or 1,376 flops, 15 of
-                                                                         825
-``scan_en`` window after the      180.8 to 8,358.3 ps                    -49.2 to 9,118.1 ps
+Core insertion, slow / fast       291.4 / 176.1 ps                       348.0 / 220.0 ps
+Core skew, slow / fast            43.2 / 30.4 ps                         57.3 / 45.0 ps
+Fabric insertion, slow / fast     136.5 / 81.4 ps                        157.7 / 93.5 ps
+Mean core arrival, slow/typ/fast  255.3 / 189.2 / 152.2 ps               260.8 / 194.3 / 157.4 ps (release
+                                                                         1.2)
+Mean fabric arrival               121.1 / 89.8 / 72.3 ps                 129.9 / 96.0 / 76.9 ps (release 1.2)
+Core latency in the slow model    201.3 to 253.4 ps                      257.0 to 320.9 ps
+Scan chains                       0-14 of 948 or 949 flops, 15 of 827    0-14 of 1,375 or 1,376 flops, 15 of
+                                                                         827
+``scan_en`` window after the      224.2 to 8,667.8 ps                    243.2 to 8,189.7 ps
 shift clock edge (slow)
-Workload power (estimate)         116.0 mW                               144.3 mW
-Static IR drop (estimate)         1.43% / 1.41%                          1.83% / 1.39%
+Workload power (estimate)         115.8 mW                               144.3 mW (release 1.2)
+Static IR drop (estimate)         1.43% / 1.41%                          1.83% / 1.39% (release 1.2)
 ================================  =====================================  =====================================
 
-Balance ``qarb16`` on the spine by its own insertion delay, 314.0 ps at the slow corner against 273.5 ps for ``qarb``: the port budgets count from its mean arrivals in the table, as for ``qarb``. Its pins keep their edges, layers and order, and the die is larger, so their positions move with it. The east and west pins spread over the taller edges. On the south edge the state bank row at 16 queues leaves only gaps under 1 um between bank pairs, so ``scan_en``, ``scan_in`` and ``scan_out`` stand in the centre gap beside ``core_clk`` and ``core_rst_n``, and the retire pins stay east of the row (ailanthus-qarb specification, section Floorplan). The pin positions are in ``views/qarb16.lef``. At 16 queues ``scan_en`` reaches its earliest SE pin at 348.8 ps, after that flop's clock, so it may change from 49.2 ps before a shift clock edge to 9,118.1 ps after it at the slow corner (37.0 ps before and 9,466.2 ps after at the fast corner). Its timing models were held against the routed block like ``qarb``'s, within 0.6 ps at both corners.
+Balance ``qarb16`` on the spine by its own insertion delay, 348.0 ps at the slow corner against 291.4 ps for ``qarb``: the port budgets count from its mean arrivals in the table, as for ``qarb``. Its pins keep their edges and layers, and the die is larger, so their positions differ from ``qarb``'s. The east and west pins spread over the taller edges. On the south edge the state bank row at 16 queues leaves gaps of only 1.16 um between bank pairs, so ``scan_en``, ``scan_in`` and ``scan_out`` stand in the centre gap beside ``core_clk`` and ``core_rst_n``, and the retire pins stay east of the row (ailanthus-qarb specification, section Floorplan). The pin positions are in ``views/qarb16.lef``. At 16 queues ``scan_en`` may change from 243.2 ps to 8,189.7 ps after a shift clock edge at the slow corner (150.6 ps to 9,086.9 ps after it at the fast corner), so give it a minimum input delay of at least 243.2 ps. Its timing models were held against the routed block like ``qarb``'s, within 1.0 ps at both corners.
 
 Estimates and open items
 ------------------------
