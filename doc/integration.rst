@@ -265,7 +265,7 @@ Workload power (estimate)         115.8 mW                               144.3 m
 Static IR drop (estimate)         1.43% / 1.41%                          1.83% / 1.39% (release 1.2)
 ================================  =====================================  =====================================
 
-Balance ``qarb16`` on the spine by its own insertion delay, 348.0 ps at the slow corner against 291.4 ps for ``qarb``: the port budgets count from its mean arrivals in the table, as for ``qarb``. Its pins keep their edges and layers, and the die is larger, so their positions differ from ``qarb``'s. The east and west pins spread over the taller edges. On the south edge the state bank row at 16 queues leaves gaps of only 1.16 um between bank pairs, so ``scan_en``, ``scan_in`` and ``scan_out`` stand in the centre gap beside ``core_clk`` and ``core_rst_n``, and the retire pins stay east of the row (ailanthus-qarb specification, section Floorplan). The pin positions are in ``views/qarb16.lef``. At 16 queues ``scan_en`` may change from 243.2 ps to 8,189.7 ps after a shift clock edge at the slow corner (150.6 ps to 9,086.9 ps after it at the fast corner), so give it a minimum input delay of at least 243.2 ps. Its timing models were held against the routed block like ``qarb``'s, within 1.0 ps at both corners.
+Balance ``qarb16`` on the spine by its own insertion delay, 348.0 ps at the slow corner against 291.4 ps for ``qarb``: the port budgets count from its mean arrivals in the table, as for ``qarb``. Its pins keep their edges and layers, and the die is larger, so their positions differ from ``qarb``'s. The east and west pins spread over the taller edges. On the south edge the state bank row at 16 queues leaves only narrow gaps between bank pairs, so ``scan_en``, ``scan_in`` and ``scan_out`` stand in the centre gap beside ``core_clk`` and ``core_rst_n``, and the retire pins stay east of the row (ailanthus-qarb specification, section Floorplan). The pin positions are in ``views/qarb16.lef``. At 16 queues ``scan_en`` may change from 243.2 ps to 8,189.7 ps after a shift clock edge at the slow corner (150.6 ps to 9,086.9 ps after it at the fast corner), so give it a minimum input delay of at least 243.2 ps. Its timing models were held against the routed block like ``qarb``'s, within 1.0 ps at both corners.
 
 Estimates and open items
 ------------------------

@@ -366,7 +366,7 @@ The placer does not follow the plan for the rename unit. In the signed-off layou
 
 Pins lie on the edges of the plan: command, doorbell, ``fabric_clk`` and ``fabric_rst_n`` on the west edge, the output ports on the east edge, retire on the east half of the south edge, ``core_clk`` and ``core_rst_n`` at the centre of the south edge, and scan on the west half of the south edge. Signals route on M1 to M7. M8 and M9 carry power.
 
-At 16 queues the eight state bank pairs no longer fit east of the west strip with 14 um channels, so the south row starts at the core's west edge, under the ingress logic, and runs to the east column, 31.7 um a pair. The gaps between pairs are then under 1 um wide, and the scan pins move into the centre gap beside ``core_clk`` and ``core_rst_n``. The retire pins stay on the south edge east of the row, in the east column. The macro script never narrows a channel below 14 um: it stops with an error instead. The context bank row is the same at both levels. At 16 queues, as at 8, the placer puts the rename unit beside decode, whose slot lookups and context writes reach it in every cycle. A layout that held rename in the band above the graphics state banks, beside the retire pins, pulled decode, the ingress FIFOs and the fabric reset logic out of the west strip towards the middle of the block, spread the fabric clock tree and failed more sign-off checks than the layout with rename free, so rename is left free at both levels (run record qarb16 first full pass).
+At 16 queues the eight state bank pairs no longer fit east of the west strip with 14 um channels, so the south row starts at the core's west edge, under the ingress logic, and runs to the east column, 31.87 um a pair. The gaps between pairs are then 1.16 um wide, and the scan pins move into the centre gap beside ``core_clk`` and ``core_rst_n``. The retire pins stay on the south edge east of the row, in the east column. The macro script never narrows a channel below 14 um: it stops with an error instead. The context bank row is the same at both levels. At 16 queues, as at 8, the placer puts the rename unit beside decode, whose slot lookups and context writes reach it in every cycle. A layout that held rename in the band above the graphics state banks, beside the retire pins, pulled decode, the ingress FIFOs and the fabric reset logic out of the west strip towards the middle of the block, spread the fabric clock tree and failed more sign-off checks than the layout with rename free, so rename is left free at both levels (run record qarb16 first full pass).
 
 Sizes
 -----
