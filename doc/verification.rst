@@ -361,4 +361,5 @@ These weaknesses are known and stay open:
 - The slice rules judge an owner against the slice in the model's configuration at the time of the decision, while the block uses the slice loaded when the queue took the port. A configuration of the owner's slice during its tenure and more than 30 core cycles before a decision would be judged against the new slice. The testbench never sends that sequence.
 - The late-packet cases at the end of the ``errors`` run run at the nominal clock ratio with both ports always ready. Whether a late packet strands depends on the clock phase, so one case alone can pass on a design with that fault. The directed case and the sweeps together failed on such a design at core periods of 0.5, 0.909 and 1.24 ns, run by hand with ``+period_ns``.
 - The second-reset cases at the end of the ``core_reset`` run run on an idle block at two clock phases and offer no word between the two pulses, so what becomes of a word that the readies take there is not checked.
+- At 16 queues the sign-off's mutant check left one control mutant alive: the bypass term of queue 14 with its read-issued condition stuck at 0 (``rtl/qarb_queue.sv``). A write into an empty ring then also goes straight to the head buffer while a refill read is in flight, and no run tells that apart at the ports. It needs a better test.
 - In the last core cycle of the window in which a core reset may or may not overlap a fabric reset, the core logic can clear the FIFO read pointers after the fabric side has left reset, while the write pointers keep their value. That was seen on an idle block without a fault, found by reading the reset control, and is not tested with traffic.

@@ -120,9 +120,19 @@ run again with ``--record`` (commit ``5aa76f3``), and ``qarb`` was signed off ag
     PASS  record       18 of 18 items passed, 0 s
     SIGNOFF PASS qarb: 30 passed; not applicable: frozen, antenna, levels, faults
 
-``qarb16``'s whole sign-off was not run in this release's time. Its layout passed the slack and electrical groups
-(F4), the bench at twelve runs and every own check. Its record needs renewing before a release run, because its setup
-slack moved from +32.3 to +13.0 ps, more than 2% of the period, and its excepted endpoints rose by the same four.
+``qarb16``'s record had to be renewed before a release run, because its setup slack moved from +32.3 to +13.0 ps,
+more than 2% of the period, and its excepted endpoints rose by the same four. Its whole sign-off was run once with
+``--record``, outside release mode, at commit ``527bc4c`` on the same layout, and passed::
+
+    PASS  mutants      2 of 2 items passed
+            note: survivor 99 (control): rtl/qarb_queue.sv:134: '!read_issued' stuck at 0, in the logic of g_queue[14].u_queue.bypass
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS qarb16: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+It caught 28 of 30 mutants and 19 of 20 in control logic. Survivors 22 (the head kind mutant that a proof already
+covers) and 32 (the decode mutant) are known; control survivor 99, the bypass of queue 14 with its read-issued term
+stuck at 0, is new and needs a better test, which was not written in this release. ``qarb16``'s run in release mode
+against the renewed record was not made, so it is not signed off in release 1.5.
 
 =====================  ===============  ===============  ===============  ===============
 Figure                 ``qarb`` 1.4     ``qarb`` 1.5     ``qarb16`` 1.4   ``qarb16`` 1.5
@@ -133,7 +143,7 @@ Hold slack             +10.5 ps         +6.4 ps          +9.3 ps          +5.4 p
 Core skew, slow        43.7 ps          43.2 ps          54.0 ps          57.3 ps
 Core insertion, slow   273.6 ps         291.4 ps         314.0 ps         348.0 ps
 Hold buffers           2,769            2,883            not read         4,943
-Workload power         116.0 mW (est.)  115.8 mW (est.)  144.3 mW (est.)  not run
+Workload power         116.0 mW (est.)  115.8 mW (est.)  144.3 mW (est.)  144.2 mW (est.)
 =====================  ===============  ===============  ===============  ===============
 
 The 1.4 columns are the ECO databases of release 1.4's release run.

@@ -18,19 +18,19 @@ qarb,wire_length_um,702186
 qarb16,bench_commands_per_kilocycle,1000
 qarb16,bench_context_load_cycles,32
 qarb16,bench_switch_idle_cycles,2
-qarb16,cell_area_um2,15973.1
+qarb16,cell_area_um2,16053.8
 qarb16,core_area_um2,48977.6
 qarb16,die_area_um2,50961.4
-qarb16,excepted_endpoints,476
+qarb16,excepted_endpoints,480
 qarb16,exceptions,17
-qarb16,hold_slack_ns,0.009345
+qarb16,hold_slack_ns,0.005422
 qarb16,max_delays_ns,0.909
 qarb16,period_ns,0.909
-qarb16,power_mw,144.261
-qarb16,setup_slack_ns,0.032344
-qarb16,synth_cells,89523
-qarb16,timed_endpoints,91460
-qarb16,wire_length_um,1.19485e+06
+qarb16,power_mw,144.177
+qarb16,setup_slack_ns,0.012956
+qarb16,synth_cells,89833
+qarb16,timed_endpoints,91472
+qarb16,wire_length_um,1.14429e+06
 qarb16_eco1,bench_commands_per_kilocycle,1000
 qarb16_eco1,bench_context_load_cycles,32
 qarb16_eco1,bench_switch_idle_cycles,2
