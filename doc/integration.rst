@@ -3,7 +3,7 @@ ailanthus-qarb integration notes
 
 ``qarb`` is a hard block of 252.936 x 159.840 um on ASAP7 that you place once in the GPU's front end, between command fetch and its two consumers. It takes the command and doorbell streams on ``fabric_clk`` at its west edge, returns retire tokens on ``core_clk`` at its south edge, and drives the graphics and compute ports on ``core_clk`` at its east edge. Signals use M1 to M7, and the block's supplies enter on M9. This guide gives what you need to place, power, clock, reset, time and test it. The port list and the behaviour at the ports are in the interface description (ailanthus-qarb interface), and the formats in the specification (ailanthus-qarb specification, section Packets).
 
-Unless a section names another run, the figures here come from the release run of release 1.5 at commit ``3403c28`` (run record Release 1.5). That run built both levels' layouts and views, ran the project's own checks on them and ran ``qarb``'s whole sign-off, which passed every check but the comparison with the recorded figures, since these still held release 1.2's. ``qarb16``'s whole sign-off did not run, so its power, IR drop and mean clock arrivals are still those of release 1.2's layout (section The derivative qarb16).
+Unless a section names another run, the figures here come from the release run of release 1.5 at commit ``3403c28`` (run record Release 1.5). That run built both levels' layouts and views, ran the project's own checks on them and ran ``qarb``'s whole sign-off, which passed every check but the comparison with the recorded figures, since these still held release 1.2's.
 
 Levels
 ------
@@ -238,7 +238,7 @@ Of the 43.8 mW timed from the activity, the SRAMs take 32.4 mW (the context bank
 The derivative qarb16
 ---------------------
 
-``qarb16`` has the same ports, pin edges and layers, clocks, budgets, reset and scan scheme and rules as ``qarb``, and its views are read the same way. These figures are its own, from the release run of release 1.5, except the mean arrivals, workload power and IR drop of ``qarb16``, which come from the whole sign-off run of release 1.2's layout.
+``qarb16`` has the same ports, pin edges and layers, clocks, budgets, reset and scan scheme and rules as ``qarb``, and its views are read the same way. These figures are its own, from the release run of release 1.5, except the mean arrivals, workload power and IR drop, which come from its whole sign-off on the same layout at commit ``527bc4c`` (run record Release 1.5).
 
 ================================  =====================================  =====================================
 Figure                            ``qarb``                               ``qarb16``
@@ -253,16 +253,15 @@ Reserved tracks                   625 on M6, 988 on M7                   701 on 
 Core insertion, slow / fast       291.4 / 176.1 ps                       348.0 / 220.0 ps
 Core skew, slow / fast            43.2 / 30.4 ps                         57.3 / 45.0 ps
 Fabric insertion, slow / fast     136.5 / 81.4 ps                        157.7 / 93.5 ps
-Mean core arrival, slow/typ/fast  255.3 / 189.2 / 152.2 ps               260.8 / 194.3 / 157.4 ps (release
-                                                                         1.2)
-Mean fabric arrival               121.1 / 89.8 / 72.3 ps                 129.9 / 96.0 / 76.9 ps (release 1.2)
+Mean core arrival, slow/typ/fast  255.3 / 189.2 / 152.2 ps               296.1 / 222.8 / 181.7 ps
+Mean fabric arrival               121.1 / 89.8 / 72.3 ps                 137.5 / 101.6 / 82.0 ps
 Core latency in the slow model    201.3 to 253.4 ps                      257.0 to 320.9 ps
 Scan chains                       0-14 of 948 or 949 flops, 15 of 827    0-14 of 1,375 or 1,376 flops, 15 of
                                                                          827
 ``scan_en`` window after the      224.2 to 8,667.8 ps                    243.2 to 8,189.7 ps
 shift clock edge (slow)
-Workload power (estimate)         115.8 mW                               144.3 mW (release 1.2)
-Static IR drop (estimate)         1.43% / 1.41%                          1.83% / 1.39% (release 1.2)
+Workload power (estimate)         115.8 mW                               144.2 mW
+Static IR drop (estimate)         1.43% / 1.41%                          1.83% / 1.39%
 ================================  =====================================  =====================================
 
 Balance ``qarb16`` on the spine by its own insertion delay, 348.0 ps at the slow corner against 291.4 ps for ``qarb``: the port budgets count from its mean arrivals in the table, as for ``qarb``. Its pins keep their edges and layers, and the die is larger, so their positions differ from ``qarb``'s. The east and west pins spread over the taller edges. On the south edge the state bank row at 16 queues leaves only narrow gaps between bank pairs, so ``scan_en``, ``scan_in`` and ``scan_out`` stand in the centre gap beside ``core_clk`` and ``core_rst_n``, and the retire pins stay east of the row (ailanthus-qarb specification, section Floorplan). The pin positions are in ``views/qarb16.lef``. At 16 queues ``scan_en`` may change from 243.2 ps to 8,189.7 ps after a shift clock edge at the slow corner (150.6 ps to 9,086.9 ps after it at the fast corner), so give it a minimum input delay of at least 243.2 ps. Its timing models were held against the routed block like ``qarb``'s, within 1.0 ps at both corners.

@@ -171,7 +171,7 @@ The cycle counts are given in the specification (ailanthus-qarb specification, s
 
 **Core reset alone.** Within four core cycles of ``core_rst_n`` falling, ``retire_ready``, ``gfx_valid`` and ``cmp_valid`` fall. Within three fabric cycles after that, ``cmd_ready`` and ``doorbell_ready`` fall. A beat that was on a port and not taken is lost, and a context load in progress ends without its last beat. Every ring, every context slot, every doorbell pointer and base, all configuration, and every word in the FIFOs are discarded. Command words and doorbells taken after ``core_rst_n`` falls belong to the reset and are discarded with it. A doorbell still offered when ``doorbell_ready`` falls is taken after the reset and counts in the new numbering. The generation counts up.
 
-``cmd_ready`` and ``doorbell_ready`` stay low from each fall of ``core_rst_n`` until the core is back from the latest one. After ``core_rst_n`` rises, the core ports come back first, then ``cmd_ready`` and ``doorbell_ready``. Start the new stream once ``cmd_ready`` is high at least four core cycles and three fabric cycles after the last fall of ``core_rst_n``, and one cycle of each more in silicon. A high ``cmd_ready`` before that may still be the end of an earlier reset. If you were in the middle of a packet when ``cmd_ready`` fell, the block accepts and drops the rest of that packet, so you must either finish it or be reset yourself. Your next header starts a packet, and you number every queue's ring positions from 0 again.
+``cmd_ready`` and ``doorbell_ready`` stay low from four core cycles and three fabric cycles after each fall of ``core_rst_n`` until the core is back from the latest one. After ``core_rst_n`` rises, the core ports come back first, then ``cmd_ready`` and ``doorbell_ready``. Start the new stream once ``cmd_ready`` is high at least four core cycles and three fabric cycles after the last fall of ``core_rst_n``, and one cycle of each more in silicon. A high ``cmd_ready`` before that may still be the end of an earlier reset. If you were in the middle of a packet when ``cmd_ready`` fell, the block accepts and drops the rest of that packet, so you must either finish it or be reset yourself. Your next header starts a packet, and you number every queue's ring positions from 0 again.
 
 A ``core_rst_n`` pulse that the core sees, after its two-stage synchronizer, before it has left the previous core reset extends that reset, and the generation counts once. A pulse that it sees later starts a new reset, and the generation counts again, even where ``retire_ready`` stays low between the two. A token issued before a core reset alone and returned after it is reported with code 5, unless it was issued eight or more core resets back.
 
@@ -179,12 +179,12 @@ A ``core_rst_n`` pulse that the core sees, after its two-stage synchronizer, bef
 
 **Both together.** At power-up, hold both resets low together for at least 5 ns. Everything, the FIFO pointers and the generation included, is then cleared.
 
-A core reset overlaps a fabric reset when the core logic and the fabric side are in reset at the same time. The core reset then has every effect of a core reset alone, except that the generation is cleared and stays 0 when the core comes back. At the pins the resets overlap when one of them falls while the other is in progress:
+A core reset overlaps a fabric reset when the core logic and the fabric side are in reset at the same time. The core reset then has every effect of a core reset alone, except that the generation is cleared and stays 0 when the core comes back. At the pins the resets overlap in two cases:
 
-- ``core_rst_n`` falls after ``fabric_rst_n`` has fallen and before ``cmd_ready`` rises at the end of that fabric reset, or
-- ``fabric_rst_n`` falls after ``core_rst_n`` has fallen and before ``retire_ready`` rises at the end of that core reset.
+- ``core_rst_n`` falls after ``fabric_rst_n`` has fallen and before the window at the end of that fabric reset, or
+- ``fabric_rst_n`` falls after ``core_rst_n`` has fallen and before the window at the end of that core reset.
 
-Near the end of each reset there is a window in which the outcome depends on the phase of the two clocks, so the generation after the core reset is either 0 or one more than before it. A fall before the window overlaps, and a fall after it does not. In the table, P is the fabric edge one cycle before the one at which ``cmd_ready`` rises, R is the core edge at which ``retire_ready`` rises, and Tc and Tf are the core and fabric periods (0.909 ns and 1.25 ns).
+Within the window, given in the table below, the outcome depends on the phase of the two clocks, so the generation after the core reset is either 0 or one more than before it. A fall after the window does not overlap, even where ``cmd_ready`` or ``retire_ready`` has not yet risen. In the table, P is the fabric edge one cycle before the one at which ``cmd_ready`` rises, R is the core edge at which ``retire_ready`` rises, and Tc and Tf are the core and fabric periods (0.909 ns and 1.25 ns).
 
 ===================  =========================  ==========================  ===========================
 Pin falling second   Window in simulation       Window in silicon           Silicon, nominal clocks

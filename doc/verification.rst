@@ -357,7 +357,7 @@ These weaknesses are known and stay open:
 - The reference model samples a status packet's fields when the request is accepted, while the RTL and the specification sample them at the pick. A status request followed at once by a configuration of the same queue (a disable of an idle queue, for example) therefore gives a beat whose enable bit differs from the prediction, and so does a configuration between two requests that merge before the pick. The testbench never sends that sequence, and the model is locked.
 - An optional status request that does produce its own packet must have its beat taken within the 24 core cycles that a drain waits before it forgets optional items. A consumer that holds ready low for long at that point could make a correct design fail.
 - The stimulus counts the words of dropped packets in its ring positions, so after a queue has dropped words its doorbells lie that many positions past its written words. That is within the reach that the interface allows, and the model covers packets by the words written, as the block does, but a later packet of such a queue can leave before the doorbell that the stimulus meant for it.
-- The testbench tells the model that both domains were in reset when a core edge finds ``core_rst_n`` fallen, with ``retire_ready`` not yet back, while ``fabric_rst_n`` is low. Inside the window of the interface description where either outcome may occur, that test can miss an overlap that the block sees, so the overlap cases of the ``core_reset`` run read the generation back and gives it to the model. The testbench ends a core reset in the model when ``retire_ready`` rises, so two core resets with ``retire_ready`` low between them would be counted once.
+- The testbench tells the model that both domains were in reset when a core edge finds ``core_rst_n`` fallen, with ``retire_ready`` not yet back, while ``fabric_rst_n`` is low. Against the window of the interface description (ailanthus-qarb interface, section Resets), that test can miss an overlap that the block sees for a ``core_rst_n`` fall from one core cycle before the rise of ``fabric_rst_n`` to P, and can count one that the block does not see for a ``fabric_rst_n`` fall from R - 5 Tc - 3 Tf to R. The overlap cases of the ``core_reset`` run therefore read the generation back and give it to the model. The testbench ends a core reset in the model when ``retire_ready`` rises, so two core resets with ``retire_ready`` low between them would be counted once.
 - The slice rules judge an owner against the slice in the model's configuration at the time of the decision, while the block uses the slice loaded when the queue took the port. A configuration of the owner's slice during its tenure and more than 30 core cycles before a decision would be judged against the new slice. The testbench never sends that sequence.
 - The late-packet cases at the end of the ``errors`` run run at the nominal clock ratio with both ports always ready. Whether a late packet strands depends on the clock phase, so one case alone can pass on a design with that fault. The directed case and the sweeps together failed on such a design at core periods of 0.5, 0.909 and 1.24 ns, run by hand with ``+period_ns``.
 - The second-reset cases at the end of the ``core_reset`` run run on an idle block at two clock phases and offer no word between the two pulses, so what becomes of a word that the readies take there is not checked.

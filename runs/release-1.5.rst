@@ -134,6 +134,20 @@ covers) and 32 (the decode mutant) are known; control survivor 99, the bypass of
 stuck at 0, is new and needs a better test, which was not written in this release. ``qarb16``'s run in release mode
 against the renewed record was not made, so it is not signed off in release 1.5.
 
+The report of that run was not kept, so the mean clock arrivals and the drop on each rail that the integration notes
+give for ``qarb16`` were read from its clocks, power and ir groups, run again with ``--only`` at commit ``d62cc73`` on
+the layout rebuilt from empty with the same final DEF (MD5 ``b5bda827...``). The power came out at 144.177 mW, the
+figure that the run at ``527bc4c`` recorded::
+
+    PASS  power        4 of 4 items passed, 774 s
+    PASS  ir           2 of 2 items passed, 1050 s
+    PASS  clocks       16 of 16 items passed, 1296 s
+    figures: power_mw=144.18
+
+    drop/VDD  1.8263 % (at most 3), 12.8 mV at g_queue[2].u_queue.u_state_bank.u_ram (6.908, 19.104)
+    drop/VSS  1.3877 % (at most 3), 9.71 mV at g_queue[4].u_queue.u_state_bank.u_ram (38.78, 18.72)
+    port_skew/func/SS/core_clk  0.016591 ns (at most 0.04545), ... mean 0.2961; 0 of 621 port registers over
+
 =====================  ===============  ===============  ===============  ===============
 Figure                 ``qarb`` 1.4     ``qarb`` 1.5     ``qarb16`` 1.4   ``qarb16`` 1.5
 =====================  ===============  ===============  ===============  ===============
